@@ -6,38 +6,154 @@ Nevara-WRP warps the passthrough camera image to one eye while the panel scans o
 Ports
 -----
 
-=================  =====  =====  ==========  ==========================================================
-Port               Dir    Width  Clock       Meaning
-=================  =====  =====  ==========  ==========================================================
-clk_core           in     1                  core clock, 1.125 GHz
-clk_cam            in     1                  camera clock, 400 MHz
-clk_pix_a          in     1                  pixel clock for 120 Hz, 240 MHz
-clk_pix_b          in     1                  pixel clock for 90 Hz, 180 MHz
-test_clk           in     1                  scan shift clock, 100 MHz
-rst_core_n         in     1     async       core domain reset, active low
-rst_cam_n          in     1     async       camera domain reset, active low
-rst_pix_n          in     1     async       pixel domain reset, active low
-test_mode          in     1     static      1 selects test_clk for every domain
-scan_en            in     1     test_clk    scan shift enable
-scan_in            in     8     test_clk    scan chain inputs
-scan_out           out    8     test_clk    scan chain outputs (low in RTL, stitched in layout)
-cam_tdata          in     64    clk_cam     four camera pixels
-cam_tvalid         in     1     clk_cam
-cam_tlast          in     1     clk_cam     last beat of a camera row
-cam_tuser          in     1     clk_cam     first beat of a camera frame
-cam_tready         out    1     clk_cam
-pose_tdata         in     64    clk_core    packet beat
-pose_tvalid        in     1     clk_core
-pose_tlast         in     1     clk_core    last beat of a packet
-pose_tready        out    1     clk_core
-pose_irq           out    1     clk_core    interrupt, level
-disp_tdata         out    32    clk_pix     two display pixels
-disp_tvalid        out    1     clk_pix
-disp_tlast         out    1     clk_pix     last word of an active line
-disp_tuser         out    1     clk_pix     first word of a frame
-disp_tready        in     1     clk_pix
-clk_pix_out        out    1                  forwarded pixel clock (clk_pix)
-=================  =====  =====  ==========  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk_core
+     - in
+     - 1
+     -  
+     - core clock, 1.125 GHz
+   * - clk_cam
+     - in
+     - 1
+     -  
+     - camera clock, 400 MHz
+   * - clk_pix_a
+     - in
+     - 1
+     -  
+     - pixel clock for 120 Hz, 240 MHz
+   * - clk_pix_b
+     - in
+     - 1
+     -  
+     - pixel clock for 90 Hz, 180 MHz
+   * - test_clk
+     - in
+     - 1
+     -  
+     - scan shift clock, 100 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - rst_cam_n
+     - in
+     - 1
+     - async
+     - camera domain reset, active low
+   * - rst_pix_n
+     - in
+     - 1
+     - async
+     - pixel domain reset, active low
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 selects test_clk for every domain
+   * - scan_en
+     - in
+     - 1
+     - test_clk
+     - scan shift enable
+   * - scan_in
+     - in
+     - 8
+     - test_clk
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - test_clk
+     - scan chain outputs (low in RTL, stitched in layout)
+   * - cam_tdata
+     - in
+     - 64
+     - clk_cam
+     - four camera pixels
+   * - cam_tvalid
+     - in
+     - 1
+     - clk_cam
+     -  
+   * - cam_tlast
+     - in
+     - 1
+     - clk_cam
+     - last beat of a camera row
+   * - cam_tuser
+     - in
+     - 1
+     - clk_cam
+     - first beat of a camera frame
+   * - cam_tready
+     - out
+     - 1
+     - clk_cam
+     -  
+   * - pose_tdata
+     - in
+     - 64
+     - clk_core
+     - packet beat
+   * - pose_tvalid
+     - in
+     - 1
+     - clk_core
+     -  
+   * - pose_tlast
+     - in
+     - 1
+     - clk_core
+     - last beat of a packet
+   * - pose_tready
+     - out
+     - 1
+     - clk_core
+     -  
+   * - pose_irq
+     - out
+     - 1
+     - clk_core
+     - interrupt, level
+   * - disp_tdata
+     - out
+     - 32
+     - clk_pix
+     - two display pixels
+   * - disp_tvalid
+     - out
+     - 1
+     - clk_pix
+     -  
+   * - disp_tlast
+     - out
+     - 1
+     - clk_pix
+     - last word of an active line
+   * - disp_tuser
+     - out
+     - 1
+     - clk_pix
+     - first word of a frame
+   * - disp_tready
+     - in
+     - 1
+     - clk_pix
+     -  
+   * - clk_pix_out
+     - out
+     - 1
+     -  
+     - forwarded pixel clock (clk_pix)
 
 ``clk_pix`` is ``clk_pix_a`` or ``clk_pix_b``, chosen by the rate select behind the glitch-free mux. Every streaming port follows AXI4-Stream: a beat moves on a rising edge where both ``tvalid`` and ``tready`` are 1. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 
@@ -51,17 +167,23 @@ Camera port
 
 A camera row is 1,536 pixels, so 384 beats, and the row ends with ``cam_tlast``. The first beat of a frame has ``cam_tuser`` set. The number of rows in a camera frame is the register ``CAM_ROWS``. Rows are counted from the last ``cam_tuser``.
 
-=====================================  ================================================================================
-Case                                   Outcome
-=====================================  ================================================================================
-row of 384 beats, ``tlast`` on 384th   row written, arrives when its last word is in the ring
-``tlast`` before beat 384 (short)      row padded, marked bad (shows fill colour), flag ``CAM_SHORT``
-beat 384 without ``tlast`` (long)      the first 384 beats are kept, beats up to ``tlast`` are dropped, flag ``CAM_LONG``
-``tuser`` before the frame's last row  interrupted row completed as bad, rows above it in that frame count as arrived
-                                       and bad, flag ``CAM_ABORT``, the new frame starts at this beat
-more than ``CAM_ROWS`` rows            beats dropped until the next ``tuser``, flag ``CAM_ABORT``
-beat before any ``tuser``              dropped (after a camera reset too)
-=====================================  ================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - row of 384 beats, ``tlast`` on 384th
+     - row written, arrives when its last word is in the ring
+   * - ``tlast`` before beat 384 (short)
+     - row padded, marked bad (shows fill colour), flag ``CAM_SHORT``
+   * - beat 384 without ``tlast`` (long)
+     - the first 384 beats are kept, beats up to ``tlast`` are dropped, flag ``CAM_LONG``
+   * - ``tuser`` before the frame's last row
+     - interrupted row completed as bad, rows above it in that frame count as arrived and bad, flag ``CAM_ABORT``, the new frame starts at this beat
+   * - more than ``CAM_ROWS`` rows
+     - beats dropped until the next ``tuser``, flag ``CAM_ABORT``
+   * - beat before any ``tuser``
+     - dropped (after a camera reset too)
 
 ``cam_tready`` is 0 while the camera or the core domain is in reset and from the cycle before either reset takes effect, and while the ring has no room for the next row (the slot's old row is still needed). It never depends on ``cam_tvalid``. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler).
 
@@ -70,17 +192,25 @@ Pose and control port
 
 The port carries packets. Beat 0 of a packet is its header, bits 63:56 give its type, and ``pose_tlast`` marks its last beat. A packet of a known type and the right length takes effect when its last beat is accepted. Any other packet is dropped whole and sets flag ``PKT_ERR``.
 
-=======  ==========  =============================================  ==============================================
-Type     Name        Header fields                                  Body beats
-=======  ==========  =============================================  ==============================================
-0x01     HOMOGRAPHY  bit 0: set ``S``                               9 beats, coefficient ``k`` = 0 to 8 in beat
-                                                                    ``k+1``: bits 31:0 the far plane's, 63:32 the
-                                                                    near plane's
-0x02     DEPTH       bits 10:0: region row ``R``                    one beat per region of the row (``SPANS``
-                                                                    beats): bits 15:0 ``w_a``, 31:16 ``w_b``
-0x03     CONFIG      none                                           1 or more beats: bits 47:32 register address,
-                                                                    31:0 value
-=======  ==========  =============================================  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Header fields
+     - Body beats
+   * - 0x01
+     - HOMOGRAPHY
+     - bit 0: set ``S``
+     - 9 beats, coefficient ``k`` = 0 to 8 in beat ``k+1``: bits 31:0 the far plane's, 63:32 the near plane's
+   * - 0x02
+     - DEPTH
+     - bits 10:0: region row ``R``
+     - one beat per region of the row (``SPANS`` beats): bits 15:0 ``w_a``, 31:16 ``w_b``
+   * - 0x03
+     - CONFIG
+     - none
+     - 1 or more beats: bits 47:32 register address, 31:0 value
 
 Coefficients are in the order ``a_x, b_x, c_x, a_y, b_y, c_y, a_d, b_d, c_d`` (specification, section Arithmetic). ``SPANS`` is ``ACTIVE_WIDTH`` / 64.
 
@@ -97,20 +227,45 @@ Registers
 
 Written by CONFIG beats. A write to an unknown address sets ``PKT_ERR`` and changes nothing.
 
-=======  ==============  ===========  =========================================================================
-Address  Name            Reset        Fields
-=======  ==============  ===========  =========================================================================
-0x0000   CONTROL         0x0          bit 0 ``ENABLE``, bit 1 ``RATE_B`` (1 selects clk_pix_b, the 90 Hz rate)
-0x0001   CAM_ROWS        1536         bits 10:0, rows per camera frame, 2 to 2,047
-0x0002   ACTIVE          0x0780_0780  bits 15:0 ``ACTIVE_WIDTH`` (pixels, multiple of 64, 64 to 1,920),
-                                      31:16 ``ACTIVE_LINES`` (multiple of 16, 16 to 2,032)
-0x0003   TOTAL           0x07D0_07D0  bits 15:0 ``TOTAL_WIDTH`` (pixels, even, at least ``ACTIVE_WIDTH`` + 16),
-                                      31:16 ``TOTAL_LINES`` (at least ``ACTIVE_LINES`` + 2, at most 2,047)
-0x0004   FILL            0x80_80_10   bits 7:0 Y, 15:8 Cb, 23:16 Cr of the fill colour
-0x0005   IRQ_MASK        0x0          one bit per flag, 1 lets the flag drive ``pose_irq``
-0x0006   FLAG_CLEAR      (write only) 1 clears the flag
-0x0007   PERF_WORDS      0            ``PERF`` event period in display words, 0 turns the events off
-=======  ==============  ===========  =========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - 0x0000
+     - CONTROL
+     - 0x0
+     - bit 0 ``ENABLE``, bit 1 ``RATE_B`` (1 selects clk_pix_b, the 90 Hz rate)
+   * - 0x0001
+     - CAM_ROWS
+     - 1536
+     - bits 10:0, rows per camera frame, 2 to 2,047
+   * - 0x0002
+     - ACTIVE
+     - 0x0780_0780
+     - bits 15:0 ``ACTIVE_WIDTH`` (pixels, multiple of 64, 64 to 1,920), 31:16 ``ACTIVE_LINES`` (multiple of 16, 16 to 2,032)
+   * - 0x0003
+     - TOTAL
+     - 0x07D0_07D0
+     - bits 15:0 ``TOTAL_WIDTH`` (pixels, even, at least ``ACTIVE_WIDTH`` + 16), 31:16 ``TOTAL_LINES`` (at least ``ACTIVE_LINES`` + 2, at most 2,047)
+   * - 0x0004
+     - FILL
+     - 0x80_80_10
+     - bits 7:0 Y, 15:8 Cb, 23:16 Cr of the fill colour
+   * - 0x0005
+     - IRQ_MASK
+     - 0x0
+     - one bit per flag, 1 lets the flag drive ``pose_irq``
+   * - 0x0006
+     - FLAG_CLEAR
+     - (write only)
+     - 1 clears the flag
+   * - 0x0007
+     - PERF_WORDS
+     - 0
+     - ``PERF`` event period in display words, 0 turns the events off
 
 ``CAM_ROWS``, ``ACTIVE`` and ``TOTAL`` may be written only while ``ENABLE`` is 0. The rate select, ``ACTIVE``, ``TOTAL`` and ``FILL`` are copied into the pixel domain at the start of the next vertical blank (the first word time of line ``ACTIVE_LINES``), by a request and acknowledge handshake that each CONFIG write of them starts. Until then the display runs with the values it has. A core reset leaves the pixel copies alone, and a pixel reset returns them to their reset values.
 
@@ -119,19 +274,39 @@ Flags and interrupt
 
 ``pose_irq`` is 1 while any flag whose ``IRQ_MASK`` bit is set is 1. Flags are sticky until cleared through ``FLAG_CLEAR``, except ``PERF``, which is a one-cycle event. A core reset clears every flag and the mask.
 
-===  ============  ====================================================================================
-Bit  Flag          Set when
-===  ============  ====================================================================================
-0    PKT_ERR       a packet is dropped (unknown type, wrong length, wrong set or region row, bad address)
-1    CAM_SHORT     a camera row ended early
-2    CAM_LONG      a camera row was longer than 384 beats
-3    CAM_ABORT     a camera frame ended early, overran ``CAM_ROWS``, or was cut by a camera reset
-4    CLAMP         a span was clamped to the rows the ring holds
-5    LATE          the scheduler dropped a span whose display line had passed
-6    ALL_LATE      a display frame ended in which no span arrived in time
-7    BOUND         a display frame was bound to a camera frame
-8    PERF          one cycle after every ``PERF_WORDS`` display words enter the display FIFO
-===  ============  ====================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Set when
+   * - 0
+     - PKT_ERR
+     - a packet is dropped (unknown type, wrong length, wrong set or region row, bad address)
+   * - 1
+     - CAM_SHORT
+     - a camera row ended early
+   * - 2
+     - CAM_LONG
+     - a camera row was longer than 384 beats
+   * - 3
+     - CAM_ABORT
+     - a camera frame ended early, overran ``CAM_ROWS``, or was cut by a camera reset
+   * - 4
+     - CLAMP
+     - a span was clamped to the rows the ring holds
+   * - 5
+     - LATE
+     - the scheduler dropped a span whose display line had passed
+   * - 6
+     - ALL_LATE
+     - a display frame ended in which no span arrived in time
+   * - 7
+     - BOUND
+     - a display frame was bound to a camera frame
+   * - 8
+     - PERF
+     - one cycle after every ``PERF_WORDS`` display words enter the display FIFO
 
 The ``PERF`` event has a fixed latency from the FIFO write to ``pose_irq``, so the time between two events is exactly the time in which ``PERF_WORDS`` words were written.
 
@@ -154,19 +329,17 @@ Resets
 
 Each reset is synchronised into its own domain, asserted and released on its own clock, and every clock must run while its reset is asserted. A port never accepts a beat while the logic behind it is in reset.
 
-===========  =======================================================================================
-Reset alone  Outcome
-===========  =======================================================================================
-core         ring bookkeeping, scheduler, lanes, core registers and flags return to reset, so ``ENABLE`` is 0. The
-             display keeps its raster, rate, size and fill colour and shows fill. ``cam_tready`` and
-             ``pose_tready`` are 0 until the core is out of reset.
-camera       the row in progress is completed as bad, the frame counts as aborted (``CAM_ABORT``), and beats are
-             dropped until the next ``cam_tuser``. ``cam_tready`` is 0 during the reset.
-pixel        rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at line 0,
-             and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the
-             next display frame that is bound after the reset ends. The rate changes again only on a new
-             ``RATE_B`` write.
-===========  =======================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - core
+     - ring bookkeeping, scheduler, lanes, core registers and flags return to reset, so ``ENABLE`` is 0. The display keeps its raster, rate, size and fill colour and shows fill. ``cam_tready`` and ``pose_tready`` are 0 until the core is out of reset.
+   * - camera
+     - the row in progress is completed as bad, the frame counts as aborted (``CAM_ABORT``), and beats are dropped until the next ``cam_tuser``. ``cam_tready`` is 0 during the reset.
+   * - pixel
+     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at line 0, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``RATE_B`` write.
 
 Where requests meet
 -------------------

@@ -6,25 +6,48 @@ Nevara-WRP reprojects the passthrough camera image to one eye during scan-out. C
 Units
 -----
 
-=================  ================  ==============================================================================
-Unit               Clock             Job
-=================  ================  ==============================================================================
-``cam_ingest``     clk_cam, core     AXI4-Stream slave, camera-to-core FIFO of 16 beats, packs four beats into one
-                                     256-bit word in the core domain, counts beats and rows
-``ring_ctrl``      core              slot of each row, write requests, per-slice arbitration, arrived count,
-                                     retirement pointer, bad bits, last good row of each camera frame
-``ring_slice``     core              one ``fakeram7_256x256`` with its address, data and enable registers
-``pose_rx``        core              packet decoder, two homography sets, depth ranges for two region rows,
-                                     registers, flags, ``pose_irq``
-``span_bounds``    core              frame binding, line floor, first and last camera row of each span
-``span_sched``     core              bounds queue, release, in-flight list, retirement limit, late drop, span tags
-``coord_gen``      core              per lane, blended homography, projective numerators, reciprocal, source x, y
-``read_xbar``      core              12-to-4 read crossbar, bank pre-mux and hub register
-``bilinear_lane``  core              per lane, two-word window for each of its two rows, luma and chroma filter
-``disp_fifo``      core, clk_pix     64 words of two pixels, span tags on a side path
-``disp_out``       clk_pix           raster, AXI4-Stream master, fill, late discard, shadow registers
-``pix_clk_mux``    clk_pix_a, _b     glitch-free clock mux, forwarded clock
-=================  ================  ==============================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``cam_ingest``
+     - clk_cam, core
+     - AXI4-Stream slave, camera-to-core FIFO of 16 beats, packs four beats into one 256-bit word in the core domain, counts beats and rows
+   * - ``ring_ctrl``
+     - core
+     - slot of each row, write requests, per-slice arbitration, arrived count, retirement pointer, bad bits, last good row of each camera frame
+   * - ``ring_slice``
+     - core
+     - one ``fakeram7_256x256`` with its address, data and enable registers
+   * - ``pose_rx``
+     - core
+     - packet decoder, two homography sets, depth ranges for two region rows, registers, flags, ``pose_irq``
+   * - ``span_bounds``
+     - core
+     - frame binding, line floor, first and last camera row of each span
+   * - ``span_sched``
+     - core
+     - bounds queue, release, in-flight list, retirement limit, late drop, span tags
+   * - ``coord_gen``
+     - core
+     - per lane, blended homography, projective numerators, reciprocal, source x, y
+   * - ``read_xbar``
+     - core
+     - 12-to-4 read crossbar, bank pre-mux and hub register
+   * - ``bilinear_lane``
+     - core
+     - per lane, two-word window for each of its two rows, luma and chroma filter
+   * - ``disp_fifo``
+     - core, clk_pix
+     - 64 words of two pixels, span tags on a side path
+   * - ``disp_out``
+     - clk_pix
+     - raster, AXI4-Stream master, fill, late discard, shadow registers
+   * - ``pix_clk_mux``
+     - clk_pix_a, _b
+     - glitch-free clock mux, forwarded clock
 
 ``LANES`` is 2. Lanes work in lockstep on the same span, lane ``k`` taking the pixels ``x`` of the span with ``x mod 2 = k``, so one display word leaves the lanes every core cycle.
 
@@ -38,14 +61,24 @@ Homography coefficients
 
 Each plane (far and near) has nine signed 32-bit coefficients mapping display pixel ``(x, y)`` to camera position ``(u, v)``.
 
-=========================  ===================  ==========================
-Coefficients               Scale of one LSB     Typical value
-=========================  ===================  ==========================
-``a_x b_x a_y b_y``        2^-24                0.8 for a 1,920 to 1,536 scale
-``c_x c_y``                2^-12                pixel offsets
-``a_d b_d``                2^-36                perspective terms near 0
-``c_d``                    2^-30                about 1.0
-=========================  ===================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficients
+     - Scale of one LSB
+     - Typical value
+   * - ``a_x b_x a_y b_y``
+     - 2^-24
+     - 0.8 for a 1,920 to 1,536 scale
+   * - ``c_x c_y``
+     - 2^-12
+     - pixel offsets
+   * - ``a_d b_d``
+     - 2^-36
+     - perspective terms near 0
+   * - ``c_d``
+     - 2^-30
+     - about 1.0
 
 Blend
 ~~~~~

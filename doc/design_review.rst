@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was changed before the RTL was written. A second reading of the plan later found six more cases (R2 rows), each of which held for the plan and was fixed in the specification. The last column names the testbench run (``+test=NAME``) or flow run that covers each one. Runs are described in the verification plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - With 1.2 degrees of roll one display line spans 32 camera rows. Retiring only below the least first row of the whole queue lets the next line's span pin a slot that the head's last row needs, and the ring deadlocks. A near region beside a far one does the same.
+     - Rows older than the head's last row minus 31 are retired even when a queued span still wants them. That span is clamped and flagged when it reaches the head.
+     - ``roll`` (no hang, ``CLAMP`` raised), Murphi deadlock property with a queued span below the head
+   * - DR-2
+     - high
+     - A span left the queue at release, so its rows could be retired and overwritten while its fetches were still running (about 20 of 64 pixels from the wrong row with a full ring).
+     - A released span stays in flight, and in the retirement limit, until its last fetch has returned.
+     - ``ring_full``, Murphi data property
+   * - DR-3
+     - high
+     - Pairing display frame n with camera frame n left the display on fill for ever after an enable between the two starts of frame, a dropped camera frame, a rate switch or a pixel reset.
+     - Each display frame is bound to the newest started camera frame one line before its line 0, with four-bit frame tags, late spans dropped, an all-late flag and a stated lead window.
+     - ``late`` (enable at several phases, dropped camera frame), ``pix_reset``
+   * - DR-4
+     - high
+     - A camera reset, a short or long row or an early start of frame left the arrived count waiting for a row that never came, or wrote a 97th word into a live slot.
+     - Ingest counts beats and rows, pads short rows, cuts long ones, completes interrupted rows and frames as arrived and bad, drops beats until the next start of frame and sets sticky flags.
+     - ``camera_errors``
+   * - DR-5
+     - high
+     - Releasing only with room for 32 words in the display FIFO made a waiting span wait up to 214 cycles, against 14.
+     - Release on arrived rows and ring space only. The FIFO grants credits per word in flight and stalls the lanes word by word.
+     - RTL assertion of 14 cycles, ``latency`` (40 to 60 words already in the FIFO)
+   * - DR-6
+     - high
+     - ``set_min_pulse_width 2.08`` in a ps SDC sets 2.08 ps. The real margin is 3.33 ps, and the port driver alone differs by 3.3 ps between rise and fall into 1.4 fF.
+     - The SDC writes 2080. The 3.33 ps margin at 120 Hz is shared among driver model, pin net and mux, the pin net is held near 6 fF and the mux ends in one fixed buffer.
+     - pulse-width slack at both corners in he placed run, ``rate_switch``
+   * - DR-7
+     - medium
+     - Span bounding runs a line ahead, so at a frame or region row boundary one register set warps the last line with the wrong matrix (about 7 rows off for 0.5 degrees of pitch change).
+     - Two homography sets and two depth slots, selected by the span's tags in bounding and in the lanes, with flow control on the pose port.
+     - ``edges_pose``
+   * - DR-8
+     - medium
+     - At the right and bottom edges the bilinear neighbour read column 1,536 or row R, which belong to another row or slot.
+     - Neighbour columns and rows are clamped to the camera frame before words are chosen, and bounds use the clamped rows.
+     - ``edges_pose`` against the reference model
+   * - DR-9
+     - medium
+     - A core reset returned the rate select to 120 Hz and switched the mux unasked. A pixel reset switched and then switched back.
+     - Rate, raster size and fill colour live in pixel-domain shadow registers loaded in vertical blank. A core reset leaves them, a pixel reset returns them to reset values.
+     - ``core_reset`` and ``pix_reset`` at 90 Hz
+   * - DR-10
+     - medium
+     - With asynchronous reset assertion ``tready`` stayed 1 at the first edge after the reset pin fell, so a beat was counted upstream and lost inside.
+     - Reset synchronisers assert and release on their own clock and every ``tready`` drops the cycle before the logic takes the reset.
+     - ``core_reset`` (``tvalid`` high at the reset edge and in the first cycle after release, both ports)
+   * - DR-11
+     - medium
+     - ``clk_core`` and ``test_clk`` below the hub fell on the south SRAM row and reached the far pairs over 429 um against 350 ps of insertion.
+     - Both enter on the notch's inner edge next to its corner, above the hub.
+     - floorplan check in CI, insertion per omain once the trees exist
+   * - DR-12
+     - low
+     - Resets on every flop and hold cells on every SRAM input put the size at 55,000 to 65,000 instances.
+     - No reset on datapath and storage flops, hold cells only where timing needs them, the L sized from the first synthesis.
+     - cell count at the first synthesis (run record)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - With the camera 15 rows ahead at binding, the rows of the newly bound frame had already been retired as written, so a fast camera overwrote them before use.
+     - Rows of an unbound camera frame are retired only when a new row needs their slot. Binding holds every row of that frame still in the ring.
+     - ``ring_full`` (camera 15 rows ahead at binding, full camera rate)
+   * - R2-2
+     - high
+     - Retirement ignored lines not yet bounded. A far region row followed by a near one let rows be retired that the next line needed.
+     - Span bounding publishes the line floor of the line it is bounding and the next one (both ends, both extreme weights), and retirement never passes it.
+     - ``ring_full`` (far to near across a region row boundary)
+   * - R2-3
+     - medium
+     - The raster line and frame tag crossed as separate Gray bits, so at a frame wrap the core could see the new tag with the old line and drop valid spans.
+     - Line and frame tag cross together as one word held by a request and acknowledge handshake.
+     - every run compares line 0 of each frame after the wrap
+   * - R2-4
+     - medium
+     - Binding one line ahead of the raster and the homography deadline at the last active line of the previous frame differed by the whole vertical blank and picked different camera frames.
+     - Span bounding stops at the end of each frame and binds at word time 0 of the last line of the frame. The pose port holds packets back until their set or slot is free.
+     - ``late`` (enable phases), ``workload``
+   * - R2-5
+     - high
+     - An aborted frame of 1,500 rows cannot be marked with 32 bad bits, so an old span later read the new frame's row 0 as its row 128.
+     - The last good row of each aborted frame is stored and rows above it count as arrived and bad by comparison.
+     - ``camera_errors`` (start of frame after ow 9 of a 40-row frame)
+   * - R2-6
+     - high
+     - A pixel reset cleared the display FIFO in mid-span but the lanes and scheduler went on, so later spans were displaced by the lost words.
+     - A pixel reset flushes the queue, lanes and FIFO credits in the core domain, and bounding restarts at the next display frame.
+     - ``pix_reset`` (reset in mid-span)
