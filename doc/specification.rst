@@ -204,3 +204,56 @@ Throughput
 ~~~~~~~~~~
 
 With two lanes the peak is one display word, two pixels, per core cycle. The figure ``pixels_per_kcycle`` counts the pixels that enter the display FIFO per 1,000 core cycles over spans released back to back while the FIFO has room. The testbench measures it from the time between two ``PERF`` events in the first words of a frame, when the FIFO is empty after the vertical blank. The target is 2,000.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC name
+     - Source
+     - Period (ps)
+     - Drives
+   * - clk_core
+     - port, SoC PLL
+     - 888.889
+     - scheduler, ring, lanes, FIFO write sides
+   * - clk_cam
+     - port, ISP
+     - 2,500
+     - camera FIFO write side
+   * - clk_pix_a
+     - port, display PLL
+     - 4,166.667
+     - pixel mux input for 120 Hz
+   * - clk_pix_b
+     - port, display PLL
+     - 5,555.556
+     - pixel mux input for 90 Hz
+   * - clk_pix
+     - generated on the mux's root buffer
+     - as the selected input
+     - display FIFO read side, ``disp_out``
+   * - clk_pix_out
+     - generated on the output port
+     - as clk_pix
+     - forwarded to the display engine
+   * - test_clk
+     - port
+     - 10,000
+     - every flop in scan shift
+
+All clocks are asynchronous to each other. Each domain's clock passes a DFT clock mux (``dft_clock_mux``) that selects ``test_clk`` when ``test_mode`` is 1. The modes are ``func_120`` (clk_pix from clk_pix_a), ``func_90`` (from clk_pix_b) and ``scan_shift`` (``test_mode`` and ``scan_en`` at 1). The SDC is in ps and fF. Setup uncertainty is 3% of each period, hold uncertainty 8 ps, and the derates are 5% early and late on cells and nets, with 10% on the SRAM, whose only view is typical.
+
+The pixel mux is the classic two-enable structure. Each enable is synchronised on the falling edge of its own clock and turns on only after the other one is off, so every output pulse is a whole phase of one input. Its output stages are instantiated NAND2 cells ending in one fixed buffer (``u_buf_root``) that drives the pixel tree root and, behind it, the ``clk_pix_out`` port buffer. The SDC sets ``set_min_pulse_width 2080`` on that buffer's output in both functional modes. At 120 Hz the half period is 2,083.33 ps, so the 3.33 ps of margin covers the rise and fall asymmetry of the port driver model, the pin net and the mux at both corners.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is a two-flop synchroniser (``sync_2ff``) on a level, a Gray pointer, or data held stable by a handshake whose request is synchronised. The SDC bounds each crossing with ``set_max_delay -ignore_clock_latency`` of at most one destination period and removes only its hold check.
+
+Resets
+~~~~~~
+
+Each of ``rst_core_n``, ``rst_cam_n`` and ``rst_pix_n`` passes a ``reset_sync`` that asserts and releases on its own clock, so control flops use synchronous resets (no ASAP7 scan flop has an asynchronous one). Datapath and storage flops have no reset. A crossing FIFO is reset when either of its domains is reset, each reset being synchronised into the other side. The outcome of each reset alone is given in the interface note, section Resets.
