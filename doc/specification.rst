@@ -101,11 +101,11 @@ Reciprocal and source position
 
 If ``D <= 0`` the pixel is outside. Otherwise let ``p`` be the position of the leading one of ``D`` (``2^p <= D < 2^(p+1)``), and ``m = D >> (p - 23)`` for ``p >= 23`` or ``D << (23 - p)`` otherwise, so ``2^23 <= m < 2^24``. Then::
 
-    r    = floor(2^47 / m)                        2^23 < r <= 2^24
+    r    = floor(2^47 / m)                        2^23 <= r <= 2^24 (25 bits)
     u_fx = (N_u * r) >>> (p + 4)
     v_fx = (N_v * r) >>> (p + 4)
 
-``u_fx`` and ``v_fx`` are the source column and row with 8 fraction bits.
+``u_fx`` and ``v_fx`` are the source column and row with 8 fraction bits. They are unbounded integers here. An implementation may saturate them, but the inside test below must come out as it does on the exact values.
 
 Inside test
 ~~~~~~~~~~~
@@ -155,7 +155,7 @@ The lanes use the blend at ``w_c``, whose rows can differ from the four points b
 Line floor
 ~~~~~~~~~~
 
-Before it bounds the spans of line ``y``, span bounding computes the line floor of line ``y + 1``: the least ``first`` over the two ends of that line (``x = 0`` and ``x = ACTIVE_WIDTH - 1``) at weights 0 and 65,535 (no clamp to the region's range, so the floor never lies above any span of that line). Retirement never passes the floor of the line that is being bounded or the next one.
+Before it bounds the spans of line ``y``, span bounding computes the line floor of line ``y + 1``: the least ``first`` over the two ends of that line (``x = 0`` and ``x = ACTIVE_WIDTH - 1``) at weights 0 and 65,535 (no clamp to the region's range, so the floor never lies above any span of that line). A point with ``D <= 0`` is left out, and a line whose four points all have ``D <= 0`` has no floor (it needs no rows). Retirement never passes the floor of the line that is being bounded or the next one.
 
 Ring memory
 -----------
