@@ -155,7 +155,7 @@ The lanes use the blend at ``w_c``, whose rows can differ from the four points b
 Line floor
 ~~~~~~~~~~
 
-Before it bounds the spans of line ``y``, span bounding computes the line floor of line ``y + 1``: the least ``first`` over the two ends of that line (``x = 0`` and ``x = ACTIVE_WIDTH - 1``) at weights 0 and 65,535 (no clamp to the region's range, so the floor never lies above any span of that line). A point with ``D <= 0`` is left out, and a line whose four points all have ``D <= 0`` has no floor (it needs no rows). Retirement never passes the floor of the line that is being bounded or the next one.
+Before it bounds the spans of line ``y``, span bounding computes the line floor of line ``y + 1``: the least ``first`` over the two ends of that line (``x = 0`` and ``x = ACTIVE_WIDTH - 1``) at weights 0 and 65,535 (no clamp to the region's range, so the floor never lies above any span of that line). A point with ``D <= 0`` is left out, and a line whose four points all have ``D <= 0`` has no floor (it needs no rows). Retirement passes neither the floor of the line that is being bounded nor that of the next one, except through the head's escape (see Retirement). A floor can be a row off through rounding, and the lanes' row clamp covers that.
 
 Ring memory
 -----------
@@ -174,7 +174,7 @@ Scheduler
 Frame binding
 ~~~~~~~~~~~~~
 
-Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held (the retirement pointer moves to its oldest row). Spans that need rows below the oldest row held are clamped and raise ``CLAMP``.
+Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held: the retirement pointer moves to its oldest row, at most the arrived count minus 31, because the row being written may already have replaced the one 32 below it. Spans that need rows below the oldest row held are clamped and raise ``CLAMP``.
 
 The display publishes its line and frame tag to the core as one word, held stable by a request and acknowledge handshake, so the core never sees the tag of one line with the number of another.
 
@@ -188,7 +188,7 @@ A released span stays in flight until its last fetch has returned. The lanes com
 Retirement
 ~~~~~~~~~~
 
-The retirement pointer is the oldest row still held. It advances past a row of the bound camera frame when that row is older than the ``first`` row of every span in flight and older than either the least ``first`` of the head, the queued spans and the line floors that span bounding has published, or the head's ``last`` row minus 31. The head's rows therefore always fit. Rows of a camera frame that no display frame is bound to are retired on demand, when a new row needs their slot.
+The retirement pointer is the oldest row still held. It advances past a row of the bound camera frame when that row is older than the ``first`` row of every span in flight and older than either the least ``first`` of the head, the queued spans and the line floors that span bounding has published, or the head's ``last`` row minus 31. The head's rows therefore always fit. Rows of a camera frame that no display frame is bound to are retired on demand, when a new row needs their slot. Rows of a camera frame older than the bound one are free as well. That is safe because binding comes at least one blank line after the last active line of the previous display frame, so every span of that frame has been shown, dropped as late, or has finished its fetches.
 
 Latency
 ~~~~~~~
