@@ -99,13 +99,16 @@ Each is a signed 48-bit integer. The lanes may step the sums from pixel to pixel
 Reciprocal and source position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If ``D <= 0`` the pixel is outside. Otherwise let ``p`` be the position of the leading one of ``D`` (``2^p <= D < 2^(p+1)``), and ``m = D >> (p - 23)`` for ``p >= 23`` or ``D << (23 - p)`` otherwise, so ``2^23 <= m < 2^24``. Then::
+If ``D <= 0`` the pixel is outside. Otherwise let ``p`` be the position of the leading one of ``D`` (``2^p <= D < 2^(p+1)``). ``D`` and both numerators are normalised by the same power of two, and the numerators are clamped::
 
+    m    = floor(D * 2^(23 - p))                  2^23 <= m < 2^24
+    n_u  = clamp(floor(N_u * 2^(23 - p)), -1, 2^24)
+    n_v  = clamp(floor(N_v * 2^(23 - p)), -1, 2^24)
     r    = floor(2^47 / m)                        2^23 <= r <= 2^24 (25 bits)
-    u_fx = (N_u * r) >>> (p + 4)
-    v_fx = (N_v * r) >>> (p + 4)
+    u_fx = (n_u * r) >>> 27
+    v_fx = (n_v * r) >>> 27
 
-``u_fx`` and ``v_fx`` are the source column and row with 8 fraction bits. They are unbounded integers here. An implementation may saturate them, but the inside test below must come out as it does on the exact values.
+``u_fx`` and ``v_fx`` are the source column and row with 8 fraction bits. A numerator at or above ``D`` gives a position of at least 4,096, far outside the frame, and a negative one gives a negative position, so the clamp never changes the inside test. It saturates the values instead: ``n = -1`` gives ``-1`` and ``n = 2^24`` gives at least ``2^20``. The products are 25 by 25 bits.
 
 Inside test
 ~~~~~~~~~~~

@@ -157,7 +157,9 @@ def reciprocal(m):
 
 def project(n, d):
     m, p = normalize(d)
-    return (n * reciprocal(m)) >> (p + 4)
+    scaled = n >> (p - 23) if p >= 23 else n << (23 - p)
+    scaled = clamp(scaled, -1, 1 << 24)
+    return (scaled * reciprocal(m)) >> 27
 
 
 def source_position(h, x, y):

@@ -46,6 +46,7 @@ def test_against_exact_division():
     generator = random.Random(7)
     worst = 0
     checked = 0
+    wrong_side = 0
     for _ in range(4000):
         matrix = [[generator.uniform(0.5, 1.2), generator.uniform(-0.05, 0.05), generator.uniform(0, 1000)],
                   [generator.uniform(-0.05, 0.05), generator.uniform(0.5, 1.2), generator.uniform(0, 1000)],
@@ -60,13 +61,22 @@ def test_against_exact_division():
         exact_u = Fraction(n_u * (1 << 20), d)
         exact_v = Fraction(n_v * (1 << 20), d)
 
-        # Far outside the camera frame the error grows with the magnitude
-        if max(abs(exact_u), abs(exact_v)) >= 1 << 21:
+        # Positions below 0 or beyond 4,096 pixels saturate on their own side
+        saturated = False
+        for value, exact in ((u_fx, exact_u), (v_fx, exact_v)):
+            if exact < 0:
+                saturated = True
+                wrong_side += value >= 0
+            elif exact >= 1 << 20:
+                saturated = True
+                wrong_side += value < (1 << 20) - 2
+        if saturated:
             continue
         checked += 1
         worst = max(worst, abs(u_fx - exact_u), abs(v_fx - exact_v))
     expect("points checked against exact division", checked > 1000, True)
     expect("largest error against exact division is below 2 LSB", worst < 2, True)
+    expect("saturated positions on the side of the exact one", wrong_side, 0)
 
 
 def test_float_conversion():

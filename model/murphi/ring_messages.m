@@ -1,0 +1,643 @@
+-- SIZES
+const
+  SLOTS: 4;
+  WORDS: 2;
+  FRAME_ROWS: 5;
+  INDEX_RANGE: 32;             -- absolute row index modulus (2^16 in the RTL)
+  WINDOW: 10;                  -- live rows stay this close to the write row
+  QUEUE_DEPTH: 3;              -- head and two queued spans
+  FLIGHT_DEPTH: 1;
+  LINES: 2;                    -- display lines a frame, one span a line
+  POSITIONS: 8;                -- display line counter modulus (frame tag and line)
+  CAMERA_TAGS: 3;
+  RUN_AHEAD: 2;                -- lines span_bounds may run ahead of the raster
+
+  CAMERA_ABORTS: true;
+  CHECK_PROGRESS: true;
+
+-- RULE SWITCHES
+  RETIRE_HEAD_WINDOW: true;    -- retire below the head's last row minus SLOTS-1
+  HOLD_IN_FLIGHT: true;        -- a released span protects its rows until done
+  FREE_OLDER_FRAME: false;     -- ingest may overwrite rows of frames older than the bound one
+  BIND_KEEPS_POINTER: true;    -- binding never moves the retirement pointer forward
+  BIND_FLOOR: true;            -- spans clamp to the oldest row held at binding
+
+type
+  index_t: 0..INDEX_RANGE-1;
+  delta_t: -INDEX_RANGE..INDEX_RANGE;
+  row_t: 0..FRAME_ROWS-1;
+  count_t: 0..FRAME_ROWS;
+  word_t: 0..WORDS;
+  ctag_t: scalarset(CAMERA_TAGS);
+  pos_t: 0..POSITIONS-1;
+  pdelta_t: -POSITIONS..POSITIONS;
+  qcount_t: 0..QUEUE_DEPTH;
+  fcount_t: 0..FLIGHT_DEPTH;
+  event_t: enum { EV_OTHER, EV_CAMERA, EV_DISPLAY };
+
+  slot_t: record
+    row: index_t;              -- undefined until first written
+    words: word_t;
+    bad: boolean;
+  end;
+
+  frame_t: record
+    base: index_t;
+    rows: count_t;             -- rows that own a slot (arrived or in progress)
+    ended: boolean;
+    floor: count_t;            -- oldest row held when last bound
+  end;
+
+  span_t: record
+    pos: pos_t;
+    ctag: ctag_t;
+    first: row_t;
+    last: row_t;
+  end;
+
+  flight_t: record
+    pos: pos_t;
+    ctag: ctag_t;
+    first: index_t;
+    next: index_t;
+    last: index_t;
+  end;
+
+var
+-- CAMERA AND INGEST
+  cam_active: boolean;
+  cam_tag: ctag_t;
+  cam_word: 0..WORDS-1;
+  write_row: index_t;          -- row in progress, or next row
+  newest_valid: boolean;
+  newest: ctag_t;
+  frames: array [ctag_t] of frame_t;
+
+-- RING
+  slots: array [0..SLOTS-1] of slot_t;
+
+-- SPAN BOUNDS
+  bound_valid: boolean;
+  bound_ctag: ctag_t;          -- camera frame of the latest display frame binding
+  sb_bound: boolean;
+  sb_ctag: ctag_t;
+  sb_pos: pos_t;               -- next line to bound
+  sb_first: row_t;             -- next line's span, chosen when its least row is published
+  sb_last: row_t;
+
+-- SCHEDULER
+  arrived: index_t;
+  retire: index_t;             -- rows before this are retired
+  queue: array [0..QUEUE_DEPTH-1] of span_t;
+  queue_count: qcount_t;
+  flight: array [0..FLIGHT_DEPTH-1] of flight_t;
+  flight_count: fcount_t;
+
+-- DISPLAY
+  display_pos: pos_t;
+
+-- LIVENESS BOOKKEEPING
+  settled: boolean;            -- no camera aborts from here on, the raster waits for its spans
+  event: event_t;
+
+-- ARITHMETIC
+function dist(a, b: index_t): delta_t;
+var d: delta_t;
+begin
+  d := (a - b + INDEX_RANGE) % INDEX_RANGE;
+  if d >= INDEX_RANGE / 2 then d := d - INDEX_RANGE; end;
+  return d;
+end;
+
+function pdist(a, b: pos_t): pdelta_t;
+var d: pdelta_t;
+begin
+  d := (a - b + POSITIONS) % POSITIONS;
+  if d >= POSITIONS / 2 then d := d - POSITIONS; end;
+  return d;
+end;
+
+function add(a: index_t; n: delta_t): index_t;
+begin
+  return (a + n + INDEX_RANGE) % INDEX_RANGE;
+end;
+
+function absolute(t: ctag_t; r: count_t): index_t;
+begin
+  return add(frames[t].base, r);
+end;
+
+function tag_in_use(t: ctag_t): boolean;
+begin
+  if bound_valid & bound_ctag = t then return true; end;
+  if sb_bound & sb_ctag = t then return true; end;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count & queue[i].ctag = t then return true; end;
+  end;
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < flight_count & flight[i].ctag = t then return true; end;
+  end;
+  return false;
+end;
+
+-- WRITE RULE
+-- A slot's old row may be overwritten when it is retired, belongs to a frame
+-- newer than the bound one, or (switch) to a frame older than the bound one.
+function slot_free(s: 0..SLOTS-1): boolean;
+var old: index_t;
+begin
+  if isundefined(slots[s].row) then return true; end;
+  old := slots[s].row;
+  if dist(old, retire) < 0 then return true; end;
+  if !bound_valid then return true; end;
+  if frames[bound_ctag].ended
+     & dist(old, absolute(bound_ctag, frames[bound_ctag].rows)) >= 0 then
+    return true;
+  end;
+  if FREE_OLDER_FRAME & dist(old, frames[bound_ctag].base) < 0 then return true; end;
+  return false;
+end;
+
+function held(r: index_t): boolean;
+begin
+  return !isundefined(slots[r % SLOTS].row) & slots[r % SLOTS].row = r;
+end;
+
+-- oldest row of a frame still in the ring, or its next row if none is held
+function oldest_held(t: ctag_t): count_t;
+var r: count_t;
+begin
+  r := 0;
+  while r < frames[t].rows & !held(absolute(t, r)) do
+    r := r + 1;
+  end;
+  return r;
+end;
+
+-- RETIREMENT
+function retire_target(): index_t;
+var
+  low: index_t;
+  have_low: boolean;
+  target: index_t;
+  have_target: boolean;
+  window: index_t;
+  row: index_t;
+begin
+  have_low := false;
+  undefine low;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      row := absolute(queue[i].ctag, queue[i].first);
+      if !have_low | dist(row, low) < 0 then low := row; have_low := true; end;
+    end;
+  end;
+  if sb_bound then
+    row := absolute(sb_ctag, sb_first);
+    if !have_low | dist(row, low) < 0 then low := row; have_low := true; end;
+  end;
+
+  have_target := have_low;
+  undefine target;
+  if have_low then target := low; end;
+  if RETIRE_HEAD_WINDOW & queue_count > 0 then
+    window := add(absolute(queue[0].ctag, queue[0].last), 1 - SLOTS);
+    if dist(window, target) > 0 then target := window; end;
+  end;
+
+  if HOLD_IN_FLIGHT then
+    for i: 0..FLIGHT_DEPTH-1 do
+      if i < flight_count then
+        if !have_target | dist(flight[i].first, target) < 0 then
+          target := flight[i].first;
+          have_target := true;
+        end;
+      end;
+    end;
+  end;
+
+  if !have_target | dist(target, arrived) > 0 then target := arrived; end;
+  return target;
+end;
+
+-- The retirement pointer follows every change of the tables it depends on.
+procedure retirement();
+var target: index_t;
+begin
+  target := retire_target();
+  if dist(target, retire) > 0 then
+    -- a row that a released span has still to read must not be retired
+    for i: 0..FLIGHT_DEPTH-1 do
+      if i < flight_count then
+        assert dist(flight[i].next, target) >= 0 "retirement of a row still to be fetched";
+      end;
+    end;
+    retire := target;
+  end;
+end;
+
+procedure pop_queue();
+begin
+  for i: 0..QUEUE_DEPTH-2 do
+    queue[i] := queue[i + 1];
+  end;
+  undefine queue[QUEUE_DEPTH - 1];
+  queue_count := queue_count - 1;
+end;
+
+procedure pop_flight();
+begin
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < FLIGHT_DEPTH - 1 then flight[i] := flight[i + 1]; end;
+  end;
+  undefine flight[FLIGHT_DEPTH - 1];
+  flight_count := flight_count - 1;
+end;
+
+-- rows that will never arrive after an abort, or that the camera frame lacks
+function last_real(t: ctag_t; r: row_t): delta_t;
+begin
+  if frames[t].ended & r >= frames[t].rows then
+    return frames[t].rows - 1;
+  end;
+  return r;
+end;
+
+-- CLAMPS AT THE HEAD
+function head_first(): delta_t;
+var
+  first: delta_t;
+  low: index_t;
+begin
+  first := queue[0].first;
+  if queue[0].last - first > SLOTS - 2 then
+    first := queue[0].last - (SLOTS - 2);
+  end;
+  if BIND_FLOOR & first < frames[queue[0].ctag].floor then
+    first := frames[queue[0].ctag].floor;
+  end;
+  low := absolute(queue[0].ctag, first);
+  if dist(low, retire) < 0 then
+    first := first + dist(retire, low);
+  end;
+  return first;
+end;
+
+function head_last(): delta_t;
+begin
+  return last_real(queue[0].ctag, queue[0].last);
+end;
+
+-- Drop frame records that nothing refers to, to keep stale fields out of the state.
+procedure scrub();
+begin
+  for t: ctag_t do
+    if !tag_in_use(t) & !(newest_valid & t = newest) then
+      undefine frames[t];
+    end;
+  end;
+end;
+
+procedure end_frame();
+begin
+  frames[cam_tag].ended := true;
+  cam_active := false;
+end;
+
+-- Complete the interrupted row as arrived and bad, so no span waits for it.
+procedure abort_frame();
+var s: 0..SLOTS-1;
+begin
+  assert cam_active "abort outside a camera frame";
+  if cam_word > 0 then
+    s := write_row % SLOTS;
+    slots[s].bad := true;
+    slots[s].words := WORDS;
+    assert arrived = write_row "row arrival out of order";
+    arrived := add(arrived, 1);
+    write_row := add(write_row, 1);
+    cam_word := 0;
+  end;
+  end_frame();
+end;
+
+procedure start_frame(t: ctag_t);
+begin
+  cam_active := true;
+  cam_tag := t;
+  cam_word := 0;
+  frames[t].base := write_row;
+  frames[t].rows := 0;
+  frames[t].ended := false;
+  frames[t].floor := 0;
+  newest := t;
+  newest_valid := true;
+end;
+
+-- CANONICAL FORM
+-- Shift every row index by a multiple of SLOTS, and every display position by a
+-- multiple of LINES, so that states differing only by an offset are stored once.
+-- The slot of a row and the line of a position are unchanged by the shift.
+procedure normalize();
+var
+  rows: index_t;
+  lines: pos_t;
+begin
+  retirement();
+  rows := retire - retire % SLOTS;
+  write_row := add(write_row, -rows);
+  arrived := add(arrived, -rows);
+  retire := add(retire, -rows);
+  for s: 0..SLOTS-1 do
+    if !isundefined(slots[s].row) then slots[s].row := add(slots[s].row, -rows); end;
+  end;
+  for t: ctag_t do
+    if !isundefined(frames[t].base) then frames[t].base := add(frames[t].base, -rows); end;
+  end;
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < flight_count then
+      flight[i].first := add(flight[i].first, -rows);
+      flight[i].next := add(flight[i].next, -rows);
+      flight[i].last := add(flight[i].last, -rows);
+    end;
+  end;
+
+  lines := display_pos - display_pos % LINES;
+  display_pos := (display_pos - lines + POSITIONS) % POSITIONS;
+  sb_pos := (sb_pos - lines + POSITIONS) % POSITIONS;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count then queue[i].pos := (queue[i].pos - lines + POSITIONS) % POSITIONS; end;
+  end;
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < flight_count then flight[i].pos := (flight[i].pos - lines + POSITIONS) % POSITIONS; end;
+  end;
+end;
+
+startstate
+begin
+  cam_active := false;
+  undefine cam_tag;
+  cam_word := 0;
+  write_row := 0;
+  newest_valid := false;
+  undefine newest;
+  undefine frames;
+  undefine slots;
+  bound_valid := false;
+  undefine bound_ctag;
+  sb_bound := false;
+  undefine sb_ctag;
+  sb_pos := 0;
+  undefine sb_first;
+  undefine sb_last;
+  arrived := 0;
+  retire := 0;
+  undefine queue;
+  queue_count := 0;
+  undefine flight;
+  flight_count := 0;
+  display_pos := 0;
+  settled := false;
+  event := EV_OTHER;
+  normalize();
+end;
+
+-- CAMERA
+-- A start of frame waits while no frame tag is free.
+ruleset t: ctag_t do
+rule "camera start of frame"
+  !((settled | !CAMERA_ABORTS) & cam_active) & isundefined(frames[t].base)
+==>
+begin
+  if cam_active then
+    abort_frame();
+  end;
+  start_frame(t);
+  scrub();
+  event := EV_OTHER;
+  normalize();
+end;
+end;
+
+rule "camera reset"
+  CAMERA_ABORTS & !settled & cam_active
+==>
+begin
+  abort_frame();
+  event := EV_OTHER;
+  normalize();
+end;
+
+rule "ingest write of a word"
+  cam_active & (cam_word > 0 | slot_free(write_row % SLOTS))
+==>
+var s: 0..SLOTS-1;
+begin
+  s := write_row % SLOTS;
+  if cam_word = 0 then
+    slots[s].row := write_row;
+    slots[s].words := 1;
+    slots[s].bad := false;
+    frames[cam_tag].rows := frames[cam_tag].rows + 1;
+  else
+    assert slots[s].row = write_row "word written into a slot owned by another row";
+    slots[s].words := slots[s].words + 1;
+  end;
+
+  if cam_word = WORDS - 1 then
+    -- row arrival
+    assert arrived = write_row "row arrival out of order";
+    arrived := add(arrived, 1);
+    write_row := add(write_row, 1);
+    cam_word := 0;
+    if frames[cam_tag].rows = FRAME_ROWS then
+      end_frame();
+    end;
+  else
+    cam_word := cam_word + 1;
+  end;
+  event := settled ? EV_CAMERA : EV_OTHER;
+  normalize();
+end;
+
+-- SPAN BOUNDS
+ruleset first: row_t; last: row_t do
+rule "display frame binding"
+  !sb_bound & newest_valid & pdist(sb_pos, display_pos) <= RUN_AHEAD & first <= last
+==>
+var
+  oldest: count_t;
+  row: index_t;
+begin
+  assert sb_pos % LINES = 0 "binding inside a display frame";
+  sb_bound := true;
+  sb_ctag := newest;
+  bound_valid := true;
+  bound_ctag := newest;
+  oldest := oldest_held(newest);
+  row := absolute(newest, oldest);
+  if BIND_KEEPS_POINTER then
+    if dist(row, retire) < 0 then retire := row; end;
+  else
+    retire := row;
+  end;
+  if BIND_FLOOR & oldest > frames[newest].floor then
+    frames[newest].floor := oldest;
+  end;
+  sb_first := first;
+  sb_last := last;
+  event := EV_OTHER;
+  normalize();
+end;
+end;
+
+-- The least row that span_bounds publishes for a line is taken to be exactly
+-- that line's first row, so the next span is chosen when it is published.
+ruleset first: row_t; last: row_t do
+rule "span bounded"
+  sb_bound & first <= last
+  & queue_count < QUEUE_DEPTH
+  & pdist(sb_pos, display_pos) <= RUN_AHEAD
+  & ((first = 0 & last = 0) | (sb_pos + 1) % LINES != 0)
+==>
+begin
+  if queue_count > 0 then
+    assert pdist(sb_pos, queue[queue_count - 1].pos) = 1 "span bounded out of display order";
+  end;
+  queue[queue_count].pos := sb_pos;
+  queue[queue_count].ctag := sb_ctag;
+  queue[queue_count].first := sb_first;
+  queue[queue_count].last := sb_last;
+  queue_count := queue_count + 1;
+  sb_pos := (sb_pos + 1) % POSITIONS;
+  if sb_pos % LINES = 0 then
+    sb_bound := false;
+    undefine sb_ctag;
+    undefine sb_first;
+    undefine sb_last;
+    scrub();
+  else
+    sb_first := first;
+    sb_last := last;
+  end;
+  event := EV_OTHER;
+  normalize();
+end;
+end;
+
+-- SCHEDULER
+rule "span dropped late"
+  queue_count > 0 & pdist(queue[0].pos, display_pos) < 0
+==>
+begin
+  pop_queue();
+  scrub();
+  event := EV_OTHER;
+  normalize();
+end;
+
+rule "span release"
+  queue_count > 0 & pdist(queue[0].pos, display_pos) >= 0
+  & flight_count < FLIGHT_DEPTH
+  & (head_last() < head_first()
+     | dist(arrived, absolute(queue[0].ctag, head_last())) > 0)
+==>
+var
+  head: span_t;
+  first: delta_t;
+  last: delta_t;
+begin
+  head := queue[0];
+  first := head_first();
+  last := head_last();
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < flight_count then
+      assert pdist(head.pos, flight[i].pos) > 0 "spans released out of display order";
+    end;
+  end;
+
+  -- a span with nothing left to fetch is all fill
+  if last >= first then
+    flight[flight_count].pos := head.pos;
+    flight[flight_count].ctag := head.ctag;
+    flight[flight_count].first := absolute(head.ctag, first);
+    flight[flight_count].next := absolute(head.ctag, first);
+    flight[flight_count].last := absolute(head.ctag, last);
+    flight_count := flight_count + 1;
+  end;
+  pop_queue();
+  scrub();
+  event := EV_OTHER;
+  normalize();
+end;
+
+-- LANES
+-- A span leaves the in-flight list when its last fetch returns.
+rule "fetch return"
+  flight_count > 0
+==>
+var
+  row: index_t;
+  s: 0..SLOTS-1;
+begin
+  row := flight[0].next;
+  s := row % SLOTS;
+  assert held(row) "fetch of a row that was overwritten or never written";
+  assert slots[s].words = WORDS | slots[s].bad "fetch of a row not yet arrived";
+  if row = flight[0].last then
+    pop_flight();
+    scrub();
+  else
+    flight[0].next := add(row, 1);
+  end;
+  event := EV_OTHER;
+  normalize();
+end;
+
+-- DISPLAY
+rule "display line"
+  pdist(display_pos, sb_pos) < 0
+  & (!settled | ((queue_count = 0 | pdist(queue[0].pos, display_pos) > 0)
+                 & (flight_count = 0 | pdist(flight[0].pos, display_pos) > 0)))
+==>
+begin
+  display_pos := (display_pos + 1) % POSITIONS;
+  event := settled ? EV_DISPLAY : EV_OTHER;
+  normalize();
+end;
+
+rule "settle"
+  CHECK_PROGRESS & !settled
+==>
+begin
+  settled := true;
+  event := EV_OTHER;
+  normalize();
+end;
+
+-- PROPERTIES
+-- Every live index moves by at most FRAME_ROWS in one step, so staying within
+-- WINDOW (plus FRAME_ROWS, less than half the modulus) keeps the wrap-safe compare exact.
+function near(r: index_t): boolean;
+begin
+  return dist(r, write_row) >= -WINDOW & dist(r, write_row) <= WINDOW;
+end;
+
+invariant "row indices stay within the compare window"
+  near(retire) & near(arrived)
+  & forall i: 0..QUEUE_DEPTH-1 do
+      i >= queue_count | (near(absolute(queue[i].ctag, queue[i].first))
+                          & near(absolute(queue[i].ctag, queue[i].last)))
+    end
+  & forall i: 0..FLIGHT_DEPTH-1 do
+      i >= flight_count | (near(flight[i].first) & near(flight[i].last))
+    end
+  & forall t: ctag_t do
+      isundefined(frames[t].base) | near(frames[t].base)
+    end
+  & forall s: 0..SLOTS-1 do
+      isundefined(slots[s].row) | near(slots[s].row)
+    end;
+
+liveness "camera progresses" event = EV_CAMERA;
+liveness "display progresses" event = EV_DISPLAY;
