@@ -1,0 +1,65 @@
+source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/scan_stitch.tcl
+set stage_start [clock seconds]
+set out_dir $::env(PLACE_DIR)
+
+# DESIGN
+read_timing_views
+read_db $::env(FLOORPLAN_DIR)/$design_name.floorplan.odb
+read_flow_sdc
+set_layer_parasitics
+set_cell_policy
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven \
+  -density $place_density \
+  -pad_left $place_pad_global -pad_right $place_pad_global
+set global_seconds [expr {[clock seconds] - $stage_start}]
+
+# SCAN CHAINS
+stitch_scan_chains $out_dir/scan_chains.rpt
+
+# LEGALISE AND REPAIR
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_slack_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# OUTPUT
+set cell_count 0
+set slvt_count 0
+set cell_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    continue
+  }
+  incr cell_count
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_count
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set figures [open $out_dir/place.txt w]
+puts $figures "instances [llength [$block getInsts]]"
+puts $figures "placed_cells $cell_count"
+puts $figures "cell_area_um2 [format %.1f $cell_area]"
+puts $figures "slvt_cells $slvt_count"
+puts $figures "global_place_seconds $global_seconds"
+puts $figures "run_seconds [expr {[clock seconds] - $stage_start}]"
+close $figures
+
+write_db $out_dir/$design_name.place.odb
+write_def $out_dir/$design_name.place.def
+write_verilog -remove_cells [list $tap_master] $out_dir/$design_name.place.v
+write_sdc $out_dir/$design_name.place.sdc

@@ -1,0 +1,63 @@
+# DESIGN
+set design_name nevara_wrp
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count 4
+set ram_master fakeram7_256x256
+set sdc_helper [expr {[info exists ::env(SDC_HELPER)] ? $::env(SDC_HELPER) : "/opt/signoff/sdc.tcl"}]
+
+# LIBRARIES
+set vt_list {R L SL}
+set corner_list {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+
+# FLOORPLAN
+set target_utilisation 0.53
+set utilisation_tolerance 0.01
+set outline_aspect [expr {380.0 / 280.0}]
+set notch_width_share 0.5
+set notch_height_share 0.5
+set outline_grid 2.16                   ;# row height, site and M4 track pitch all divide it
+set core_margin 2.16
+set site_name asap7sc7p5t
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+
+# MACROS
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set macro_halo 1.08
+set pair_channel 16.4                   ;# rounded up to the grid, leaves over 14 um of rows for taps
+set pair_gap 2.16                       ;# back-to-back pairs, no rows between them
+set mouth_depth 6.48
+
+# Column group of each pair place. Adjacent groups sit in different arms, so the two words of a lane
+# window come over both arms' buses, and the two far places (groups 1 and 4) never serve one window.
+set group_place {0 south_near 1 west_far 2 south_mid 3 west_near 4 south_far 5 west_mid}
+
+# PINS
+set pin_pitch 0.864
+set pin_depth 0.288
+set pin_inset 0.3
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M5
+
+# POWER GRID
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_row_min_width 10.0                ;# below the channel rows, so that they get taps
+
+# PLACEMENT
+set place_density 0.60
+set place_pad_global 1
+set place_pad_detail 0
+set setup_slack_margin 0.0
+
+# SCAN
+set scan_twin(DFFHQNx1) SDFHx1
+set scan_twin(DFFHQNx2) SDFHx2
+set scan_twin(DFFHQNx3) SDFHx3
+set scan_domains {core u_core_clk_mux 6 cam u_cam_clk_mux 1 pix u_pix_clk_dft_mux 1}
+set scan_band_height 4.32
+set scan_out_buffer BUFx2_ASAP7_75t_R
