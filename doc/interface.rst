@@ -185,12 +185,12 @@ A camera row is 1,536 pixels, so 384 beats, and the row ends with ``cam_tlast``.
    * - beat before any ``tuser``
      - dropped (after a camera reset too)
 
-``cam_tready`` is 0 while the camera or the core domain is in reset and from the cycle before either reset takes effect, and while the ring has no room for the next row (the slot's old row is still needed). It never depends on ``cam_tvalid``. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler).
+``cam_tready`` is 0 while the camera or the core domain is in reset, and from the cycle before the camera reset takes effect. A core reset reaches the camera side two or three camera cycles late, and beats accepted in that window are discarded with the rest of the interrupted frame. ``cam_tready`` is also 0 while the ring has no room for the next row (the slot's old row is still needed). It never depends on ``cam_tvalid``. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler).
 
 Pose and control port
 ---------------------
 
-The port carries packets. Beat 0 of a packet is its header, bits 63:56 give its type, and ``pose_tlast`` marks its last beat. A packet of a known type and the right length takes effect when its last beat is accepted. Any other packet is dropped whole and sets flag ``PKT_ERR``.
+The port carries packets. Beat 0 of a packet is its header, bits 63:56 give its type, and ``pose_tlast`` marks its last beat. A HOMOGRAPHY or DEPTH packet of the right length takes effect when its last beat is accepted, and any other such packet is dropped whole and sets flag ``PKT_ERR``. A CONFIG packet acts beat by beat: each beat writes its register when it is accepted, and a beat with an unknown address, or a raster register written while enabled, is dropped alone with ``PKT_ERR``. A packet of unknown type is dropped whole with ``PKT_ERR``.
 
 .. list-table::
    :header-rows: 1
@@ -220,12 +220,12 @@ Ordering rules, which hold packets back with ``pose_tready`` rather than drop th
 - DEPTH packets come in region row order within a frame (0, 1, 2 and so on, up to ``ACTIVE_LINES``/16 - 1, then 0 for the next frame). A packet for the wrong row sets ``PKT_ERR``. Its header is accepted only when span bounding has moved past region row ``R - 2`` of the same frame (or into the next frame, for rows 0 and 1).
 - A frame's HOMOGRAPHY packet must arrive before that frame is bound and its DEPTH packets before span bounding reaches each region row. If one is late, span bounding waits for it and the spans that it then produces are late (the display shows fill).
 
-The source can simply send the stream ``H(0) D(0) D(1) ... D(last) H(1) D(0) ...`` and let ``pose_tready`` pace it. ``pose_tready`` is 0 in core reset and from the cycle before it takes effect.
+The source can simply send the stream ``H(0) D(0) D(1) ... D(last) H(1) D(0) ...`` and let ``pose_tready`` pace it. ``pose_tready`` is driven by a flop. It is 0 in core reset and from the cycle before it takes effect, and it is 0 for two cycles at each header while the block decides whether the packet's set or slot is free.
 
 Registers
 ---------
 
-Written by CONFIG beats. A write to an unknown address sets ``PKT_ERR`` and changes nothing.
+Written by CONFIG beats. A write to an unknown address sets ``PKT_ERR`` and changes nothing. Values are not range-checked: each field takes the low bits of the value, and a value outside the stated range gives an undefined raster or frame.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ Written by CONFIG beats. A write to an unknown address sets ``PKT_ERR`` and chan
      - 0
      - ``PERF`` event period in display words, 0 turns the events off
 
-``CAM_ROWS``, ``ACTIVE`` and ``TOTAL`` may be written only while ``ENABLE`` is 0. The rate select, ``ACTIVE``, ``TOTAL`` and ``FILL`` are copied into the pixel domain at the start of the next vertical blank (the first word time of line ``ACTIVE_LINES``), by a request and acknowledge handshake that each CONFIG write of them starts. Until then the display runs with the values it has. A core reset leaves the pixel copies alone, and a pixel reset returns them to their reset values.
+``CAM_ROWS``, ``ACTIVE`` and ``TOTAL`` may be written only while ``ENABLE`` is 0. The rate select, ``ACTIVE``, ``TOTAL`` and ``FILL`` are copied into the pixel domain by a request and acknowledge handshake that each CONFIG write of ``CONTROL``, ``ACTIVE``, ``TOTAL`` or ``FILL`` starts. The copy is made at the next word time at which the raster is in vertical blank: at the start of the next blank while a frame is active, or at once when the raster is already in blank. A copy that changes ``ACTIVE`` or ``TOTAL`` in the middle of a blank restarts the blank at its new first line. Until then the display runs with the values it has. A core reset leaves the pixel copies alone, and a pixel reset returns them to their reset values.
 
 Flags and interrupt
 -------------------
@@ -327,7 +327,7 @@ Writing ``RATE_B`` changes the pixel clock at the start of the next vertical bla
 Resets
 ------
 
-Each reset is synchronised into its own domain, asserted and released on its own clock, and every clock must run while its reset is asserted. A port never accepts a beat while the logic behind it is in reset.
+Each reset is synchronised into its own domain, asserted and released on its own clock, and every clock must run while its reset is asserted. ``rst_pix_n`` must be held low for at least 8 cycles of ``clk_pix_b`` (44 ns), because the pixel mux synchronises it on each of its inputs. A port never accepts a beat while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Each reset is synchronised into its own domain, asserted and released on its own
    * - camera
      - the row in progress is completed as bad, the frame counts as aborted (``CAM_ABORT``), and beats are dropped until the next ``cam_tuser``. ``cam_tready`` is 0 during the reset.
    * - pixel
-     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at line 0, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``RATE_B`` write.
+     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at the first line of vertical blank, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``RATE_B`` write.
 
 Where requests meet
 -------------------

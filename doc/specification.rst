@@ -196,7 +196,7 @@ The retirement pointer is the oldest row still held. It advances past a row of t
 Latency
 ~~~~~~~
 
-From the write of the final word of the head's last row to its first word in the display FIFO the pipeline has eleven stages: arrived count, release, slice address register, SRAM access, hub register, window, three interpolation stages, output register and FIFO write. A waiting span therefore enters the display FIFO at most 14 core cycles after its last row's final word is written, whenever the FIFO has room. An assertion in the RTL holds this.
+From the write of the final word of the head's last row to its first word in the display FIFO the pipeline has eleven stages: arrived count, release, slice address register, SRAM access, hub register, window, three interpolation stages, output register and FIFO write. A waiting span therefore enters the display FIFO at most 14 core cycles after its last row's final word is written, whenever the FIFO has room and the lanes have finished the span ahead of it. Assertions in the RTL hold this: the scheduler's from the final word to the first FIFO word, and the lanes' from release to the first FIFO word (11 cycles).
 
 Late spans
 ~~~~~~~~~~
