@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are in ps at the slow corner (SS) for func_120 unless the record says otherwise, hold is the worst of SS and FF, and area is the standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Result
+   * - `01 <01-first-placement/record.rst>`_
+     - detailed placement
+     - 124,166 (synthesis), 135,439 (placed)
+     - +49
+     - 0
+     - -6.6 (FF, no tree)
+     - not routed
+     - not routed
+     - 20,770
+     - size 2.5 times the estimate, mux pulse width short at 120 Hz
