@@ -184,7 +184,7 @@ The display publishes its line and frame tag to the core as one word, held stabl
 Release
 ~~~~~~~
 
-The bounds queue holds 32 spans. Each entry carries the span tag (frame tag of four bits, line, span index), ``first`` and ``last`` as absolute rows, ``w_c``, the homography set, and a fill-span bit. The release decision takes one cycle. The head is released when the arrived count has passed its ``last`` row and ``first`` is not below the retirement pointer. A head whose ``first`` was retired is clamped to the rows held and raises ``CLAMP``, and so is a span whose rows are more than 30 apart (``first`` is raised to ``last - 30``). A span of the display frame being shown whose line the display has already started (line at or below the published line) is dropped with ``LATE`` and never released.
+The bounds queue holds 32 spans. Each entry carries the span tag (frame tag of four bits, line, span index), ``first`` and ``last`` as absolute rows, ``w_c``, the homography set, and a fill-span bit. The release decision takes one cycle. The head is released when the arrived count has passed its ``last`` row and ``first`` is not below the retirement pointer. A head whose ``first`` was retired is clamped to the rows held and raises ``CLAMP``, and so is a span whose rows are more than 30 apart (``first`` is raised to ``last - 30``). A span of the display frame being shown whose line the display has already passed (line below the published line) is dropped with ``LATE`` and never released. Spans of the line being shown are still released, because the display FIFO holds only two spans and the later spans of a line can only enter it once the line has started. While ``ENABLE`` is 0 the scheduler drops ready heads without raising ``LATE``.
 
 A released span stays in flight until its last fetch has returned. The lanes compute the head's coordinates before release and wait at the fetch stage. The display FIFO grants credits for the words in flight and its almost-full flag stalls the lanes word by word, so release does not wait for room for a whole span.
 

@@ -90,7 +90,10 @@ module bilinear_lane #(
   logic [15:0] chroma_top;
   logic [15:0] chroma_bottom;
   logic        across_fill;
-  logic [7:0]  across_fv;
+  logic [7:0]  across_luma_fv;
+  logic [8:0]  across_luma_upper;
+  logic [7:0]  across_chroma_fv;
+  logic [8:0]  across_chroma_upper;
 
   always_ff @(posedge clk) begin
     luma_top <= 16'(sample_luma[0][0]) * (16'd256 - 16'(sample_fu)) + 16'(sample_luma[0][1]) * 16'(sample_fu);
@@ -98,10 +101,15 @@ module bilinear_lane #(
     chroma_top <= 16'(sample_chroma[0][0]) * (16'd256 - 16'(sample_fc)) + 16'(sample_chroma[0][1]) * 16'(sample_fc);
     chroma_bottom <= 16'(sample_chroma[1][0]) * (16'd256 - 16'(sample_fc)) + 16'(sample_chroma[1][1]) * 16'(sample_fc);
     across_fill <= sample_fill;
-    across_fv <= sample_fv;
+    across_luma_fv <= sample_fv;
+    across_luma_upper <= 9'd256 - 9'(sample_fv);
+    across_chroma_fv <= sample_fv;
+    across_chroma_upper <= 9'd256 - 9'(sample_fv);
   end
 
   // VERTICAL WEIGHTS
+  // The weights are registered ready and once for each channel, because the subtract and the
+  // fan-out to four multipliers missed the clock.
   logic [23:0] luma_upper;
   logic [23:0] luma_lower;
   logic [23:0] chroma_upper;
@@ -109,10 +117,10 @@ module bilinear_lane #(
   logic        weigh_fill;
 
   always_ff @(posedge clk) begin
-    luma_upper <= 24'(luma_top) * (24'd256 - 24'(across_fv));
-    luma_lower <= 24'(luma_bottom) * 24'(across_fv);
-    chroma_upper <= 24'(chroma_top) * (24'd256 - 24'(across_fv));
-    chroma_lower <= 24'(chroma_bottom) * 24'(across_fv);
+    luma_upper <= 24'(luma_top) * 24'(across_luma_upper);
+    luma_lower <= 24'(luma_bottom) * 24'(across_luma_fv);
+    chroma_upper <= 24'(chroma_top) * 24'(across_chroma_upper);
+    chroma_lower <= 24'(chroma_bottom) * 24'(across_chroma_fv);
     weigh_fill <= across_fill;
   end
 

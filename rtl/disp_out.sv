@@ -3,6 +3,7 @@ module disp_out (
     // PIXEL DOMAIN
     input  logic        clk_pix,
     input  logic        pix_rst,
+    input  logic        pix_rst_early,
     output logic [31:0] disp_tdata,
     output logic        disp_tvalid,
     output logic        disp_tlast,
@@ -19,6 +20,7 @@ module disp_out (
     // SHADOW SOURCE (core values held stable while a request is open)
     input  logic        shadow_req,
     input  logic        shadow_rate_b,
+    input  logic        shadow_rate_write,    // the rate is part of this copy
     input  logic [9:0]  shadow_active_words,  // ACTIVE_WIDTH / 2
     input  logic [10:0] shadow_active_lines,
     input  logic [10:0] shadow_total_words,   // TOTAL_WIDTH / 2
@@ -29,8 +31,10 @@ module disp_out (
     // CORE DOMAIN
     input  logic        clk_core,
     input  logic        core_rst,
+    input  logic        sched_late,
     output logic [10:0] disp_pos_line,
     output logic [3:0]  disp_pos_frame,
+    output logic [10:0] disp_pos_total_lines,
     output logic        disp_pos_valid,
     output logic        disp_pos_new,
     output logic        core_flush,
@@ -60,8 +64,9 @@ module disp_out (
     logic [4:0]  span_index;
     logic        line_end;
     logic        frame_end;
-    logic        vblank_start;
     logic        load;
+    logic        shadow_take;
+    logic        size_change;
 
     // SPANS
     logic        showing_q;
@@ -88,7 +93,13 @@ module disp_out (
     assign line_end     = x_q >= sh_total_words_q - 1'b1;
     assign frame_end    = line_end & (y_q >= sh_total_lines_q - 1'b1);
     assign load         = ~disp_tvalid | disp_tready;
-    assign vblank_start = load & (x_q == '0) & (y_q == sh_active_lines_q);
+
+    // SHADOW TAKE
+    // The copy is taken at any word time in vertical blank. A new size restarts the blank at the
+    // new first line, so the raster never runs on from a position that the new size lacks.
+    assign shadow_take = load & ~line_active & (shadow_req_pix != shadow_ack_q);
+    assign size_change = (shadow_active_words != sh_active_words_q) | (shadow_active_lines != sh_active_lines_q)
+                       | (shadow_total_words != sh_total_words_q) | (shadow_total_lines != sh_total_lines_q);
 
     // LATE TEST
     // A span is late once none of its word times is still to come. That is any span before the
@@ -116,11 +127,15 @@ module disp_out (
     assign fill_word = {sh_fill_q[23:16], sh_fill_q[7:0], sh_fill_q[15:8], sh_fill_q[7:0]};
 
     // RASTER AND SPAN STATE
+    // A pixel reset starts the raster at the first line of the reset size's vertical blank.
     always_ff @(posedge clk_pix) begin
         if (pix_rst) begin
             x_q     <= '0;
-            y_q     <= '0;
+            y_q     <= 11'd1920;
             frame_q <= '0;
+        end else if (shadow_take && size_change) begin
+            x_q <= '0;
+            y_q <= shadow_active_lines;
         end else if (load) begin
             if (line_end) begin
                 x_q <= '0;
@@ -147,8 +162,10 @@ module disp_out (
     end
 
     // STREAM OUTPUT
+    // The early reset stops the stream on the edge at which the domain reset rises, before the
+    // mux can hold the pixel clock for its switch back to the reset rate.
     always_ff @(posedge clk_pix) begin
-        if (pix_rst) begin
+        if (pix_rst || pix_rst_early) begin
             disp_tvalid <= 1'b0;
         end else if (load) begin
             disp_tvalid <= active;
@@ -158,6 +175,15 @@ module disp_out (
     always_ff @(posedge clk_pix) begin
         if (load && active) begin
             disp_tdata <= rd_word ? rd_data : fill_word;
+        end
+    end
+
+    // Side-band flags are reset with the valid so that no control output is unknown after reset.
+    always_ff @(posedge clk_pix) begin
+        if (pix_rst) begin
+            disp_tlast <= 1'b0;
+            disp_tuser <= 1'b0;
+        end else if (load && active) begin
             disp_tlast <= x_q == {1'b0, sh_active_words_q - 1'b1};
             disp_tuser <= (x_q == '0) & (y_q == '0);
         end
@@ -169,15 +195,13 @@ module disp_out (
     always_ff @(posedge clk_pix) begin
         if (pix_rst) begin
             shadow_ack_q      <= shadow_req_pix;
-            sh_rate_b_q       <= 1'b0;
             sh_active_words_q <= 10'd960;
             sh_active_lines_q <= 11'd1920;
             sh_total_words_q  <= 11'd1000;
             sh_total_lines_q  <= 11'd2000;
             sh_fill_q         <= 24'h808010;
-        end else if (vblank_start && shadow_req_pix != shadow_ack_q) begin
+        end else if (shadow_take) begin
             shadow_ack_q      <= shadow_req_pix;
-            sh_rate_b_q       <= shadow_rate_b;
             sh_active_words_q <= shadow_active_words;
             sh_active_lines_q <= shadow_active_lines;
             sh_total_words_q  <= shadow_total_words;
@@ -186,23 +210,39 @@ module disp_out (
         end
     end
 
+    always_ff @(posedge clk_pix) begin
+        if (pix_rst) begin
+            sh_rate_b_q <= 1'b0;
+        end else if (shadow_take && shadow_rate_write) begin
+            sh_rate_b_q <= shadow_rate_b;
+        end
+    end
+
     assign shadow_ack = shadow_ack_q;
     assign sel_b      = sh_rate_b_q;
 
-    // ALL LATE
+    // FRAME REPORT
+    // Each frame end sends whether a span was shown and whether one was discarded. The core adds
+    // the spans that the scheduler dropped, which never reach the display.
     logic shown_any_q;
     logic late_any_q;
-    logic all_late_toggle_q;
+    logic report_shown_q;
+    logic report_late_q;
+    logic report_toggle_q;
 
     always_ff @(posedge clk_pix) begin
         if (pix_rst) begin
-            shown_any_q       <= 1'b0;
-            late_any_q        <= 1'b0;
-            all_late_toggle_q <= 1'b0;
+            shown_any_q     <= 1'b0;
+            late_any_q      <= 1'b0;
+            report_shown_q  <= 1'b0;
+            report_late_q   <= 1'b0;
+            report_toggle_q <= 1'b0;
         end else if (load && frame_end) begin
-            shown_any_q       <= 1'b0;
-            late_any_q        <= 1'b0;
-            all_late_toggle_q <= all_late_toggle_q ^ (~shown_any_q & (late_any_q | rd_discard));
+            shown_any_q     <= 1'b0;
+            late_any_q      <= 1'b0;
+            report_shown_q  <= shown_any_q;
+            report_late_q   <= late_any_q | rd_discard;
+            report_toggle_q <= ~report_toggle_q;
         end else begin
             shown_any_q <= shown_any_q | show_start;
             late_any_q  <= late_any_q | rd_discard;
@@ -212,7 +252,7 @@ module disp_out (
     // RASTER PUBLISH
     logic        pos_req_q;
     logic        pos_ack_pix;
-    logic [14:0] pos_hold_q;                // frame tag and line
+    logic [25:0] pos_hold_q;                // total lines, frame tag and line
     logic        pos_ack_q;
 
     sync_2ff u_sync_pos_ack (
@@ -221,21 +261,28 @@ module disp_out (
         .q   (pos_ack_pix)
     );
 
+    // A word is sent only when the raster has moved to another line, so the core sees each line
+    // once and can act on its first sight of a line.
+    logic [25:0] pos_now;
+
+    assign pos_now = {sh_total_lines_q, frame_q, y_q};
+
     always_ff @(posedge clk_pix) begin
         if (pix_rst) begin
             pos_req_q  <= 1'b0;
-            pos_hold_q <= '0;
-        end else if (pos_req_q == pos_ack_pix) begin
+            pos_hold_q <= {11'd2000, 4'd0, 11'd1920};
+        end else if (pos_req_q == pos_ack_pix && pos_now != pos_hold_q) begin
             pos_req_q  <= ~pos_req_q;
-            pos_hold_q <= {frame_q, y_q};
+            pos_hold_q <= pos_now;
         end
     end
 
     // CORE SIDE
 
     logic pos_req_core;
-    logic all_late_core;
-    logic all_late_seen_q;
+    logic report_core;
+    logic report_seen_q;
+    logic sched_late_q;
 
     sync_2ff u_sync_pos_req (
         .clk (clk_core),
@@ -249,14 +296,14 @@ module disp_out (
         .q   (core_flush)
     );
 
-    sync_2ff u_sync_all_late (
+    sync_2ff u_sync_report (
         .clk (clk_core),
-        .d   (all_late_toggle_q),
-        .q   (all_late_core)
+        .d   (report_toggle_q),
+        .q   (report_core)
     );
 
-    // The published word is copied only after its request toggle has crossed, so line and tag
-    // always come from the same raster position.
+    // The published word is copied only after its request toggle has crossed, so line, tag and
+    // the raster's own line count always come from the same raster position.
     always_ff @(posedge clk_core) begin
         if (core_rst) begin
             pos_ack_q      <= 1'b0;
@@ -271,20 +318,27 @@ module disp_out (
 
     always_ff @(posedge clk_core) begin
         if (pos_req_core != pos_ack_q) begin
-            disp_pos_frame <= pos_hold_q[14:11];
-            disp_pos_line  <= pos_hold_q[10:0];
+            disp_pos_total_lines <= pos_hold_q[25:15];
+            disp_pos_frame       <= pos_hold_q[14:11];
+            disp_pos_line        <= pos_hold_q[10:0];
         end
     end
 
     // The toggle returns to 0 in a pixel reset, which the core must not count. core_flush always
-    // arrives first, because the toggle clears one pixel clock after the reset rises.
+    // arrives first, because the toggle clears one pixel clock after the reset rises. The report
+    // bits are read only once the toggle has crossed, and they hold until the next frame end.
     always_ff @(posedge clk_core) begin
         if (core_rst || core_flush) begin
-            all_late_seen_q <= all_late_core;
-            flag_all_late   <= 1'b0;
+            report_seen_q <= report_core;
+            sched_late_q  <= 1'b0;
+            flag_all_late <= 1'b0;
+        end else if (report_core != report_seen_q) begin
+            report_seen_q <= report_core;
+            sched_late_q  <= sched_late;
+            flag_all_late <= ~report_shown_q & (report_late_q | sched_late_q);
         end else begin
-            all_late_seen_q <= all_late_core;
-            flag_all_late   <= all_late_core != all_late_seen_q;
+            sched_late_q  <= sched_late_q | sched_late;
+            flag_all_late <= 1'b0;
         end
     end
 

@@ -89,6 +89,7 @@ module nevara_wrp #(
     logic cam_rst;
     logic cam_rst_early;
     logic pix_rst;
+    logic pix_rst_early;
 
     reset_sync u_core_rst (
         .clk       (clk_core_g),
@@ -104,13 +105,10 @@ module nevara_wrp #(
         .rst       (cam_rst)
     );
 
-    // The display port is a master and needs no early reset.
-    logic unused_pix_rst_early;
-
     reset_sync u_pix_rst (
         .clk       (clk_pix),
         .rst_n     (rst_pix_n),
-        .rst_early (unused_pix_rst_early),
+        .rst_early (pix_rst_early),
         .rst       (pix_rst)
     );
 
@@ -138,6 +136,7 @@ module nevara_wrp #(
     logic [2*2*9*32-1:0] hom_coef;
     logic [1:0]          hom_valid;
     logic [1:0]          hom_free;
+    logic [1:0]          hom_done;
     logic [2*32*16-1:0]  depth_wa;
     logic [2*32*16-1:0]  depth_wb;
     logic [1:0][6:0]     depth_row;
@@ -159,6 +158,7 @@ module nevara_wrp #(
     logic                shadow_req;
     logic                shadow_ack;
     logic                shadow_rate_b;
+    logic                shadow_rate_write;
     logic [9:0]          shadow_active_words;
     logic [10:0]         shadow_active_lines;
     logic [10:0]         shadow_total_words;
@@ -272,16 +272,19 @@ module nevara_wrp #(
     logic                fifo_rd_discard;
     logic [10:0]         disp_pos_line;
     logic [3:0]          disp_pos_frame;
+    logic [10:0]         disp_pos_total_lines;
     logic                disp_pos_valid;
     logic                disp_pos_new;
     logic                core_flush;
 
     // POSE AND CONTROL
 
-    // The rate and total width reach the pixel domain only through the shadow copy.
+    // The rate and the total size reach the pixel domain only through the shadow copy. Binding
+    // takes the line count that the display publishes with its position, so it always matches
+    // the raster that is running.
     logic unused_config;
 
-    assign unused_config = ^{cfg_rate_b, cfg_total_width};
+    assign unused_config = ^{cfg_rate_b, cfg_total_width, cfg_total_lines};
     assign flag_set      = {flag_perf, flag_bound, flag_all_late, flag_late, flag_clamp,
                        flag_cam_abort, flag_cam_long, flag_cam_short, 1'b0};
 
@@ -315,6 +318,7 @@ module nevara_wrp #(
         .shadow_req          (shadow_req),
         .shadow_ack          (shadow_ack),
         .shadow_rate_b       (shadow_rate_b),
+        .shadow_rate_write   (shadow_rate_write),
         .shadow_active_words (shadow_active_words),
         .shadow_active_lines (shadow_active_lines),
         .shadow_total_words  (shadow_total_words),
@@ -408,10 +412,10 @@ module nevara_wrp #(
         .cfg_cam_rows     (cfg_cam_rows),
         .cfg_active_width (cfg_active_width),
         .cfg_active_lines (cfg_active_lines),
-        .cfg_total_lines  (cfg_total_lines),
+        .cfg_total_lines  (disp_pos_total_lines),
         .hom_coef         (hom_coef),
         .hom_valid        (hom_valid),
-        .hom_free         (hom_free),
+        .hom_free         (hom_done),
         .depth_wa         (depth_wa),
         .depth_wb         (depth_wb),
         .depth_row        (depth_row),
@@ -440,10 +444,15 @@ module nevara_wrp #(
         .set_busy         (set_busy)
     );
 
+    // A set is written only while no span of it is queued, in flight or being set up, even
+    // after a disable has made it invalid.
+    assign hom_free = hom_done & ~set_busy;
+
     span_sched u_span_sched (
         .clk              (clk_core_g),
         .rst              (core_rst),
         .core_flush       (core_flush),
+        .cfg_enable       (cfg_enable),
         .cfg_perf_words   (cfg_perf_words),
         .bq_push          (bq_push),
         .bq_tag           (bq_tag),
@@ -486,45 +495,117 @@ module nevara_wrp #(
     );
 
     // LANES
+    // One setup unit blends the coefficients and steps the span for every lane, so the lanes
+    // share its handshake and coordinate FIFO control. Lane control takes one copy per lane.
+    logic                setup_ready;
+    logic                setup_drop;
+    logic                setup_pend_gen;
+    logic                setup_valid;
+    logic                setup_first;
+    logic                setup_gen;
+    logic                sp_advance;
+    logic                sp_start;
+    logic                sp_num_start;
+    logic signed [47:0]  sp_d_start;
+    logic signed [47:0]  sp_nu_start;
+    logic signed [47:0]  sp_nv_start;
+    logic signed [33:0]  sp_a_d;
+    logic signed [33:0]  sp_a_x;
+    logic signed [33:0]  sp_a_y;
+    logic signed [33:0]  sp_d_step;
+    logic signed [33:0]  sp_nu_step;
+    logic signed [33:0]  sp_nv_step;
+    logic [10:0]         sp_first;
+    logic [10:0]         sp_last;
+    logic [4:0]          sp_base;
+    logic                sp_fifo_write;
+    logic                sp_fifo_wr_ptr;
+    logic                sp_fifo_rd_ptr;
+
+    span_setup u_span_setup (
+        .clk            (clk_core_g),
+        .rst            (core_rst),
+        .flush          (core_flush),
+        .head_valid     (head_valid),
+        .head_tag       (head_tag),
+        .head_base      (head_base[4:0]),
+        .head_first     (head_first),
+        .head_last      (head_last),
+        .head_wc        (head_wc),
+        .head_set       (head_set),
+        .head_fill      (head_fill),
+        .span_release   (head_release),
+        .hom_coef       (hom_coef),
+        .cg_ready       (setup_ready),
+        .cg_drop        (setup_drop),
+        .cg_pend_gen    (setup_pend_gen),
+        .cf_valid       (setup_valid),
+        .cf_first       (setup_first),
+        .cf_gen         (setup_gen),
+        .cf_pop         (cf_pop),
+        .sp_advance     (sp_advance),
+        .sp_start       (sp_start),
+        .sp_num_start   (sp_num_start),
+        .sp_d_start     (sp_d_start),
+        .sp_nu_start    (sp_nu_start),
+        .sp_nv_start    (sp_nv_start),
+        .sp_a_d         (sp_a_d),
+        .sp_a_x         (sp_a_x),
+        .sp_a_y         (sp_a_y),
+        .sp_d_step      (sp_d_step),
+        .sp_nu_step     (sp_nu_step),
+        .sp_nv_step     (sp_nv_step),
+        .sp_first       (sp_first),
+        .sp_last        (sp_last),
+        .sp_base        (sp_base),
+        .sp_fifo_write  (sp_fifo_write),
+        .sp_fifo_wr_ptr (sp_fifo_wr_ptr),
+        .sp_fifo_rd_ptr (sp_fifo_rd_ptr)
+    );
+
+    assign cg_ready    = {LANES{setup_ready}};
+    assign cg_drop     = {LANES{setup_drop}};
+    assign cg_pend_gen = {LANES{setup_pend_gen}};
+    assign cf_valid    = {LANES{setup_valid}};
+    assign cf_first    = {LANES{setup_first}};
+    assign cf_gen      = {LANES{setup_gen}};
 
     for (genvar k = 0; k < LANES; k++) begin : g_lane
         coord_gen #(
-            .LANE  (k),
-            .LANES (LANES)
+            .LANE (k)
         ) u_coord_gen (
-            .clk          (clk_core_g),
-            .rst          (core_rst),
-            .flush        (core_flush),
-            .head_valid   (head_valid),
-            .head_tag     (head_tag),
-            .head_base    (head_base[4:0]),
-            .head_first   (head_first),
-            .head_last    (head_last),
-            .head_wc      (head_wc),
-            .head_set     (head_set),
-            .head_fill    (head_fill),
-            .span_release (head_release),
-            .hom_coef     (hom_coef),
-            .cfg_cam_rows (cfg_cam_rows),
-            .cg_ready     (cg_ready[k]),
-            .cg_drop      (cg_drop[k]),
-            .cg_pend_gen  (cg_pend_gen[k]),
-            .cf_valid     (cf_valid[k]),
-            .cf_first     (cf_first[k]),
-            .cf_gen       (cf_gen[k]),
-            .cf_inside    (cf_inside[k]),
-            .cf_row1      (cf_row1[k*11 +: 11]),
-            .cf_slot0     (cf_slot0[k*5 +: 5]),
-            .cf_slot1     (cf_slot1[k*5 +: 5]),
-            .cf_word_lo   (cf_word_lo[k*7 +: 7]),
-            .cf_word_hi   (cf_word_hi[k*7 +: 7]),
-            .cf_place_lo  (cf_place_lo[k*7 +: 7]),
-            .cf_place_hi  (cf_place_hi[k*7 +: 7]),
-            .cf_col       (cf_col[k*20 +: 20]),
-            .cf_fu        (cf_fu[k*8 +: 8]),
-            .cf_fv        (cf_fv[k*8 +: 8]),
-            .cf_fc        (cf_fc[k*8 +: 8]),
-            .cf_pop       (cf_pop)
+            .clk            (clk_core_g),
+            .sp_advance     (sp_advance),
+            .sp_start       (sp_start),
+            .sp_num_start   (sp_num_start),
+            .sp_d_start     (sp_d_start),
+            .sp_nu_start    (sp_nu_start),
+            .sp_nv_start    (sp_nv_start),
+            .sp_a_d         (sp_a_d),
+            .sp_a_x         (sp_a_x),
+            .sp_a_y         (sp_a_y),
+            .sp_d_step      (sp_d_step),
+            .sp_nu_step     (sp_nu_step),
+            .sp_nv_step     (sp_nv_step),
+            .sp_first       (sp_first),
+            .sp_last        (sp_last),
+            .sp_base        (sp_base),
+            .sp_fifo_write  (sp_fifo_write),
+            .sp_fifo_wr_ptr (sp_fifo_wr_ptr),
+            .sp_fifo_rd_ptr (sp_fifo_rd_ptr),
+            .cfg_cam_rows   (cfg_cam_rows),
+            .cf_inside      (cf_inside[k]),
+            .cf_row1        (cf_row1[k*11 +: 11]),
+            .cf_slot0       (cf_slot0[k*5 +: 5]),
+            .cf_slot1       (cf_slot1[k*5 +: 5]),
+            .cf_word_lo     (cf_word_lo[k*7 +: 7]),
+            .cf_word_hi     (cf_word_hi[k*7 +: 7]),
+            .cf_place_lo    (cf_place_lo[k*7 +: 7]),
+            .cf_place_hi    (cf_place_hi[k*7 +: 7]),
+            .cf_col         (cf_col[k*20 +: 20]),
+            .cf_fu          (cf_fu[k*8 +: 8]),
+            .cf_fv          (cf_fv[k*8 +: 8]),
+            .cf_fc          (cf_fc[k*8 +: 8])
         );
 
         bilinear_lane #(
@@ -634,36 +715,40 @@ module nevara_wrp #(
     );
 
     disp_out u_disp_out (
-        .clk_pix             (clk_pix),
-        .pix_rst             (pix_rst),
-        .disp_tdata          (disp_tdata),
-        .disp_tvalid         (disp_tvalid),
-        .disp_tlast          (disp_tlast),
-        .disp_tuser          (disp_tuser),
-        .disp_tready         (disp_tready),
-        .head_valid          (fifo_head_valid),
-        .head_tag            (fifo_head_tag),
-        .head_complete       (fifo_head_complete),
-        .rd_data             (fifo_rd_data),
-        .rd_word             (fifo_rd_word),
-        .rd_discard          (fifo_rd_discard),
-        .sel_b               (pix_sel_b),
-        .shadow_req          (shadow_req),
-        .shadow_rate_b       (shadow_rate_b),
-        .shadow_active_words (shadow_active_words),
-        .shadow_active_lines (shadow_active_lines),
-        .shadow_total_words  (shadow_total_words),
-        .shadow_total_lines  (shadow_total_lines),
-        .shadow_fill         (shadow_fill),
-        .shadow_ack          (shadow_ack),
-        .clk_core            (clk_core_g),
-        .core_rst            (core_rst),
-        .disp_pos_line       (disp_pos_line),
-        .disp_pos_frame      (disp_pos_frame),
-        .disp_pos_valid      (disp_pos_valid),
-        .disp_pos_new        (disp_pos_new),
-        .core_flush          (core_flush),
-        .flag_all_late       (flag_all_late)
+        .clk_pix              (clk_pix),
+        .pix_rst              (pix_rst),
+        .pix_rst_early        (pix_rst_early),
+        .disp_tdata           (disp_tdata),
+        .disp_tvalid          (disp_tvalid),
+        .disp_tlast           (disp_tlast),
+        .disp_tuser           (disp_tuser),
+        .disp_tready          (disp_tready),
+        .head_valid           (fifo_head_valid),
+        .head_tag             (fifo_head_tag),
+        .head_complete        (fifo_head_complete),
+        .rd_data              (fifo_rd_data),
+        .rd_word              (fifo_rd_word),
+        .rd_discard           (fifo_rd_discard),
+        .sel_b                (pix_sel_b),
+        .shadow_req           (shadow_req),
+        .shadow_rate_b        (shadow_rate_b),
+        .shadow_rate_write    (shadow_rate_write),
+        .shadow_active_words  (shadow_active_words),
+        .shadow_active_lines  (shadow_active_lines),
+        .shadow_total_words   (shadow_total_words),
+        .shadow_total_lines   (shadow_total_lines),
+        .shadow_fill          (shadow_fill),
+        .shadow_ack           (shadow_ack),
+        .clk_core             (clk_core_g),
+        .core_rst             (core_rst),
+        .sched_late           (flag_late),
+        .disp_pos_line        (disp_pos_line),
+        .disp_pos_frame       (disp_pos_frame),
+        .disp_pos_total_lines (disp_pos_total_lines),
+        .disp_pos_valid       (disp_pos_valid),
+        .disp_pos_new         (disp_pos_new),
+        .core_flush           (core_flush),
+        .flag_all_late        (flag_all_late)
     );
 
 endmodule

@@ -38,7 +38,7 @@ module pix_clk_mux (
     // for at least eight clk_pix_b cycles.
     logic [2:0] hold_b_q;
     logic       block_b;
-    logic [2:0] delay_a_q;
+    logic [4:0] delay_a_q;
     logic       force_a;
 
     always_ff @(posedge clk_b) begin
@@ -51,15 +51,13 @@ module pix_clk_mux (
 
     assign block_b = rst_b | (hold_b_q != 3'd0);
 
+    // The delay is a shift of the reset itself rather than a counter, so it settles from an
+    // unknown power-up state while the reset is held.
     always_ff @(posedge clk_a) begin
-        if (!rst_a) begin
-            delay_a_q <= 3'd0;
-        end else if (delay_a_q != 3'd5) begin
-            delay_a_q <= delay_a_q + 1'b1;
-        end
+        delay_a_q <= {delay_a_q[3:0], rst_a};
     end
 
-    assign force_a = rst_a & (delay_a_q == 3'd5);
+    assign force_a = rst_a & delay_a_q[4];
 
     // ENABLES
     // Each enable changes on the falling edge of its own clock and only once the other enable is

@@ -39,6 +39,7 @@ module pose_rx (
     output logic                 shadow_req,
     input  logic                 shadow_ack,   // from the pixel domain
     output logic                 shadow_rate_b,
+    output logic                 shadow_rate_write,  // the copy carries a CONTROL write
     output logic [9:0]           shadow_active_words,
     output logic [10:0]          shadow_active_lines,
     output logic [10:0]          shadow_total_words,
@@ -96,6 +97,7 @@ module pose_rx (
     logic          hom_next_q;             // set that the next HOMOGRAPHY must name
     logic          depth_slot_q;           // slot that the next DEPTH fills
     logic [6:0]    depth_row_next_q;
+    logic          disable_write;
     logic [6:0]    region_rows;
     logic [4:0]    spans;
 
@@ -234,6 +236,10 @@ module pose_rx (
                 hom_valid[header_set_q] <= 1'b1;
                 hom_next_q              <= ~hom_next_q;
             end
+            if (disable_write) begin
+                hom_valid  <= '0;
+                hom_next_q <= 1'b0;
+            end
         end
     end
 
@@ -270,6 +276,10 @@ module pose_rx (
                 depth_row[depth_slot_q]   <= depth_row_next_q;
                 depth_slot_q              <= ~depth_slot_q;
                 depth_row_next_q          <= (depth_row_next_q + 1'b1 == region_rows) ? '0 : depth_row_next_q + 1'b1;
+            end
+            if (disable_write) begin
+                depth_valid      <= '0;
+                depth_row_next_q <= '0;
             end
         end
     end
@@ -308,6 +318,10 @@ module pose_rx (
 
     assign write_control  = write_ok & (config_addr_q == ADDR_CONTROL);
     assign write_shadowed = write_control | (write_ok & ((config_addr_q == ADDR_ACTIVE) | (config_addr_q == ADDR_TOTAL) | (config_addr_q == ADDR_FILL)));
+
+    // Display frames are counted again from the next enable, so a disable forgets the sets and
+    // slots already sent and the order that the next packets must follow.
+    assign disable_write  = write_control & ~config_value_q[0] & cfg_enable;
     assign flag_clear     = (write_ok && config_addr_q == ADDR_FLAG_CLEAR) ? config_value_q[7:0] : '0;
 
     // REGISTERS
@@ -380,9 +394,11 @@ module pose_rx (
 
     // SHADOW SOURCE
     // The copy seen by the pixel domain changes only while no request is open. Writes that come
-    // meanwhile are collected and sent together once the acknowledge is back.
+    // meanwhile are collected and sent together once the acknowledge is back. The rate goes with
+    // a copy only after a CONTROL write, so a core reset followed by size writes keeps the rate.
     logic shadow_ack_core;
     logic shadow_dirty_q;
+    logic rate_dirty_q;
     logic shadow_send;
 
     sync_2ff u_sync_shadow_ack (
@@ -391,15 +407,26 @@ module pose_rx (
         .q   (shadow_ack_core)
     );
 
-    assign shadow_send = shadow_dirty_q & (shadow_req == shadow_ack_core);
+    // Writes of one CONFIG packet go out as one copy, so the display never takes a new ACTIVE
+    // with the old TOTAL of the same packet.
+    logic config_open;
+
+    assign config_open = ((state_q == P_BODY) & (kind_q == K_CONFIG)) | config_valid_q;
+    assign shadow_send = shadow_dirty_q & (shadow_req == shadow_ack_core) & ~config_open;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            shadow_req     <= 1'b0;
-            shadow_dirty_q <= 1'b0;
+            shadow_req        <= 1'b0;
+            shadow_dirty_q    <= 1'b0;
+            rate_dirty_q      <= 1'b0;
+            shadow_rate_write <= 1'b0;
         end else begin
             shadow_req     <= shadow_req ^ shadow_send;
             shadow_dirty_q <= (shadow_dirty_q & ~shadow_send) | write_shadowed;
+            rate_dirty_q   <= (rate_dirty_q & ~shadow_send) | write_control;
+            if (shadow_send) begin
+                shadow_rate_write <= rate_dirty_q;
+            end
         end
     end
 

@@ -370,10 +370,11 @@ module span_bounds (
 
   // ==========================================================================
   // ARITHMETIC ENGINE
-  // One 48x9 multiplier and one accumulator run a fixed program of 64 steps:
+  // One 34x9 multiplier and one accumulator run a fixed program of 64 steps:
   // for each weight the blended D and N_v coefficients, D and N_v at both
-  // ends, then N_v times the reciprocal for each of the four points. The
-  // reciprocals come from a radix-4 divider that runs beside the program.
+  // ends, then the normalised n_v times the reciprocal for each of the four
+  // points. The reciprocals come from a radix-4 divider that runs beside the
+  // program.
   // ==========================================================================
 
   // PROGRAM COUNTER
@@ -453,7 +454,7 @@ module span_bounds (
   assign weight = sel_weight ? job_wb : job_wa;
 
   logic [24:0] r_word [4];
-  logic [47:0] n_value [4];
+  logic signed [25:0] n_value [4];
 
   always_comb begin
     coef_k = 4'd0;
@@ -549,8 +550,8 @@ module span_bounds (
   logic [31:0] coef_far;
   logic [31:0] coef_near;
   logic [32:0] coef_diff;
-  logic [47:0] a_next;
-  logic [47:0] init_next;
+  logic [33:0] a_next;
+  logic [45:0] init_next;
   logic [5:0] far_index;
   logic [5:0] near_index;
   assign far_index = (set_sel ? 6'd18 : 6'd0) + {2'd0, coef_k};
@@ -561,15 +562,15 @@ module span_bounds (
 
   always_comb begin
     case (a_src)
-      A_DIFF: a_next = {{15{coef_diff[32]}}, coef_diff};
-      A_RA: a_next = {{14{reg_a[33]}}, reg_a};
-      A_RB: a_next = {{14{reg_b[33]}}, reg_b};
-      default: a_next = n_value[point];
+      A_DIFF: a_next = {coef_diff[32], coef_diff};
+      A_RA: a_next = reg_a;
+      A_RB: a_next = reg_b;
+      default: a_next = {{8{n_value[point][25]}}, n_value[point]};
     endcase
     case (init_src)
-      2'd0: init_next = {{8{coef_far[31]}}, coef_far, 8'd0};
-      2'd1: init_next = {{8{reg_c[33]}}, reg_c, 6'd0};
-      2'd2: init_next = {{2{reg_c[33]}}, reg_c, 12'd0};
+      2'd0: init_next = {{6{coef_far[31]}}, coef_far, 8'd0};
+      2'd1: init_next = {{6{reg_c[33]}}, reg_c, 6'd0};
+      2'd2: init_next = {reg_c, 12'd0};
       default: init_next = '0;
     endcase
   end
@@ -600,10 +601,10 @@ module span_bounds (
   end
 
   // STAGE 1 OPERANDS
-  logic signed [47:0] a_q;
+  logic signed [33:0] a_q;
   logic signed [8:0]  b_q;
-  logic [47:0] init1;
-  logic [47:0] init2;
+  logic [45:0] init1;
+  logic [45:0] init2;
   logic        sp1;
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -620,7 +621,7 @@ module span_bounds (
   end
 
   // STAGE 2 PRODUCT
-  logic signed [56:0] product;
+  logic signed [42:0] product;
   always_ff @(posedge clk) begin
     if (v1) begin
       product <= a_q * b_q;
@@ -635,29 +636,31 @@ module span_bounds (
   end
 
   // STAGE 3 ACCUMULATE
-  logic [72:0] acc;
-  logic [72:0] acc_base;
-  logic [72:0] acc_term;
-  logic [72:0] acc_next;
+  // Carries out of bit 49 are dropped. Every saved result fits 50 signed bits.
+  logic [49:0] acc;
+  logic [49:0] acc_base;
+  logic [49:0] acc_term;
+  logic [49:0] acc_next;
   always_comb begin
     if (ld2) begin
-      acc_base = {{25{init2[47]}}, init2};
+      acc_base = {{4{init2[45]}}, init2};
     end else if (sa2) begin
-      acc_base = {acc[64:0], 8'd0};
+      acc_base = {acc[41:0], 8'd0};
     end else begin
       acc_base = acc;
     end
     if (sp2) begin
-      acc_term = {{8{product[56]}}, product, 8'd0};
+      acc_term = {product[41:0], 8'd0};
     end else begin
-      acc_term = {{16{product[56]}}, product};
+      acc_term = {{7{product[42]}}, product};
     end
   end
   assign acc_next = acc_base + acc_term;
 
-  logic        d_pend;
-  logic [47:0] d_value;
-  logic [1:0]  d_point;
+  logic        pt_pend;
+  logic        pt_numerator;       // N_v rather than D
+  logic [47:0] pt_value;
+  logic [1:0]  pt_point;
   logic        vi_pend;
   logic [1:0]  vi_point;
 
@@ -674,60 +677,79 @@ module span_bounds (
     if (v2 && save2 == SV_B) begin
       reg_b <= acc_next[49:16];
     end
-    if (v2 && save2 == SV_POINT && kind2) begin
-      n_value[point2] <= acc_next[47:0];
-    end
-    if (v2 && save2 == SV_POINT && !kind2) begin
-      d_value <= acc_next[47:0];
-      d_point <= point2;
+    if (v2 && save2 == SV_POINT) begin
+      pt_value <= acc_next[47:0];
+      pt_point <= point2;
+      pt_numerator <= kind2;
     end
     vi_point <= point2;
   end
 
   always_ff @(posedge clk) begin
     if (rst || abandon || job_start) begin
-      d_pend <= 1'b0;
+      pt_pend <= 1'b0;
       vi_pend <= 1'b0;
     end else begin
-      d_pend <= v2 && save2 == SV_POINT && !kind2;
+      pt_pend <= v2 && save2 == SV_POINT;
       vi_pend <= v2 && save2 == SV_VI;
     end
   end
 
   // NORMALIZE
-  // m = D >> (p - 23) or D << (23 - p) are both (D << 23) >> p.
-  logic [5:0]  lead;
-  logic        d_positive;
-  logic [23:0] d_norm;
-  always_comb begin
-    lead = '0;
-    for (int i = 0; i < 48; i++) begin
-      if (d_value[i]) begin
-        lead = 6'(i);
-      end
-    end
-  end
-  assign d_positive = !d_value[47] && (|d_value);
-  assign d_norm = 24'({d_value, 23'd0} >> lead);
-
+  // D and N_v share one shifter for (value << 23) >> p. D sets p from its own
+  // leading one, and N_v of the same point arrives 24 steps later and uses it.
   logic [23:0] m_value [4];
   logic [5:0]  p_value [4];
   logic [3:0]  m_valid;
   logic [3:0]  positive;
 
-  always_ff @(posedge clk) begin
-    if (rst || abandon || job_start) begin
-      m_valid <= '0;
-    end else if (d_pend) begin
-      m_valid[d_point] <= 1'b1;
+  logic [5:0]  lead;
+  logic [5:0]  point_lead;
+  logic [5:0]  norm_shift;
+  logic [23:0] norm_value;
+  logic        d_positive;
+  logic signed [25:0] n_clamped;
+  always_comb begin
+    lead = '0;
+    for (int i = 0; i < 48; i++) begin
+      if (pt_value[i]) begin
+        lead = 6'(i);
+      end
+    end
+  end
+  assign point_lead = p_value[pt_point];
+  assign norm_shift = pt_numerator ? point_lead : lead;
+  assign norm_value = 24'({pt_value, 23'd0} >> norm_shift);
+  assign d_positive = !pt_value[47] && (|pt_value);
+
+  // Clamp from the sign and the leading one alone. A numerator whose leading
+  // one lies above p scales to at least 2^24, and a negative one to at most -1.
+  always_comb begin
+    if (pt_value[47]) begin
+      n_clamped = -26'sd1;
+    end else if (lead > point_lead) begin
+      n_clamped = 26'sd16777216;
+    end else begin
+      n_clamped = $signed({2'b00, norm_value});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_pend) begin
-      m_value[d_point] <= d_norm;
-      p_value[d_point] <= lead;
-      positive[d_point] <= d_positive;
+    if (rst || abandon || job_start) begin
+      m_valid <= '0;
+    end else if (pt_pend && !pt_numerator) begin
+      m_valid[pt_point] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pt_pend && !pt_numerator) begin
+      m_value[pt_point] <= norm_value;
+      p_value[pt_point] <= lead;
+      positive[pt_point] <= d_positive;
+    end
+    if (pt_pend && pt_numerator) begin
+      n_value[pt_point] <= n_clamped;
     end
   end
 
@@ -800,19 +822,15 @@ module span_bounds (
   end
 
   // SOURCE ROW OF EACH POINT
-  // v_i = (N_v * r) >>> (p + 12), held to -1 below the frame and 2048 above.
-  logic [6:0]  vi_shift;
-  logic [72:0] vi_full;
+  // v_i = (n_v * r) >>> 35, held to -1 below the frame and 2048 above.
   logic signed [12:0] vi_sat;
-  assign vi_shift = {1'b0, p_value[vi_point]} + 7'd12;
-  assign vi_full = $signed(acc) >>> vi_shift;
   always_comb begin
-    if (vi_full[72]) begin
+    if (acc[49]) begin
       vi_sat = -13'sd1;
-    end else if (|vi_full[71:11]) begin
+    end else if (|acc[48:46]) begin
       vi_sat = 13'sd2048;
     end else begin
-      vi_sat = $signed({2'b00, vi_full[10:0]});
+      vi_sat = $signed({2'b00, acc[45:35]});
     end
   end
 

@@ -3,6 +3,7 @@ module span_sched (
   input  logic         clk,
   input  logic         rst,
   input  logic         core_flush,
+  input  logic         cfg_enable,
   input  logic [15:0]  cfg_perf_words,
 
   // BOUNDS QUEUE
@@ -111,6 +112,7 @@ module span_sched (
   logic arrived_ok;
   logic release_now;
   logic drop_now;
+  logic late_now;
   logic pop;
   logic load;
   logic clamp_now;
@@ -119,9 +121,11 @@ module span_sched (
   assign c_ret = !h_fill && older(h_first_abs, retire_ptr);
   assign arrived_ok = older(h_last_abs, arrived_abs)
                     || (bad_en_q && !older(arrived_abs, bad_abs_q));
-  assign release_now = (h_state == H_READY) && !core_flush && !c_ret && !late_q
+  // While disabled every head is dropped, without LATE, so nothing more reaches the display.
+  assign release_now = (h_state == H_READY) && !core_flush && !late_q && cfg_enable
                      && lanes_ready && !fl_full && (h_fill || arrived_ok);
-  assign drop_now = (h_state == H_READY) && !core_flush && late_q;
+  assign late_now = (h_state == H_READY) && !core_flush && late_q;
+  assign drop_now = late_now || ((h_state == H_READY) && !core_flush && !cfg_enable);
   assign pop = release_now || drop_now;
   assign load = (h_state == H_EMPTY) && !core_flush && (q_count != 6'd0);
   assign clamp_now = (h_state == H_CHECK) && !core_flush && (c_wide || c_ret);
@@ -197,8 +201,6 @@ module span_sched (
         default: begin
           if (pop) begin
             h_state <= H_EMPTY;
-          end else if (c_ret) begin
-            h_state <= H_CHECK;
           end
         end
       endcase
@@ -206,8 +208,9 @@ module span_sched (
   end
 
   // HEAD FIELDS
-  // The fields stay unchanged through the release pulse, so the lanes can take
-  // them in that cycle.
+  // The entry is popped in the decision cycle, but the fields change only on
+  // the next load, one cycle later, so the lanes still see them with the
+  // release pulse.
   always_ff @(posedge clk) begin
     if (load) begin
       h_tag <= q_tag[q_rd];
@@ -237,12 +240,16 @@ module span_sched (
   // HEAD TERMS
   // Registered from the head every cycle. The head spends a settle cycle after
   // each change, so these are current before they are used.
+  //
+  // A span is late only once the display has left its line. The display FIFO
+  // holds two spans, so the later spans of a line are always released after
+  // the line has started, and the display discards one that misses its place.
   logic [3:0] frame_diff;
   logic late;
   assign frame_diff = disp_pos_frame - h_tag[19:16];
   assign late = disp_pos_valid
              && ((frame_diff != 4'd0 && !frame_diff[3])
-                 || (frame_diff == 4'd0 && h_tag[15:5] <= disp_pos_line));
+                 || (frame_diff == 4'd0 && h_tag[15:5] < disp_pos_line));
 
   always_ff @(posedge clk) begin
     h_lim30 <= h_last_abs - 16'd30;
@@ -262,7 +269,7 @@ module span_sched (
     end else begin
       head_release <= release_now;
       flag_clamp <= clamp_now;
-      flag_late <= drop_now;
+      flag_late <= late_now;
     end
   end
 
@@ -333,7 +340,12 @@ module span_sched (
   assign set_busy[1] = |(q_valid & q_set) || |(fl_valid & fl_set);
 
   // HEAD OUTPUTS
-  assign head_valid = head_loaded;
+  // The lanes see a head only once it is checked and clamped, and until its
+  // release pulse, so its fields never change under one tag. A head that is
+  // about to be dropped is not shown. The lanes tell their pending span from
+  // the one still streaming by a single generation bit, and two heads taken
+  // and dropped while one span streams would make the second drop kill it.
+  assign head_valid = (h_state == H_READY && !late_q && cfg_enable) || head_release;
   assign head_tag = h_tag;
   assign head_base = h_base;
   assign head_first = h_first_rel;
@@ -372,7 +384,7 @@ module span_sched (
   logic latency_armed;
   logic [3:0] latency_count;
   logic first_word;
-  assign wait_last = (h_state == H_READY) && !core_flush && !c_ret && !late_q && lanes_ready
+  assign wait_last = (h_state == H_READY) && !core_flush && !late_q && cfg_enable && lanes_ready
                   && !fl_full && !h_fill && !arrived_ok;
   assign first_word = fifo_wr_valid && fifo_wr_first;
 
@@ -395,6 +407,12 @@ module span_sched (
       end
     end
   end
+
+  // A checked head is never passed by the retirement pointer: the escape stops
+  // one row below its first row, and a binding comes only after every head of
+  // the previous frame has been dropped as late.
+  head_rows_held : assert property (@(posedge clk) disable iff (rst || core_flush)
+    !(h_state == H_READY && c_ret && !late_q));
 
   release_latency : assert property (@(posedge clk) disable iff (rst || core_flush)
     !(latency_armed && latency_count == 4'd13 && !first_word && fifo_credit_ok));
