@@ -89,4 +89,36 @@ floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB)
 place-report: $(PLACE_DIR)/summary.txt
 picture: $(PLACE_DIR)/placed.png
-layout: place-report picture check-floorplan
+layout: place-report picture check-floorplan pulse-width
+
+include scripts/checks.mk
+include tools/checks.mk
+
+# MODEL AND CASES
+.PHONY: model-test cases model
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+model:
+	$(MAKE) -f model/murphi/model.mk
+
+# SIGN-OFF
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function early signoff
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+early: $(PLACE_ODB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(TOP).place.def --out $(BUILD)/signoff/early
+
+# LANDING CHECK
+# The README's test command: model self-checks, the function checks, the flow through placement
+# with the floorplan check, equivalence of the placed netlist and the early constraint check.
+.PHONY: check
+check: model-test function place-report check-floorplan pulse-width eqcheck-place early

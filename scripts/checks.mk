@@ -1,0 +1,72 @@
+# PROJECT CHECKS
+# Include this file after tools/tools.mk, which sets BUILD, TOP and PNR_RUN, and before
+# tools/checks.mk, which holds the simulation rules and reads the variables below.
+CHECKS_DIR ?= $(BUILD)/checks
+
+# PULSE WIDTH AT THE PIXEL MUX
+# Give PULSE_SPEF to time a routed DEF with extracted parasitics.
+PULSE_DEF ?= $(BUILD)/place/$(TOP).place.def
+PULSE_SPEF ?=
+PULSE_MODES ?= func_120 func_90
+PULSE_CORNERS ?= ss ff
+PULSE_DIR ?= $(CHECKS_DIR)/pulse_width
+
+.PHONY: pulse-width
+pulse-width: $(PULSE_DEF) scripts/pulse_width.tcl
+	mkdir -p $(PULSE_DIR)
+	@status=0; \
+	for mode in $(PULSE_MODES); do \
+	    for corner in $(PULSE_CORNERS); do \
+	        log=$(PULSE_DIR)/$${mode}_$$corner.log; \
+	        FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
+	        PULSE_DEF=$(PULSE_DEF) PULSE_SPEF=$(PULSE_SPEF) \
+	        $(PNR_RUN) scripts/pulse_width.tcl > $$log 2>&1 || status=1; \
+	        rows=$$(grep -c "^PULSE $$mode " $$log); \
+	        if [ "$$rows" -ne 2 ]; then status=1; tail -5 $$log; fi; \
+	    done; \
+	done; \
+	{ grep -h '^PULSE mode' $(PULSE_DIR)/*.log | head -1; \
+	  for mode in $(PULSE_MODES); do for corner in $(PULSE_CORNERS); do \
+	      grep -h "^PULSE $$mode " $(PULSE_DIR)/$${mode}_$$corner.log; done; done; \
+	  grep -h '^FAIL' $(PULSE_DIR)/*.log; } | sed 's/^PULSE //' > $(PULSE_DIR)/pulse_width.txt; \
+	cat $(PULSE_DIR)/pulse_width.txt; \
+	exit $$status
+
+# CELL MODELS
+# The kit models only the RVT cells. Each library file is copied once a threshold with the cell
+# names changed, because the LVT and SLVT cells have the same functions.
+CELL_MODEL_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODEL_DIR ?= $(CHECKS_DIR)/cells
+CELL_MODEL_LIST := $(CELL_MODEL_DIR)/cells.f
+
+$(CELL_MODEL_LIST): $(CELL_MODEL_SOURCES)
+	test -n "$(CELL_MODEL_SOURCES)"
+	rm -rf $(CELL_MODEL_DIR)
+	mkdir -p $(CELL_MODEL_DIR)
+	for source in $(CELL_MODEL_SOURCES); do \
+	    for threshold in R L SL; do \
+	        copy=$(CELL_MODEL_DIR)/$$(basename $$source .v)_$$threshold.v; \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $$source > $$copy; \
+	        echo $$copy >> $@.new; \
+	    done; \
+	done
+	mv $@.new $@
+
+# SCAN CHAINS
+# Lengths come from the stitching report, polarities from a trace of the netlist, which must find
+# the same number of flops in every chain.
+SCAN_NETLIST ?= $(BUILD)/place/$(TOP).place.v
+SCAN_REPORT ?= $(BUILD)/place/scan_chains.rpt
+SCAN_DIR ?= $(CHECKS_DIR)/scan_shift
+
+.PHONY: scan-chains
+scan-chains: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/chains.f
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	    --plusargs $(SCAN_DIR)/chains.f > $(SCAN_DIR)/chains.txt \
+	    || { cat $(SCAN_DIR)/chains.txt; exit 1; }
+	cat $(SCAN_DIR)/chains.txt
+
+.PHONY: checks
+checks: pulse-width reset-x scan-shift
