@@ -1,0 +1,40 @@
+# PROJECT CHECKS IN THE SIMULATOR
+CHECKS_DIR ?= $(BUILD)/checks
+SIM_RUN ?= poppy sim --timescale 1ns/1ps --threads $(TOOL_THREADS)
+
+# RESET FROM X
+# Every flop and memory starts at X (four states, no random start), in the RTL and in the
+# synthesised netlist with the kit's cell models.
+RESET_X_RTL ?= $(RTL_FILES)
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
+RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
+
+.PHONY: reset-x reset-x-rtl reset-x-netlist
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl: $(RESET_X_RTL) sim/asap7_cells.sv sim/fakeram7_256x256.sv $(RESET_X_BENCH)
+	mkdir -p $(RESET_X_DIR)
+	$(SIM_RUN) --top reset_x_tb $(RESET_X_RTL) sim/asap7_cells.sv sim/fakeram7_256x256.sv \
+	    $(RESET_X_BENCH) > $(RESET_X_DIR)/rtl.log 2>&1 \
+	    || { grep -E '^(reset_x|ERROR|FATAL)|error' $(RESET_X_DIR)/rtl.log | head -40; exit 1; }
+	grep '^reset_x' $(RESET_X_DIR)/rtl.log
+	grep -q '^reset_x: PASS' $(RESET_X_DIR)/rtl.log
+
+reset-x-netlist: $(RESET_X_NETLIST) $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv $(RESET_X_BENCH)
+	mkdir -p $(RESET_X_DIR)
+	$(SIM_RUN) -nospecify --top reset_x_tb $(RESET_X_NETLIST) -f $(CELL_MODEL_LIST) \
+	    sim/fakeram7_256x256.sv $(RESET_X_BENCH) > $(RESET_X_DIR)/netlist.log 2>&1 \
+	    || { grep -E '^(reset_x|ERROR|FATAL)|error' $(RESET_X_DIR)/netlist.log | head -40; exit 1; }
+	grep '^reset_x' $(RESET_X_DIR)/netlist.log
+	grep -q '^reset_x: PASS' $(RESET_X_DIR)/netlist.log
+
+# SCAN SHIFT
+.PHONY: scan-shift
+scan-shift: scan-chains $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv tests/scan_shift/scan_shift_tb.sv
+	$(SIM_RUN) -nospecify --top scan_shift_tb -f $(SCAN_DIR)/chains.f $(SCAN_NETLIST) \
+	    -f $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv tests/scan_shift/scan_shift_tb.sv \
+	    > $(SCAN_DIR)/sim.log 2>&1 \
+	    || { grep -E '^(scan_shift|ERROR|FATAL)|error' $(SCAN_DIR)/sim.log | head -40; exit 1; }
+	grep '^scan_shift' $(SCAN_DIR)/sim.log
+	grep -q '^scan_shift: PASS' $(SCAN_DIR)/sim.log
