@@ -103,7 +103,7 @@ cases:
 	python3 model/make_cases.py
 
 model:
-	$(MAKE) -f model/murphi/model.mk
+	sh model/murphi/run.sh
 
 # SIGN-OFF
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml

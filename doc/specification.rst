@@ -168,7 +168,7 @@ The ring holds 32 rows of 1,536 pixels, 96 words of 256 bits. Rows carry an abso
 - A row counts as arrived when its 96th word has been written.
 - A short row is padded (its content is never shown) and its slot's bad bit is set. A row written in full clears the bit.
 - An aborted camera frame stores its last good row. Rows above it count as arrived and bad by comparison with that number, without ring slots or bad bits.
-- Ingest writes the row with absolute index ``a`` only when the slot's old row ``a - 32`` is retired, belongs to a camera frame that no display frame is bound to, or belongs to a frame older than the bound one. Otherwise the packer waits, the camera FIFO fills and ``cam_tready`` drops.
+- Ingest writes the row with absolute index ``a`` only when the slot's old row ``a - 32`` is retired, or belongs to a camera frame newer than the frame of the latest binding (a frame that no display frame is bound to yet). Otherwise the packer waits, the camera FIFO fills and ``cam_tready`` drops. Rows of frames older than the bound one get no exception: they leave only through the retirement pointer, because the last spans of the previous display frame can still be in flight at a binding.
 - Lane reads have priority over the ingest write at each slice. A waiting write holds its word in ``ring_ctrl``.
 
 Scheduler
@@ -177,7 +177,7 @@ Scheduler
 Frame binding
 ~~~~~~~~~~~~~
 
-Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held: the retirement pointer moves to its oldest row, at most the arrived count minus 31, because the row being written may already have replaced the one 32 below it. Spans that need rows below the oldest row held are clamped and raise ``CLAMP``.
+Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held: if its oldest row still in the ring lies below the retirement pointer, the pointer moves back to it. A binding never moves the pointer forward, since the previous frame's spans may still need their rows. The oldest row held is taken as the arrived count minus 31, because the row being written may already have replaced the one 32 below it. Spans that need rows below the oldest row held are clamped and raise ``CLAMP``.
 
 The display publishes its line and frame tag to the core as one word, held stable by a request and acknowledge handshake, so the core never sees the tag of one line with the number of another.
 
@@ -191,7 +191,7 @@ A released span stays in flight until its last fetch has returned. The lanes com
 Retirement
 ~~~~~~~~~~
 
-The retirement pointer is the oldest row still held. It advances past a row of the bound camera frame when that row is older than the ``first`` row of every span in flight and older than either the least ``first`` of the head, the queued spans and the line floors that span bounding has published, or the head's ``last`` row minus 31. The head's rows therefore always fit. Rows of a camera frame that no display frame is bound to are retired on demand, when a new row needs their slot. Rows of a camera frame older than the bound one are free as well. That is safe because binding comes at least one blank line after the last active line of the previous display frame, so every span of that frame has been shown, dropped as late, or has finished its fetches.
+The retirement pointer is the oldest row still held. It advances past a row of the bound camera frame when that row is older than the ``first`` row of every span in flight and older than either the least ``first`` of the head, the queued spans and the line floors that span bounding has published, or the head's ``last`` row minus 31. The head's rows therefore always fit. Rows of a camera frame that no display frame is bound to are retired on demand, when a new row needs their slot. These rules were model-checked (see the model-check note).
 
 Latency
 ~~~~~~~

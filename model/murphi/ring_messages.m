@@ -11,16 +11,17 @@ const
   POSITIONS: 8;                -- display line counter modulus (frame tag and line)
   CAMERA_TAGS: 3;
   RUN_AHEAD: 2;                -- lines span_bounds may run ahead of the raster
+  CAMERA_LEAD: 8;              -- rows the camera may run ahead of the retirement pointer
 
-  CAMERA_ABORTS: true;
-  CHECK_PROGRESS: true;
+  CAMERA_ABORTS: false;
+  DISPLAY_WAITS: true;         -- the raster waits for its spans, so a hang shows as a stuck state
 
 -- RULE SWITCHES
   RETIRE_HEAD_WINDOW: true;    -- retire below the head's last row minus SLOTS-1
   HOLD_IN_FLIGHT: true;        -- a released span protects its rows until done
   FREE_OLDER_FRAME: false;     -- ingest may overwrite rows of frames older than the bound one
   BIND_KEEPS_POINTER: true;    -- binding never moves the retirement pointer forward
-  BIND_FLOOR: true;            -- spans clamp to the oldest row held at binding
+  BIND_FLOOR: false;           -- spans also clamp to a per-frame floor set at binding
 
 type
   index_t: 0..INDEX_RANGE-1;
@@ -33,7 +34,6 @@ type
   pdelta_t: -POSITIONS..POSITIONS;
   qcount_t: 0..QUEUE_DEPTH;
   fcount_t: 0..FLIGHT_DEPTH;
-  event_t: enum { EV_OTHER, EV_CAMERA, EV_DISPLAY };
 
   slot_t: record
     row: index_t;              -- undefined until first written
@@ -77,8 +77,10 @@ var
   slots: array [0..SLOTS-1] of slot_t;
 
 -- SPAN BOUNDS
-  bound_valid: boolean;
-  bound_ctag: ctag_t;          -- camera frame of the latest display frame binding
+  bound_valid: boolean;        -- a display frame has been bound since reset
+  bound_ctag: ctag_t;          -- camera frame of the latest binding, until it ends
+  bound_base: index_t;
+  bound_end: index_t;          -- first row after that frame, once it has ended
   sb_bound: boolean;
   sb_ctag: ctag_t;
   sb_pos: pos_t;               -- next line to bound
@@ -95,10 +97,6 @@ var
 
 -- DISPLAY
   display_pos: pos_t;
-
--- LIVENESS BOOKKEEPING
-  settled: boolean;            -- no camera aborts from here on, the raster waits for its spans
-  event: event_t;
 
 -- ARITHMETIC
 function dist(a, b: index_t): delta_t;
@@ -129,7 +127,9 @@ end;
 
 function tag_in_use(t: ctag_t): boolean;
 begin
-  if bound_valid & bound_ctag = t then return true; end;
+  if bound_valid & !isundefined(bound_ctag) then
+    if bound_ctag = t then return true; end;
+  end;
   if sb_bound & sb_ctag = t then return true; end;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count & queue[i].ctag = t then return true; end;
@@ -150,11 +150,10 @@ begin
   old := slots[s].row;
   if dist(old, retire) < 0 then return true; end;
   if !bound_valid then return true; end;
-  if frames[bound_ctag].ended
-     & dist(old, absolute(bound_ctag, frames[bound_ctag].rows)) >= 0 then
-    return true;
+  if !isundefined(bound_end) then
+    if dist(old, bound_end) >= 0 then return true; end;
   end;
-  if FREE_OLDER_FRAME & dist(old, frames[bound_ctag].base) < 0 then return true; end;
+  if FREE_OLDER_FRAME & dist(old, bound_base) < 0 then return true; end;
   return false;
 end;
 
@@ -289,8 +288,17 @@ begin
 end;
 
 -- Drop frame records that nothing refers to, to keep stale fields out of the state.
+-- A binding whose frame ended below the retirement pointer protects nothing
+-- that the pointer does not, so it is dropped too.
 procedure scrub();
 begin
+  if bound_valid & !isundefined(bound_end) then
+    if dist(bound_end, retire) <= 0 then
+      bound_valid := false;
+      undefine bound_base;
+      undefine bound_end;
+    end;
+  end;
   for t: ctag_t do
     if !tag_in_use(t) & !(newest_valid & t = newest) then
       undefine frames[t];
@@ -300,6 +308,12 @@ end;
 
 procedure end_frame();
 begin
+  if bound_valid & !isundefined(bound_ctag) then
+    if bound_ctag = cam_tag then
+      bound_end := absolute(cam_tag, frames[cam_tag].rows);
+      undefine bound_ctag;
+    end;
+  end;
   frames[cam_tag].ended := true;
   cam_active := false;
 end;
@@ -334,26 +348,87 @@ begin
   newest_valid := true;
 end;
 
+-- SCHEDULER
+-- The scheduler acts as soon as it can, so a late head is dropped and a ready
+-- head released in the same step as the event that allowed it.
+function head_ready(): boolean;
+begin
+  return head_last() < head_first()
+         | dist(arrived, absolute(queue[0].ctag, head_last())) > 0;
+end;
+
+procedure release_head();
+var
+  head: span_t;
+  first: delta_t;
+  last: delta_t;
+begin
+  head := queue[0];
+  first := head_first();
+  last := head_last();
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < flight_count then
+      assert pdist(head.pos, flight[i].pos) > 0 "spans released out of display order";
+    end;
+  end;
+
+  -- a span with nothing left to fetch is all fill
+  if last >= first then
+    flight[flight_count].pos := head.pos;
+    flight[flight_count].ctag := head.ctag;
+    flight[flight_count].first := absolute(head.ctag, first);
+    flight[flight_count].next := absolute(head.ctag, first);
+    flight[flight_count].last := absolute(head.ctag, last);
+    flight_count := flight_count + 1;
+  end;
+  pop_queue();
+end;
+
+procedure schedule();
+var busy: boolean;
+begin
+  busy := true;
+  while busy do
+    retirement();
+    busy := false;
+    if queue_count > 0 then
+      if pdist(queue[0].pos, display_pos) < 0 then
+        pop_queue();
+        busy := true;
+      elsif flight_count < FLIGHT_DEPTH & head_ready() then
+        release_head();
+        busy := true;
+      end;
+    end;
+  end;
+  scrub();
+end;
+
 -- CANONICAL FORM
--- Shift every row index by a multiple of SLOTS, and every display position by a
--- multiple of LINES, so that states differing only by an offset are stored once.
--- The slot of a row and the line of a position are unchanged by the shift.
+-- Shift every row index so that the retirement pointer is row 0, rotating the
+-- slots with it, and every display position by a multiple of LINES, so that
+-- states that differ only by an offset are stored once.
 procedure normalize();
 var
   rows: index_t;
   lines: pos_t;
+  moved: array [0..SLOTS-1] of slot_t;
 begin
-  retirement();
-  rows := retire - retire % SLOTS;
+  schedule();
+  rows := retire;
   write_row := add(write_row, -rows);
   arrived := add(arrived, -rows);
   retire := add(retire, -rows);
   for s: 0..SLOTS-1 do
-    if !isundefined(slots[s].row) then slots[s].row := add(slots[s].row, -rows); end;
+    moved[s] := slots[(s + rows) % SLOTS];
+    if !isundefined(moved[s].row) then moved[s].row := add(moved[s].row, -rows); end;
   end;
+  slots := moved;
   for t: ctag_t do
     if !isundefined(frames[t].base) then frames[t].base := add(frames[t].base, -rows); end;
   end;
+  if !isundefined(bound_base) then bound_base := add(bound_base, -rows); end;
+  if !isundefined(bound_end) then bound_end := add(bound_end, -rows); end;
   for i: 0..FLIGHT_DEPTH-1 do
     if i < flight_count then
       flight[i].first := add(flight[i].first, -rows);
@@ -385,6 +460,8 @@ begin
   undefine slots;
   bound_valid := false;
   undefine bound_ctag;
+  undefine bound_base;
+  undefine bound_end;
   sb_bound := false;
   undefine sb_ctag;
   sb_pos := 0;
@@ -397,8 +474,6 @@ begin
   undefine flight;
   flight_count := 0;
   display_pos := 0;
-  settled := false;
-  event := EV_OTHER;
   normalize();
 end;
 
@@ -406,7 +481,7 @@ end;
 -- A start of frame waits while no frame tag is free.
 ruleset t: ctag_t do
 rule "camera start of frame"
-  !((settled | !CAMERA_ABORTS) & cam_active) & isundefined(frames[t].base)
+  (CAMERA_ABORTS | !cam_active) & isundefined(frames[t].base)
 ==>
 begin
   if cam_active then
@@ -414,22 +489,23 @@ begin
   end;
   start_frame(t);
   scrub();
-  event := EV_OTHER;
   normalize();
 end;
 end;
 
 rule "camera reset"
-  CAMERA_ABORTS & !settled & cam_active
+  CAMERA_ABORTS & cam_active
 ==>
 begin
   abort_frame();
-  event := EV_OTHER;
   normalize();
 end;
 
+-- The camera is held within CAMERA_LEAD rows of the retirement pointer, to keep
+-- row indices inside the compare window.
 rule "ingest write of a word"
-  cam_active & (cam_word > 0 | slot_free(write_row % SLOTS))
+  cam_active
+  & (cam_word > 0 | (slot_free(write_row % SLOTS) & dist(write_row, retire) < CAMERA_LEAD))
 ==>
 var s: 0..SLOTS-1;
 begin
@@ -456,7 +532,6 @@ begin
   else
     cam_word := cam_word + 1;
   end;
-  event := settled ? EV_CAMERA : EV_OTHER;
   normalize();
 end;
 
@@ -473,7 +548,14 @@ begin
   sb_bound := true;
   sb_ctag := newest;
   bound_valid := true;
-  bound_ctag := newest;
+  bound_base := frames[newest].base;
+  if frames[newest].ended then
+    undefine bound_ctag;
+    bound_end := absolute(newest, frames[newest].rows);
+  else
+    bound_ctag := newest;
+    undefine bound_end;
+  end;
   oldest := oldest_held(newest);
   row := absolute(newest, oldest);
   if BIND_KEEPS_POINTER then
@@ -486,7 +568,6 @@ begin
   end;
   sb_first := first;
   sb_last := last;
-  event := EV_OTHER;
   normalize();
 end;
 end;
@@ -520,55 +601,8 @@ begin
     sb_first := first;
     sb_last := last;
   end;
-  event := EV_OTHER;
   normalize();
 end;
-end;
-
--- SCHEDULER
-rule "span dropped late"
-  queue_count > 0 & pdist(queue[0].pos, display_pos) < 0
-==>
-begin
-  pop_queue();
-  scrub();
-  event := EV_OTHER;
-  normalize();
-end;
-
-rule "span release"
-  queue_count > 0 & pdist(queue[0].pos, display_pos) >= 0
-  & flight_count < FLIGHT_DEPTH
-  & (head_last() < head_first()
-     | dist(arrived, absolute(queue[0].ctag, head_last())) > 0)
-==>
-var
-  head: span_t;
-  first: delta_t;
-  last: delta_t;
-begin
-  head := queue[0];
-  first := head_first();
-  last := head_last();
-  for i: 0..FLIGHT_DEPTH-1 do
-    if i < flight_count then
-      assert pdist(head.pos, flight[i].pos) > 0 "spans released out of display order";
-    end;
-  end;
-
-  -- a span with nothing left to fetch is all fill
-  if last >= first then
-    flight[flight_count].pos := head.pos;
-    flight[flight_count].ctag := head.ctag;
-    flight[flight_count].first := absolute(head.ctag, first);
-    flight[flight_count].next := absolute(head.ctag, first);
-    flight[flight_count].last := absolute(head.ctag, last);
-    flight_count := flight_count + 1;
-  end;
-  pop_queue();
-  scrub();
-  event := EV_OTHER;
-  normalize();
 end;
 
 -- LANES
@@ -590,28 +624,19 @@ begin
   else
     flight[0].next := add(row, 1);
   end;
-  event := EV_OTHER;
   normalize();
 end;
 
 -- DISPLAY
+-- The lanes finish a span within two display lines of its own.
 rule "display line"
   pdist(display_pos, sb_pos) < 0
-  & (!settled | ((queue_count = 0 | pdist(queue[0].pos, display_pos) > 0)
+  & (flight_count = 0 | pdist(flight[0].pos, display_pos) > -2)
+  & (!DISPLAY_WAITS | ((queue_count = 0 | pdist(queue[0].pos, display_pos) > 0)
                  & (flight_count = 0 | pdist(flight[0].pos, display_pos) > 0)))
 ==>
 begin
   display_pos := (display_pos + 1) % POSITIONS;
-  event := settled ? EV_DISPLAY : EV_OTHER;
-  normalize();
-end;
-
-rule "settle"
-  CHECK_PROGRESS & !settled
-==>
-begin
-  settled := true;
-  event := EV_OTHER;
   normalize();
 end;
 
@@ -639,5 +664,18 @@ invariant "row indices stay within the compare window"
       isundefined(slots[s].row) | near(slots[s].row)
     end;
 
-liveness "camera progresses" event = EV_CAMERA;
-liveness "display progresses" event = EV_DISPLAY;
+-- COVERAGE
+-- Each case must be reached, or the run reports an error.
+cover "queued span at least SLOTS rows below the head's last row"
+  FRAME_ROWS <= SLOTS
+  | (queue_count > 1 & queue[1].ctag = queue[0].ctag
+     & queue[1].first + SLOTS <= queue[0].last);
+
+cover "head below the retirement pointer"
+  queue_count > 0 & dist(absolute(queue[0].ctag, queue[0].first), retire) < 0;
+
+cover "span in flight from an earlier camera frame than the one being bounded"
+  flight_count > 0 & sb_bound & flight[0].ctag != sb_ctag;
+
+cover "row completed bad after an abort"
+  !CAMERA_ABORTS | exists s: 0..SLOTS-1 do !isundefined(slots[s].bad) & slots[s].bad end;

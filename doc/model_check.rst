@@ -1,0 +1,416 @@
+Model check of the ring ordering rules
+======================================
+
+The ring is safe only if three rules hold together: a slot is written only
+after its old row is retired, a span is read only after its rows have arrived,
+and spans leave in display order. We checked these rules in Murphi, with the
+rumur model checker, before ``span_sched`` is written. Two models are kept in
+``model/murphi``:
+
+- ``ring_messages.m`` models the units as state machines that exchange
+  messages: ingest write of a word, row arrival, camera start of frame and
+  abort, display frame binding, span bounded, span release, fetch return,
+  span done and retirement. Each rule sends one message from ingest,
+  span_bounds, the lanes or the raster, in any order the senders allow, and
+  the receiver asserts that its state expects it. The scheduler's own messages
+  follow in the same step: it retires rows, drops a late head and releases a
+  ready head as soon as a message allows it, and a span is done on its last
+  fetch return.
+- ``sched_pipeline.m`` models the scheduler cycle by cycle. One rule is one
+  core cycle, its parameters are that cycle's inputs, and every register takes
+  its next value from the state at the start of the cycle. It has the bounds
+  queue, the in-flight list, the arrived count register, the retirement
+  pointer register, the release decision register, the slot contents with
+  their bad bits, the binding registers, and the slice address and hub
+  registers of the lanes.
+
+``model/murphi/run.sh`` builds and runs every configuration below (``make
+model`` calls it). It needs the Debian package ``rumur`` and a C compiler, and
+stops with an error if either is missing. Build outputs, logs and the
+counterexample traces go to ``build/murphi``, with one line a run in
+``build/murphi/summary.txt``.
+
+Rules as checked
+----------------
+
+Rows carry an absolute index that counts rows written since reset, compared by
+wrap-safe subtraction. A row lives in slot index mod N. A row has arrived when
+its last word is written. The rules below are those of the scheduler as the
+models now implement them. The changes the models forced are described under
+counterexamples.
+
+- Ingest writes row r into slot r mod N only when the old row r-N is retired,
+  or belongs to a camera frame newer than the frame of the latest display
+  binding. Otherwise ingest stalls. Rows of older frames get no exception.
+- A display frame is bound to the newest camera frame whose start of frame has
+  arrived. The binding never moves the retirement pointer forward. It moves it
+  back to the oldest row of the bound frame still held, if that row lies below
+  the pointer. In the RTL the oldest row held is taken as the arrived count
+  minus N-1, so the slot of a row whose first word may be in the write port
+  is not counted.
+- The retirement pointer is the least of the first rows of all spans in
+  flight and of max(min(first rows of head and queued spans, least row of the
+  next unbounded line), head's last row minus N-1), capped at the arrived
+  count, and it never moves back except at a binding.
+- A span stays in flight until its last fetch returns.
+- At the head a span is clamped when its rows are more than N-2 apart or when
+  its first row is below the retirement pointer, and the error flag is set.
+  Rows past the last good row of an aborted camera frame are not fetched and
+  come out as fill.
+- The head is released when the arrived count is past its last row, or when
+  the clamps leave it no row to fetch. A head whose line the raster has
+  passed is dropped.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - model value
+     - RTL value
+   * - ring slots (N)
+     - 4
+     - 32
+   * - words a row
+     - 2
+     - 96
+   * - rows a camera frame
+     - 5 (3 where stated)
+     - the camera's
+   * - bounds queue
+     - head and two queued spans
+     - not yet sized
+   * - spans in flight
+     - 1 (messages), 2 (pipeline, 1 where stated)
+     - not yet sized
+   * - display lines a frame
+     - 2
+     - the raster's
+   * - spans a display line
+     - 1
+     - a full line
+   * - row index modulus
+     - 32
+     - 2^16
+   * - camera frame tags
+     - 3
+     - 16
+   * - lines span_bounds runs ahead of the raster
+     - 2 (1 where stated)
+     - at least 1
+
+Five rows a frame is the least at which a queued span's first row can lie N
+rows below the head's last row inside one camera frame, which the case of
+DR-1 needs. The row index modulus of 32 keeps every live index within 10 rows
+of the write row, which an invariant checks, so the wrap-safe compare never
+aliases in the model.
+
+Properties
+----------
+
+The receivers' expectations are assertions in the rules: an abort only inside
+a camera frame, a word only into a slot its row owns, a row arrival only for
+the next row, a binding only at a display frame boundary, a span bounded only
+for the next line, a release only after every span in flight of an earlier
+line, and a retirement only of rows no span in flight has still to read. The
+properties are these:
+
+- Data: every SRAM read of row r finds row r in slot r mod N, complete or
+  marked bad. Reads of rows that never arrive are not issued. A clamped span
+  reads only the rows it was clamped to, and the same check applies.
+- Retirement: the pointer never passes a row that a span in flight has still
+  to read.
+- Order: rows arrive in index order, spans enter the bounds queue in display
+  order, and spans are released in display order.
+- Deadlock: in the runs without aborts the raster waits for the span of its
+  line, so a hang of the ring is a state in which nothing can move. Rumur
+  reports it as a deadlock (a stuck state in the message model, a cycle that
+  changes nothing in the pipeline model).
+- Index window: every live row index stays within 10 rows of the write row.
+
+Results
+-------
+
+Figures are from one run of ``model/murphi/run.sh`` on 2026-12-20 with rumur
+2025.02.02, 4 threads, on the project's build machine. Seconds are wall time
+of the checker alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model and configuration
+     - result
+     - states
+     - rules fired
+     - seconds
+   * - ``ring_normal``
+     - messages, 5 rows a frame, no aborts, raster waits
+     - pass
+     - 1,703,200
+     - 4,083,860
+     - 30
+   * - ``ring_abort``
+     - messages, 3 rows a frame, aborts, raster free, run-ahead 1
+     - pass
+     - 5,883,910
+     - 21,231,127
+     - 152
+   * - ``pipe_normal``
+     - pipeline, 3 rows a frame, 2 in flight, raster waits
+     - pass
+     - 206,700
+     - 6,334,902
+     - 45
+   * - ``pipe_long_frames``
+     - pipeline, 5 rows a frame, 1 in flight, run-ahead 1
+     - pass
+     - 218,539
+     - 14,682,240
+     - 93
+   * - ``cex_no_head_window``
+     - ring_normal without the head window
+     - deadlock
+     - 485,057
+     - 965,188
+     - 7
+   * - ``cex_release_frees``
+     - ring_normal, span leaves the minimum at release
+     - retirement of a row still to be fetched
+     - 506
+     - 531
+     - 0
+   * - ``cex_older_frame_free``
+     - ring_normal, rows of older frames free
+     - fetch of an overwritten row
+     - 57,579
+     - 91,895
+     - 0
+   * - ``cex_bind_moves_pointer``
+     - ring_normal, binding sets the pointer
+     - fetch of an overwritten row
+     - 552,357
+     - 1,150,673
+     - 9
+   * - ``cex_pipe_bind_pointer``
+     - pipe_normal, binding sets the pointer
+     - fetch of an overwritten row
+     - 78,941
+     - 1,267,070
+     - 9
+   * - ``cex_pipe_release_frees``
+     - pipe_normal, span leaves the minimum at release
+     - retirement of a row still to be fetched
+     - 7,707
+     - 70,462
+     - 0
+   * - ``cex_pipe_no_margin``
+     - pipe_long_frames, oldest row held is arrived count minus N
+     - fetch of an overwritten row
+     - 86,000
+     - 2,977,600
+     - 17
+
+Every run that must pass passed, and every run of a rule as first written
+failed with the expected error. The ``cex`` runs are kept in ``run.sh`` as
+the check that the properties can fail. Their state counts are those explored
+before the error and change from run to run with the order of the threads.
+The whole script took about eight minutes, most of it in ``ring_abort``.
+``run.sh`` was also seen to fail, with exit status 1, on a run that expected a
+pass from a broken rule and on an override of a constant that does not exist,
+and with exit status 2 when rumur was not on the path.
+
+Each passing run must also reach the cases below, which rumur checks as cover
+properties and reports as errors when missed. A case that the configuration
+cannot contain (aborts in a run without them, a queued span N rows below the
+head at three rows a frame, a second span in flight at a depth of one) is
+written so that it holds trivially, and its count then equals the state
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ring_normal
+     - ring_abort
+     - pipe_normal
+     - pipe_long_frames
+   * - queued span N rows below the head's last row
+     - 163,230
+     - trivial
+     - trivial
+     - 6,935
+   * - head below the retirement pointer
+     - 291,904
+     - 540,750
+     - 9,951
+     - 33,921
+   * - span in flight from an earlier camera frame than the one being bounded
+     - 260,640
+     - 4,341,576
+     - 48,162
+     - 25,200
+   * - row completed bad after an abort
+     - trivial
+     - 4,748,055
+     - trivial
+     - trivial
+   * - release decided while a span is in flight (pipeline)
+     -
+     -
+     - 42,590
+     - trivial
+
+What the models leave out
+-------------------------
+
+- Aborts were checked only in the message model, at three rows a frame, with
+  span_bounds one line ahead of the raster, and with the raster free to pass
+  its spans. A hang after an abort therefore shows only as a stuck state, not
+  as a late span. The pipeline model with aborts, at two rows a frame, two
+  queue entries and one span in flight, reached the five-minute limit in an
+  earlier version of the model after about 6.5 million states with its queue
+  almost empty. It is undecided and not part of the run.
+- The pipeline model at five rows a frame, which is the only size at which
+  the binding margin and the head window are reached in it, runs with one
+  span in flight and span_bounds one line ahead. At three rows a frame it has
+  two spans in flight and two lines of run-ahead, but a queued span can then
+  never lie N rows below the head.
+- One span a display line. The case of a line whose spans are only partly
+  bounded, and the least row that span_bounds publishes for such a line, is
+  not modelled. The published least row of a line is taken to be exactly the
+  first row of that line's span.
+- Slices are reduced to slot parity. A lane read stalls an ingest write to a
+  slot of the same parity in the same cycle. Word order inside a row, the
+  crossbar and the 14-cycle release latency are not modelled.
+- The camera is held within 8 rows of the retirement pointer. In the RTL the
+  same bound is 2^15 rows, and nothing in the rules keeps the camera inside
+  it (see open points).
+- Short and long rows, the display FIFO, its credits and the raster's fill
+  are outside the model. The lanes are assumed to finish a span within two
+  display lines.
+- The error flag is not a state variable. It is set by construction at every
+  clamp, and no property checks that a flag is raised only when needed.
+- Frame tags are chosen from those no binding, queued span or span in flight
+  uses, and a start of frame waits while none is free. The model has three
+  tags. The RTL has 16, and we expect this wait never to be needed inside the
+  camera's lead window, but the models do not show it.
+
+What we had to decide
+---------------------
+
+- The retirement pointer is one register, monotone except at a binding, and
+  capped at the arrived count. Rows of a frame newer than the bound frame are
+  free without passing the pointer. When the bound frame has ended below the
+  pointer, the binding protects nothing the pointer does not, and the model
+  drops it.
+- The release decision is registered. It is taken in one cycle and applied in
+  the next, when the head moves to the in-flight list and leaves the queue in
+  the same clock edge, so the retirement pointer never sees the span in
+  neither table.
+- A span leaves the in-flight list on the cycle its last fetch returns from
+  the hub register. The retirement pointer register is computed from the
+  tables of the current cycle and used by ingest in the next.
+- At a binding the scheduler knows only the arrived count, so the oldest row
+  held is taken as the arrived count minus N-1 (see the margin counterexample).
+- A head whose rows have all been retired or lie past the last good row is
+  released with nothing to fetch and comes out as fill with the error flag
+  set.
+- A per-frame floor register set at the binding (``BIND_FLOOR``) is not
+  needed, and every run above is without it. Our reading is that while the
+  pointer lies below a newly bound frame some older row is still protected
+  and held, so ingest cannot wrap over the new frame's rows.
+
+Counterexamples and rule changes
+--------------------------------
+
+Retirement by the least first row alone (DR-1)
+    Run ``cex_no_head_window``. The head needs rows up to row 4 of the camera
+    frame (clamped to rows 2 to 4), and a span of the next display frame,
+    bound to the same camera frame, needs row 0. Rows 0 to 3 fill the ring,
+    row 4 needs slot 0, the queued span pins row 0, and the head waits for
+    row 4 for ever while the raster waits for the head. With the head's last
+    row minus N-1 in the rule, row 0 is retired, row 4 is written, and the
+    queued span is clamped when it reaches the head. No change beyond the
+    plan.
+
+Release frees the rows (DR-2)
+    Runs ``cex_release_frees`` and ``cex_pipe_release_frees``. When the
+    released span leaves the retirement minimum, the pointer passes rows the
+    lanes have still to fetch. Keeping the span in flight until its last fetch
+    returns removes it. No change beyond the plan.
+
+Rows of an older frame are free
+    Run ``cex_older_frame_free``. Display frame 0 is bound to camera frame A,
+    and its last span, near the bottom of A, is in flight. A ends, camera
+    frame B starts, display frame 1 is bound to B, and A is now older than the
+    bound frame. Ingest writes the first row of B over a row of A that the
+    lane has not fetched yet. A span of A still in the queue is exposed in the
+    same way. We removed the exception: rows of older frames are retired only
+    through the retirement pointer, which the old frame's spans hold back.
+
+Binding moves the pointer forward
+    Runs ``cex_bind_moves_pointer`` and ``cex_pipe_bind_pointer``. The last
+    span of display frame 0 is in flight when display frame 1 is bound to a
+    camera frame that has just started and holds no row yet. Moving the pointer to that frame's
+    oldest row retires the in-flight rows of the old frame, and the next row
+    of the new frame is written over one of them. The binding now only moves
+    the pointer back, to the oldest row held of the new frame, and leaves it
+    where it is when it is already lower.
+
+Oldest row held taken from the arrived count alone
+    Run ``cex_pipe_no_margin`` (pipeline model, five rows a frame). Rows 0 to
+    3 of the newest frame have arrived and the first word of row 4 is written
+    into slot 0 in the same cycle as the binding. Taking the oldest row held as
+    the arrived count minus N gives row 0, the pointer moves back to it, the
+    span of rows 0 to 0 is released without a clamp and reads row 4. Taking it
+    as the arrived count minus N-1 clamps the span. Note that this margin is
+    enough only because a row has more than one word, so the next row cannot
+    start in the cycle after the binding.
+
+Tests for the testbench
+-----------------------
+
+Each counterexample above and each trace worth keeping is a directed test. The
+ring is full in each unless stated.
+
+- Roll case of DR-1: a head span whose last row is 32 or more rows above the
+  first row of the next line's span, with the camera not ahead. The span must
+  be released without a hang, the next span clamped and the error flag set.
+- Near region beside a far one on the next line, the same check.
+- Ring full with the camera 31 rows ahead, and the last fetches of a span
+  delayed by lane reads, so that ingest waits on the in-flight span. No pixel
+  may come from a wrong row.
+- Frame boundary with spans in flight: the last line of display frame n still
+  fetching while frame n+1 is bound to a camera frame that started one or two
+  rows earlier, and the camera writing at full rate. Every pixel of the last
+  line must match the reference model, with no error flag.
+- The same with the last line's spans still queued when the binding happens.
+- Binding in the cycle that ingest writes the first word of a row whose slot
+  holds the oldest row of the newest frame, with a first span that needs that
+  row. The span must be clamped and flagged, never read the new row.
+- Rebinding the same camera frame when the camera is slower than the display.
+  The spans of the second display frame that need retired rows must be
+  clamped and flagged, and the display must keep its line count.
+- Camera reset in mid-row with a span waiting on a row above the interrupted
+  one. The span must be released with fill for the bad and missing rows, and
+  the ring must go on at the next start of frame.
+- Start of frame in mid-row and at a row boundary, the same check.
+- A span more than 30 rows tall at the head: clamped to 31 rows, flag set.
+
+Open points
+-----------
+
+- Wrap of the row index: while the raster is stopped with spans queued (a
+  pixel reset held for long), ingest keeps writing rows of newer frames, which
+  are free. After 2^15 rows the wrap-safe compares between the retirement
+  pointer, the bound frame's end and the queued spans change sign. The model
+  holds the camera inside its window and does not check this. The RTL needs a
+  rule for it, for example flushing the bounds queue when the raster stops.
+- Spurious clamps: the published least row covers only the next unbounded
+  line. When a later line needs rows below it (a near region under a far one),
+  those rows can be retired although the ring still holds them, and the
+  span is clamped and flagged. No property checks for this.
+- The pipeline model with camera aborts is not checked (see above).
