@@ -26,3 +26,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - not routed
      - 20,770
      - size 2.5 times the estimate, mux pulse width short at 120 Hz
+   * - `02 <02-shared-setup/record.rst>`_
+     - detailed placement
+     - 101,425 (synthesis), 120,625 (placed)
+     - +25
+     - 0
+     - -6.7 (FF, no tree)
+     - not routed
+     - not routed
+     - 18,572
+     - shared span setup and normalised reciprocal, size down 18%
