@@ -1,7 +1,7 @@
 Run 02: shared span setup and normalised reciprocal
 ===================================================
 
-After run 01 the specification normalised the numerators with the denominator, so that each lane's reciprocal products shrink from 48 by 25 to 25 by 25 bits, and the per-span setup of both lanes moved into one ``span_setup`` unit. The same run carries the release handshake and display fixes of the integration. RTL at commit ``8d0a5f1`` plus the pixel mux and ``disp_out`` reset fixes of the commit after it, synthesised and placed with ``make synth synth-report layout`` (5 min 14 s on 4 threads).
+After run 01 the specification normalised the numerators with the denominator, so that each lane's reciprocal products shrink from 48 by 25 to 25 by 25 bits, and the per-span setup of both lanes moved into one ``span_setup`` unit. The same run carries the release handshake and display fixes of the integration. RTL at commit ``1babf66``, synthesised and placed with ``make synth synth-report layout`` (5 min 14 s on 4 threads).
 
 .. list-table::
    :header-rows: 1
