@@ -19,6 +19,14 @@ report_tns -min >> $report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
 
+# PORT CLOCK NET
+# The SDC's 5 fF port load is part of this figure.
+set port_net [get_nets -of_objects [get_ports clk_pix_out]]
+set port_net_load [get_property $port_net capacitance]
+set out [open $report a]
+puts $out [format "clk_pix_out pin net load %.2f fF" $port_net_load]
+close $out
+
 # FIGURES
 set figures [open $out_dir/timing_${mode}_$corner.txt w]
 puts $figures "clk_pix_out_net_ff [format %.2f $port_net_load]"
