@@ -15,7 +15,12 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
 SYNTH_SDC ?= constraints/flow.sdc
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+# The netlist is rebuilt when the content of its inputs changes, not their dates (content_stamp and
+# FORCE are defined in the Makefile).
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_STAGES)
 	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
