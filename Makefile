@@ -122,3 +122,146 @@ early: $(PLACE_ODB)
 # with the floorplan check, equivalence of the placed netlist and the early constraint check.
 .PHONY: check
 check: model-test function place-report check-floorplan pulse-width eqcheck-place early
+
+# CLOCK TREE AND ROUTING
+CTS_DIR ?= $(BUILD)/cts
+ROUTE_DIR ?= $(BUILD)/route
+FINAL_DIR ?= $(BUILD)/final
+VIEWS_DIR ?= $(BUILD)/views
+STAGE_MODES ?= func_120 func_90 scan_shift
+STAGE_CORNERS ?= ss ff
+GDS_RUN ?= klayout -zz
+
+CTS_ODB := $(CTS_DIR)/$(TOP).cts.odb
+GROUTE_ODB := $(ROUTE_DIR)/$(TOP).groute.odb
+ROUTE_ODB := $(ROUTE_DIR)/$(TOP).route.odb
+FINAL_ODB := $(FINAL_DIR)/$(TOP).odb
+ROUTE_ENV := $(LAYOUT_ENV) CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR)
+
+CTS_INPUTS := $(PLACE_DIR)/inputs.sha $(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/cts.tcl
+GROUTE_INPUTS := $(CTS_DIR)/inputs.sha flow/settings.tcl flow/setup.tcl flow/groute.tcl
+ROUTE_INPUTS := $(ROUTE_DIR)/groute.sha flow/settings.tcl flow/droute.tcl
+FINAL_INPUTS := $(ROUTE_DIR)/route.sha flow/settings.tcl flow/finish.tcl flow/merge_gds.py
+
+$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_ODB)
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(ROUTE_DIR)/groute.sha: FORCE | $(CTS_ODB)
+	$(call content_stamp,$(GROUTE_INPUTS))
+
+$(ROUTE_DIR)/route.sha: FORCE | $(GROUTE_ODB)
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_ODB)
+	$(call content_stamp,$(FINAL_INPUTS))
+
+# Timing of one stage's database in every mode at both corners, one session each.
+# $(1) stage folder, $(2) stage name, $(3) SPEF or nothing
+define stage_timing
+	for mode in $(STAGE_MODES); do \
+	    for corner in $(STAGE_CORNERS); do \
+	        $(ROUTE_ENV) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc STAGE=$(2) \
+	        STAGE_DIR=$(1) STAGE_SPEF=$(3) \
+	        $(PNR_RUN) flow/report_stage.tcl > $(1)/report_$${mode}_$$corner.log 2>&1 \
+	            || { tail -30 $(1)/report_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+endef
+
+# Skew and insertion by domain; every miss is printed and fails the rule at its end.
+# $(1) stage folder, $(2) layout, $(3) SPEF or nothing
+define clock_figures
+	status=0; \
+	for mode in $(STAGE_MODES); do \
+	    for corner in $(STAGE_CORNERS); do \
+	        log=$(1)/clock_$${mode}_$$corner.log; \
+	        FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
+	        CLOCK_LAYOUT=$(2) CLOCK_SPEF=$(3) \
+	        $(PNR_RUN) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	        grep -q -E '^(PASS|FAIL) ' $$log || { status=1; tail -5 $$log; }; \
+	    done; \
+	done; \
+	grep -h -E '^(CLOCK|SRAM|FAIL) ' $(1)/clock_*.log > $(1)/clocks.txt; \
+	cat $(1)/clocks.txt; \
+	exit $$status
+endef
+
+# STAGES
+$(CTS_ODB): $(CTS_DIR)/inputs.sha
+	$(ROUTE_ENV) $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
+	grep -E '^CTS ' $(CTS_DIR)/cts.log
+
+$(CTS_DIR)/summary.txt: $(CTS_ODB)
+	$(call stage_timing,$(CTS_DIR),cts,)
+	{ cat $(CTS_DIR)/cts.txt; \
+	  for mode in $(STAGE_MODES); do for corner in $(STAGE_CORNERS); do \
+	      sed "s/^/$${mode}_$${corner}_/" $(CTS_DIR)/timing_$${mode}_$$corner.txt; done; done; } > $@
+	cat $@
+
+$(GROUTE_ODB): $(ROUTE_DIR)/groute.sha
+	$(ROUTE_ENV) $(PNR_RUN) flow/groute.tcl > $(ROUTE_DIR)/groute.log 2>&1 \
+	    || { tail -30 $(ROUTE_DIR)/groute.log; exit 1; }
+	python3 scripts/congestion_map.py $(ROUTE_DIR)/$(TOP).guide $(ROUTE_DIR)/congestion.png 1000 \
+	    | tee $(ROUTE_DIR)/congestion.txt
+	grep -E 'GRT-9038|GRT-9011' $(ROUTE_DIR)/groute.log | tail -2
+	cat $(ROUTE_DIR)/groute.txt
+
+$(ROUTE_ODB): $(ROUTE_DIR)/route.sha
+	$(ROUTE_ENV) $(PNR_RUN) flow/droute.tcl > $(ROUTE_DIR)/droute.log 2>&1 \
+	    || { tail -30 $(ROUTE_DIR)/droute.log; exit 1; }
+	cat $(ROUTE_DIR)/route.txt
+
+$(ROUTE_DIR)/summary.txt: $(ROUTE_ODB)
+	$(call stage_timing,$(ROUTE_DIR),route,$(ROUTE_DIR)/$(TOP).spef)
+	{ cat $(ROUTE_DIR)/route.txt; \
+	  for mode in $(STAGE_MODES); do for corner in $(STAGE_CORNERS); do \
+	      sed "s/^/$${mode}_$${corner}_/" $(ROUTE_DIR)/timing_$${mode}_$$corner.txt; done; done; } > $@
+	cat $@
+
+$(FINAL_ODB): $(FINAL_DIR)/inputs.sha
+	$(ROUTE_ENV) $(PNR_RUN) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+	    || { tail -30 $(FINAL_DIR)/finish.log; exit 1; }
+	cd $(FINAL_DIR) && FLOW_HOME=$(FLOW_HOME) MERGE_DEF=$(TOP).def MERGE_GDS=$(TOP).gds \
+	$(GDS_RUN) -r $(CURDIR)/flow/merge_gds.py > merge_gds.log 2>&1 \
+	    || { tail -20 merge_gds.log; exit 1; }
+	cat $(FINAL_DIR)/final.txt
+
+# Liberty for func_120 at each corner, and every mode's constraints as read, each in a session of its
+# own, from copies of the constraints without set_driving_cell.
+VIEW_MODES ?= func_120 func_90 scan_shift
+$(VIEWS_DIR)/views.txt: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
+	rm -rf $(VIEWS_DIR)/sdc
+	mkdir -p $(VIEWS_DIR)/sdc
+	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); done
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(STAGE_CORNERS); do \
+	        $(ROUTE_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -30 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	ls -l $(VIEWS_DIR) | tee $@
+
+$(ROUTE_DIR)/routed.png: $(ROUTE_ODB) flow/picture.tcl
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ROUTE_DIR)/$(TOP).route.def PICTURE_PNG=$@ \
+	$(PICTURE_RUN) flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
+
+.PHONY: cts groute route final views clock-report route-picture
+cts: $(CTS_DIR)/summary.txt
+groute: $(GROUTE_ODB)
+route: $(ROUTE_DIR)/summary.txt
+final: $(FINAL_ODB)
+views: $(VIEWS_DIR)/views.txt
+route-picture: $(ROUTE_DIR)/routed.png
+
+# Clock figures of the latest stage that has been built: routed with its SPEF, else the tree.
+# It builds nothing, so that a report never starts the flow over.
+clock-report:
+	@if [ -f $(ROUTE_DIR)/$(TOP).spef ]; then \
+	    $(call clock_figures,$(ROUTE_DIR),$(ROUTE_ODB),$(ROUTE_DIR)/$(TOP).spef); \
+	elif [ -f $(CTS_ODB) ]; then \
+	    $(call clock_figures,$(CTS_DIR),$(CTS_ODB),); \
+	else \
+	    echo "FAIL no clock tree database, run make cts first"; exit 1; \
+	fi

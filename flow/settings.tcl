@@ -61,3 +61,31 @@ set scan_twin(DFFHQNx3) SDFHx3
 set scan_domains {core u_core_clk_mux 6 cam u_cam_clk_mux 1 pix u_pix_clk_dft_mux 1}
 set scan_band_height 4.32
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_layers {M5 M6}
+set clock_ndr clock_double
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set small_clock_buffer BUFx4_ASAP7_75t_L
+set small_clock_sinks 10                ;# the tree builder may leave a clock this small unbuffered
+set ram_clock_pin clk
+set ram_clock_buffer BUFx12f_ASAP7_75t_L
+set cts_setup_margin 10
+set cts_hold_margin 5
+
+# ROUTING
+# Adjustments follow the first global route, which used 10, 18, 22, 13, 25 and 15% of M2 to M7 with
+# hot spots of up to 145% on M3 at the hub. Pin access keeps M2 and M3 in hand, and the long buses
+# are pushed to M7, which had most room. Shares of 0.4 and 0.3 on M2, 0.2 and 0.15 on M4 left 402 and
+# 23 tracks of overflow.
+set route_thread_count 8
+set groute_adjustment {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
+set route_setup_margin 5
+set route_hold_margin 3
+
+# FINISH
+# Plain fill of every threshold, since rows take the implant of their cells. No decap goes in after
+# routing, because its metal can break spacing to wires.
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

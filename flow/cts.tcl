@@ -1,0 +1,190 @@
+source [file dirname [file normalize [info script]]]/setup.tcl
+set stage_start [clock seconds]
+set out_dir $::env(CTS_DIR)
+
+# DESIGN
+read_timing_views
+read_db $::env(PLACE_DIR)/$design_name.place.odb
+read_flow_sdc
+set_layer_parasitics
+set_cell_policy
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_layers -]
+set_wire_rc -clock -layer [lindex $clock_layers 0]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The slices come off the core net while the tree is built and go back on an early branch after it,
+# because the tree builder would otherwise balance them on a macro tree of their own.
+set ram_clock_net ""
+set ram_clock_terms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $ram_master} {
+    continue
+  }
+  set iterm [$inst findITerm $ram_clock_pin]
+  set ram_clock_net [$iterm getNet]
+  lappend ram_clock_terms $iterm
+  $iterm disconnect
+}
+puts "CTS [llength $ram_clock_terms] SRAM clock pins taken off [$ram_clock_net getName]"
+
+# SMALL CLOCKS
+# Registers fed straight from a clock port get one buffer of their own, so the port still drives
+# the pixel mux directly and the tree builder cannot leave them unbuffered.
+proc pin_location {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+foreach port {clk_pix_a clk_pix_b} {
+  set load_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [get_pins -of_objects [get_nets $port]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend load_pins $pin
+      lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set count [llength $load_pins]
+  if {$count == 0 || $count > $small_clock_sinks} {
+    error "$port has $count registers, expected 1 to $small_clock_sinks"
+  }
+  insert_buffer -buffer_cell $small_clock_buffer -load_pins $load_pins \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    -buffer_name ${port}_buf -net_name ${port}_regs
+  puts "CTS $port: $count registers behind one $small_clock_buffer"
+}
+
+# TREES
+# One tree for each domain, from the output of its scan clock mux. The pixel tree starts behind the
+# fixed root buffer of the pixel mux and so serves both rates.
+set tree_nets {}
+foreach {domain mux chains} $scan_domains {
+  set net [get_nets -of_objects [get_pins $mux.u_nand_out/Y]]
+  lappend tree_nets [get_full_name $net]
+}
+puts "CTS tree nets $tree_nets"
+
+create_ndr -name $clock_ndr -width [list [join $clock_layers :] *2] -spacing [list [join $clock_layers :] *2]
+clock_tree_synthesis -clk_nets $tree_nets \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -max_skew $clock_max_skew \
+  -apply_ndr none
+assign_ndr -ndr $clock_ndr -all_clocks
+
+# test_clk enters at the notch corner and runs about 260 um to the camera clock mux on the west edge.
+repair_clock_nets
+set tree_seconds [expr {[clock seconds] - $stage_start}]
+
+# EARLY SRAM BRANCH
+# Each slice clock pin gets a buffer of its own, two levels above the registers: on the input net of
+# the buffer that drives the nearest leaf buffer. The SRAM then leads the channel registers that
+# launch its inputs by about 30 ps, which covers most of its hold time, and its 25 fF pin slows no
+# branch of the tree.
+set ram_root [$block findNet [lindex $tree_nets 0]]
+set leaf_buffers {}
+set pending [list $ram_root]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set drives_registers 0
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        set drives_registers 1
+        break
+      }
+    }
+    if {$drives_registers} {
+      lappend leaf_buffers $inst
+    } else {
+      lappend pending $output
+    }
+  }
+}
+puts "CTS core tree has [llength $leaf_buffers] leaf buffers"
+
+set ram_index 0
+foreach iterm $ram_clock_terms {
+  lassign [pin_location $iterm] ram_x ram_y
+  set best ""
+  set best_distance 1e9
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx / double($dbu) - $ram_x) + abs($by / double($dbu) - $ram_y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set leaf_input [[$best findITerm A] getNet]
+  set branch $leaf_input
+  foreach driver [$leaf_input getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set branch [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  $iterm connect $branch
+  set ram_name [[$iterm getInst] getName]
+  insert_buffer -buffer_cell $ram_clock_buffer -load_pins [get_pins $ram_name/$ram_clock_pin] \
+    -location [list $ram_x $ram_y] -buffer_name ram_clock_$ram_index -net_name ram_clock_$ram_index
+  incr ram_index
+  puts [format "CTS %s on %s through %s, %.1f um from %s" $ram_name [$branch getName] $ram_clock_buffer \
+    $best_distance [$best getName]]
+}
+
+# POST-TREE REPAIR
+# The constraints are read again with the tree in place, so the port budgets count from the mean
+# arrival at the registers.
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# OUTPUT
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+set figures [open $out_dir/cts.txt w]
+puts $figures "instances [llength [$block getInsts]]"
+puts $figures "tree_seconds $tree_seconds"
+puts $figures "wns [format %.2f [worst_slack -max]]"
+puts $figures "tns [format %.2f [total_negative_slack -max]]"
+puts $figures "hold_wns [format %.2f [worst_slack -min]]"
+puts $figures "run_seconds [expr {[clock seconds] - $stage_start}]"
+close $figures
+
+write_db $out_dir/$design_name.cts.odb
+write_def $out_dir/$design_name.cts.def
+write_verilog -remove_cells [list $tap_master] $out_dir/$design_name.cts.v

@@ -1,0 +1,28 @@
+source [file dirname [file normalize [info script]]]/setup.tcl
+set out_dir $::env(VIEWS_DIR)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+
+# DESIGN
+# One corner a session, so the fast view gets no clock-to-output from the slow corner. The SDC is a
+# copy without set_driving_cell, which would count the port driver into every arc of the model.
+read_timing_views $corner
+read_db $::env(FINAL_DIR)/$design_name.odb
+set ::clock_tree_built 1
+read_constraints $out_dir/sdc/$mode.sdc
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+read_spef $::env(ROUTE_DIR)/$design_name.spef
+
+# TIMING MODEL AND CONSTRAINTS
+write_timing_model -corner $corner -library_name ${design_name}_${mode}_$corner \
+  $out_dir/${design_name}_${mode}_$corner.lib
+write_sdc $out_dir/${design_name}_$mode.sdc
+
+# ABSTRACT AND NETLIST
+# Obstructions follow the drawn shapes, so the notch, which holds none, stays free for the
+# neighbouring block.
+if {$corner eq [lindex $corner_list 0] && $mode eq "func_120"} {
+  write_abstract_lef $out_dir/$design_name.lef
+  write_verilog -remove_cells [list $tap_master {*}$fill_masters] $out_dir/$design_name.v
+}
