@@ -8,9 +8,10 @@ create_clock -name clk_pix_b -period 5555.556 [get_ports clk_pix_b]
 # clk_pix stands for the input that the mode selects, on the root buffer behind the mux. The timer
 # stops clk_pix_a and clk_pix_b at this pin, so each mode times the pixel domain at one rate and the
 # two inputs need no clock group. A group would also remove the bound on the enable handshake
-# between them inside the mux.
+# between them inside the mux. The clock is combinational: otherwise the timer traces its late source
+# latency through the enable flop of the NAND stage, which added about 165 ps of insertion at SS.
 create_generated_clock -name clk_pix -source [get_ports $pixel_input] -master_clock $pixel_input \
-    -divide_by 1 [get_pins u_pix_clk_mux.u_buf_root/Y]
+    -combinational [get_pins u_pix_clk_mux.u_buf_root/Y]
 
 # The display engine receives the pixel clock on this port and times the display interface by it.
 create_generated_clock -name clk_pix_out -source [get_pins u_pix_clk_mux.u_buf_root/Y] -master_clock clk_pix \
