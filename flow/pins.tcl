@@ -18,6 +18,8 @@ proc bus_bits {bus width} {
 }
 
 # supply shapes on a layer, so that pins step past the straps
+# Via stacks count too: their landing pads on the pin layer were missed at first, and four pins
+# beside them shorted to VDD in the first routed run.
 proc strap_boxes {layer_name} {
   global block
   set boxes {}
@@ -27,7 +29,20 @@ proc strap_boxes {layer_name} {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+        if {[$box isVia]} {
+          lassign [$box getViaXY] via_x via_y
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+              lappend boxes [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+                [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+            }
+          }
+        } elseif {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
           lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
