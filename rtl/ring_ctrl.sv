@@ -53,12 +53,15 @@ module ring_ctrl (
 
   // SLOT HOLD
   // The incoming word always belongs to row arrived_abs, because a word is
-  // accepted only when the output register is empty.
-  logic in_bound;
+  // accepted only when the output register is empty. Only rows of a frame
+  // newer than the bound one are free without retirement. Rows of older
+  // frames wait for the pointer, because the previous display frame's last
+  // spans can still be in flight at a binding.
+  logic in_newer;
   logic held;
-  assign in_bound = !older(old_abs, bound_base)
-                  && (!bound_end_valid || older(old_abs, bound_end));
-  assign held = bound_valid && (bound_wait == 5'd0) && in_bound && !older(old_abs, retire_ptr);
+  assign in_newer = !bound_valid
+                  || ((bound_wait == 5'd0) && bound_end_valid && !older(old_abs, bound_end));
+  assign held = !in_newer && !older(old_abs, retire_ptr);
 
   logic out_valid;
   logic out_go;

@@ -73,6 +73,9 @@ module span_bounds (
   logic        fb_valid;
   logic [10:0] fb_row;
   logic [1:0]  consumed;
+  logic [1:0]  depth_valid_q;
+  logic        slot_newest;       // slot filled last
+  logic        slot_used;         // slot of the region being bounded
   logic [1:0]  hom_in_use;
   logic [1:0]  hom_done;
 
@@ -97,6 +100,8 @@ module span_bounds (
   logic [4:0]  last_span;
   logic [10:0] last_line;
   logic [6:0]  region_row;
+  logic [1:0]  slot_hit;
+  logic        slot_older;
   logic [1:0]  slot_match;
   logic        push_done;
   logic        line_end;
@@ -109,8 +114,10 @@ module span_bounds (
   assign last_span = cfg_active_width[10:6] - 5'd1;
   assign last_line = cfg_active_lines - 11'd1;
   assign region_row = line_y[10:4];
-  assign slot_match[0] = depth_valid[0] && !consumed[0] && (depth_row[0] == region_row);
-  assign slot_match[1] = depth_valid[1] && !consumed[1] && (depth_row[1] == region_row);
+  assign slot_hit[0] = depth_valid[0] && !consumed[0] && (depth_row[0] == region_row);
+  assign slot_hit[1] = depth_valid[1] && !consumed[1] && (depth_row[1] == region_row);
+  assign slot_match[0] = slot_hit[0] && !(slot_hit[1] && slot_older);
+  assign slot_match[1] = slot_hit[1] && !(slot_hit[0] && !slot_older);
   assign push_done = (state == F_PUSH) && !bq_full;
   assign line_end = push_done && (span_s == last_span);
   assign frame_end = line_end && (line_y == last_line);
@@ -283,6 +290,7 @@ module span_bounds (
       job_y <= line_y;
       job_wa <= depth_wa[{slot_match[1], span_s, 4'd0} +: 16];
       job_wb <= depth_wb[{slot_match[1], span_s, 4'd0} +: 16];
+      slot_used <= slot_match[1];
     end
   end
 
@@ -318,7 +326,7 @@ module span_bounds (
       line_floor_valid <= 1'b0;
       line_floor_abs <= '0;
     end else begin
-      line_floor_valid <= fa_valid || fb_valid;
+      line_floor_valid <= (fa_valid || fb_valid) && bound_ready;
       line_floor_abs <= bound_base + {5'd0, floor_row};
     end
   end
@@ -353,6 +361,23 @@ module span_bounds (
   assign hom_free = ~hom_valid | hom_done;
 
   // DEPTH SLOTS
+  // With a single region row both slots can hold row 0, of two frames. The
+  // older one is used, which is the slot not filled last, and the region end
+  // consumes only the slot that was used.
+  logic [1:0] depth_rise;
+  assign depth_rise = depth_valid & ~depth_valid_q;
+  assign slot_older = depth_rise[1] ? 1'b0 : (depth_rise[0] ? 1'b1 : !slot_newest);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      depth_valid_q <= '0;
+      slot_newest <= 1'b1;
+    end else begin
+      depth_valid_q <= depth_valid;
+      slot_newest <= !slot_older;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       consumed <= '0;
@@ -360,7 +385,7 @@ module span_bounds (
       for (int k = 0; k < 2; k++) begin
         if (!depth_valid[k]) begin
           consumed[k] <= 1'b0;
-        end else if (abandon || (region_end && depth_row[k] == region_row)) begin
+        end else if (abandon || (region_end && slot_used == 1'(k))) begin
           consumed[k] <= 1'b1;
         end
       end

@@ -325,11 +325,18 @@ module span_sched (
   assign step = older(retire_ptr, arrived_abs) && !(|fl_block)
              && ((!(|q_block) && !head_block && !floor_block) || escape);
 
+  // A binding holds the new frame's rows by moving the pointer back to the
+  // oldest row still in the ring. It never moves the pointer forward, because
+  // spans of the previous frame can still be in flight. The row whose first
+  // word may already be written is left out, hence 31 rather than 32.
+  logic [15:0] bind_oldest;
+  assign bind_oldest = arrived_abs - 16'd31;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_ptr <= '0;
-    end else if (frame_bind) begin
-      retire_ptr <= arrived_abs - 16'd31;
+    end else if (frame_bind && older(bind_oldest, retire_ptr)) begin
+      retire_ptr <= bind_oldest;
     end else if (step) begin
       retire_ptr <= retire_ptr + 16'd1;
     end
@@ -342,9 +349,7 @@ module span_sched (
   // HEAD OUTPUTS
   // The lanes see a head only once it is checked and clamped, and until its
   // release pulse, so its fields never change under one tag. A head that is
-  // about to be dropped is not shown. The lanes tell their pending span from
-  // the one still streaming by a single generation bit, and two heads taken
-  // and dropped while one span streams would make the second drop kill it.
+  // about to be dropped is not shown.
   assign head_valid = (h_state == H_READY && !late_q && cfg_enable) || head_release;
   assign head_tag = h_tag;
   assign head_base = h_base;

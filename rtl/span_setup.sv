@@ -64,6 +64,8 @@ module span_setup #(
   // A head is taken once, so a released head that is still shown for a cycle is not taken again.
   // A head that leaves without a release is dropped one cycle later, which keeps the tag compare
   // off the pipeline enables. Ready is only given for the head that is shown.
+  // A killed head hands its generation back, so the next pending span never shares one with the
+  // released span that may still be streaming. A second drop would otherwise kill that span.
   assign head_same = head_valid && head_tag == taken_tag;
   assign accept = head_valid && !(taken_valid && head_tag == taken_tag) && !pend_valid && !flush;
   assign drop = drop_seen && pend_valid;
@@ -90,6 +92,9 @@ module span_setup #(
       end else if (span_release || drop) begin
         pend_valid <= 1'b0;
         pend_ready <= 1'b0;
+        if (kill) begin
+          pend_gen <= !pend_gen;
+        end
       end else if (first_written) begin
         pend_ready <= 1'b1;
       end
