@@ -83,7 +83,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=roll",
+      "+test=edges_pose",
+      "+test=ring_full",
+      "+test=camera_errors",
+      "+test=core_reset",
+      "+test=pix_reset",
+      "+test=rate_switch",
+      "+test=late",
+      "+test=packets",
+      "+test=backpressure",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

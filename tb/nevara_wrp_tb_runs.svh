@@ -1,0 +1,989 @@
+// RUN STATE
+int  all_late_frame = -1;
+int  d_packets;
+real last_rise_seen;
+real rate_change_time = -1.0;
+int  rate_change_line = -1;
+int  rate_change_frame = -1;
+int  rate_change_first_line = -1;
+int  rate_changes;
+real previous_period;
+int  irq_rises;
+
+always @(posedge pose_irq) irq_rises++;
+
+task automatic wait_frame_end(int d);
+  while (!(disp_frame > d || (disp_frame == d && ras_line >= pix_active_lines) || raster_state != 2)) @(line_tick);
+endtask
+
+// Every span of display frames first to last must have matched the arithmetic.
+task automatic expect_exact(int first, int last, string what);
+  int spans;
+  int good;
+  spans = pix_active_lines * (pix_active_width / 64);
+  good = 0;
+  for (int d = first; d <= last; d++) begin
+    if (!frame_log_mode.exists(d)) fail($sformatf("%s: display frame %0d was not followed", what, d));
+    else if (frame_log_mode[d] != MODE_EXACT) fail($sformatf("%s: display frame %0d was not judged exactly (%s)", what, d, mode_names[frame_log_mode[d]]));
+    else if (frame_log_exact[d] != spans) fail($sformatf("%s: display frame %0d has %0d of %0d spans exact", what, d, frame_log_exact[d], spans));
+    else good++;
+  end
+  if (good == last - first + 1) pass_check($sformatf("%s: display frames %0d to %0d exact", what, first, last));
+endtask
+
+// Each set of camera events is taken by one camera frame, which names its display frame here.
+int events_consumed;
+
+task automatic take_events(output int m);
+  while (event_frames.size() <= events_consumed) @(line_tick);
+  m = event_frames[events_consumed];
+  events_consumed++;
+endtask
+
+// After a stalled or cut camera frame the next camera frame can start after the following binding,
+// so that display frame shows the old camera frame again. The first frame bound to a new camera
+// frame must then be exact, and it must come within two frames.
+task automatic expect_recovery(int from, string what);
+  int spans;
+  spans = pix_active_lines * (pix_active_width / 64);
+  for (int d = from; d <= from + 1; d++) begin
+    log_until(d);
+    if (frame_log_mode[d] == MODE_EXACT) begin
+      if (frame_log_exact[d] != spans) fail($sformatf("%s: display frame %0d has %0d of %0d spans exact", what, d, frame_log_exact[d], spans));
+      else pass_check($sformatf("%s: display frame %0d exact", what, d));
+      return;
+    end
+    if (!frame_log_again[d]) begin
+      fail($sformatf("%s: display frame %0d was not judged exactly (%s)", what, d, mode_names[frame_log_mode[d]]));
+      return;
+    end
+    $display("display frame %0d shows the previous camera frame again", d);
+  end
+  fail($sformatf("%s: no new camera frame bound within two frames", what));
+endtask
+
+task automatic mark_frame(int d, int mode);
+  frame_override[d] = mode;
+endtask
+
+// BOOT
+// Resets, the raster and camera registers of a case, and the first small frame on the display.
+// Expected words do not depend on TOTAL, so runs that need no blank of the case's length use
+// lines of 640 pixels, which the camera still leads at 0.75 rows a line.
+int          total_width = 0;
+logic [31:0] boot_total;
+
+task automatic boot(int case_index, logic [8:0] irq_mask, int perf_words);
+  int          addresses [$];
+  logic [31:0] values [$];
+
+  scenario = "boot";
+  if (!case_loaded[case_index]) begin
+    fail($sformatf("case %s is needed and not loaded", case_names[case_index]));
+    finish_run();
+  end
+  check_model_against_case(case_index);
+  pose_default = case_index;
+  camera_rows = case_cam_rows[case_index];
+
+  repeat (12) @(negedge clk_pix_b);
+  @(negedge clk_pix_a) rst_pix_n = 1;
+  @(negedge clk_cam) rst_cam_n = 1;
+  @(negedge clk_core) rst_core_n = 1;
+  repeat (24) @(negedge clk_core);
+
+  addresses = '{REG_CAM_ROWS, REG_ACTIVE, REG_TOTAL, REG_FILL, REG_IRQ_MASK, REG_PERF_WORDS};
+  boot_total = total_width > 0 ? {case_total[case_index][31:16], 16'(total_width)} : case_total[case_index];
+  values = '{32'(case_cam_rows[case_index]), case_active[case_index], boot_total, 32'(case_fill[case_index]),
+             32'(irq_mask), 32'(perf_words)};
+  config_writes(addresses, values);
+  follow_new_raster();
+endtask
+
+// A raster size written while the raster is in blank is taken at once, so the first frame after
+// the boot or a pixel reset already has the new size, and the raster is followed from its line 0.
+task automatic follow_new_raster();
+  raster_state = 0;
+  pulse_check = 0;
+  pix_active_width = int'(core_active[15:0]);
+  pix_active_lines = int'(core_active[31:16]);
+  pix_total_width = int'(core_total[15:0]);
+  pix_total_lines = int'(core_total[31:16]);
+  pix_fill = core_fill;
+  pend_size = 0;
+  pend_fill = 0;
+  pend_rate = 0;
+  raster_state = 1;
+  fork
+    begin
+      int edges;
+      int valid;
+      edges = 0;
+      valid = 0;
+      repeat (200) begin
+        #1000.0;
+        if (raster_state == 2) break;
+      end
+      if (raster_state != 2) begin
+        fork
+          begin
+            forever begin
+              @(posedge clk_pix_out);
+              edges++;
+              if (disp_tvalid === 1'b1) valid++;
+            end
+          end
+        join_none
+        #2000.0;
+        fail($sformatf("no first display line within 200 us of the raster write: %0d clk_pix_out edges and %0d valid words in 2 us",
+                       edges, valid));
+        finish_run();
+      end
+    end
+  join_none
+  while (raster_state != 2) @(line_tick);
+  repeat (3) @(posedge clk_pix_out);
+  last_fall = -1.0;
+  last_rise = -1.0;
+  pulse_check = 1;
+  $display("display follows the %0d x %0d raster from %0.3f us", pix_active_width, pix_active_lines, $realtime / 1000.0);
+endtask
+
+// Enable away from any binding point, then the camera, whose first frame is the one bound first.
+task automatic start_traffic(int rate_b);
+  wait_quiet_line();
+  enable_display(rate_b);
+  start_camera();
+endtask
+
+// Camera first, enable at a given line of the frame in which the first camera frame started.
+// Line TOTAL_LINES - 3 puts the enable between a camera start of frame and the display's binding.
+task automatic start_traffic_camera_first(int rate_b, int line);
+  int d;
+  start_camera();
+  while (cam_started == 0) @(line_tick);
+  d = ras_line < line ? disp_frame : disp_frame + 1;
+  while (!(disp_frame == d && ras_line == line) && !(disp_frame > d)) @(line_tick);
+  if (disp_frame > d) fail($sformatf("enable line %0d missed", line));
+  $display("enable at display line %0d, %0.3f us after the camera start of frame", ras_line, ($realtime - cam_tuser_time[0]) / 1000.0);
+  enable_display(rate_b);
+endtask
+
+task automatic wait_quiet_line();
+  while (!(raster_state == 2 && ras_line >= 2 && ras_line <= pix_active_lines - 8)) @(line_tick);
+endtask
+
+// First display frame bound after the last enable.
+task automatic wait_bound(output int d);
+  while (!(enable_display_frame >= 0 && !enable_fresh)) @(line_tick);
+  d = enable_display_frame;
+endtask
+
+task automatic log_until(int d);
+  wait_frame_end(d);
+endtask
+
+function automatic real figure_time();
+  return $realtime;
+endfunction
+
+// SYNTHETIC POSES
+localparam int POSE_ROLL_STEEP = 8;
+localparam int POSE_NEAR_BESIDE_FAR = 9;
+localparam int POSE_DEPTH_STEP = 10;
+
+// One display line over 34 camera rows (1.27 degrees of roll at a horizontal scale of 6).
+task automatic build_steep_roll(int cam_rows);
+  real angle;
+  angle = 1.27 * 3.14159265358979 / 180.0;
+  set_affine(POSE_ROLL_STEEP, 0, 6.0 * $cos(angle), 0.0, 2.0, 6.0 * $sin(angle), 0.15, 1.0);
+  set_affine(POSE_ROLL_STEEP, 1, 6.0 * $cos(angle), 0.0, 2.0, 6.0 * $sin(angle), 0.15, 1.0);
+  for (int r = 0; r < MAX_REGIONS; r++) pose_depth[POSE_ROLL_STEEP][r] = 32'h0;
+  forget_geometry(POSE_ROLL_STEEP);
+endtask
+
+// Near regions 32 rows below the far ones, alternating span by span.
+task automatic build_near_beside_far();
+  set_affine(POSE_NEAR_BESIDE_FAR, 0, 1.0, 0.0, 600.0, 0.0, 0.25, 1.0);
+  set_affine(POSE_NEAR_BESIDE_FAR, 1, 1.0, 0.0, 600.0, 0.0, 0.25, 33.0);
+  for (int r = 0; r < MAX_REGIONS; r++) pose_depth[POSE_NEAR_BESIDE_FAR][r] = r[0] ? 32'hFFFF_FFFF : 32'h0;
+  forget_geometry(POSE_NEAR_BESIDE_FAR);
+endtask
+
+// Region row 0 on the far plane and region row 1 on a near plane ten rows higher, so the second
+// region row reads rows that the first one has already passed.
+task automatic build_depth_step(int source);
+  copy_pose(POSE_DEPTH_STEP, source);
+  for (int k = 0; k < 9; k++) pose_near[POSE_DEPTH_STEP][k] = pose_far[source][k];
+  pose_near[POSE_DEPTH_STEP][5] = pose_far[source][5] - 32'(10 * 4096);
+  for (int r = 0; r < MAX_REGIONS; r++) pose_depth[POSE_DEPTH_STEP][r] = r >= 4 ? 32'hFFFF_FFFF : 32'h0;
+  forget_geometry(POSE_DEPTH_STEP);
+endtask
+
+// RUN 1: WORKLOAD
+task automatic run_workload();
+  int  first;
+  watchdog_ns = 600000.0;
+  total_width = 640;
+  boot(CASE_SCALE, 9'(1) << FLAG_PERF, 16);
+  scenario = "workload";
+  perf_enabled = 1;
+  $display("FIGURE workload_start_ns %0d", int'($realtime));
+  start_traffic(0);
+  wait_bound(first);
+  log_until(first + 2);
+  expect_exact(first, first + 2, "warp_scale at 120 Hz");
+  $display("FIGURE workload_end_ns %0d", int'($realtime));
+  if (perf_frames < 3 || perf_first_worst == 0) fail($sformatf("PERF events timed in %0d frames only", perf_frames));
+  else begin
+    $display("FIGURE pixels_per_kcycle %0d", 2 * 16 * 1000 / perf_first_worst);
+    $display("FIGURE pixels_per_kcycle_across_spans %0d", 2 * 32 * 1000 / perf_pair_worst);
+    pass_check($sformatf("PERF timed in %0d frames: 16 words in at most %0d core cycles, 32 words across a span boundary in at most %0d",
+                         perf_frames, perf_first_worst, perf_pair_worst));
+  end
+endtask
+
+// RUN 2: ROLL
+task automatic run_roll();
+  int first;
+  watchdog_ns = 600000.0;
+  total_width = 640;
+  boot(CASE_ROLL, 9'h0, 0);
+  scenario = "roll";
+  build_steep_roll(case_cam_rows[CASE_ROLL]);
+  build_near_beside_far();
+  pose_sequence[1] = POSE_ROLL_STEEP;
+  pose_sequence[2] = POSE_NEAR_BESIDE_FAR;
+  start_traffic_camera_first(0, pix_total_lines - 3);
+  wait_bound(first);
+  for (int d = first + 1; d <= first + 2; d++) begin
+    mark_frame(d, MODE_STRUCT);
+    frame_need_shown[d] = 16;
+  end
+  log_until(first);
+  expect_exact(first, first, "warp_roll, enabled between a camera start of frame and the binding");
+  expect_flag(FLAG_CLAMP, 0, "warp_roll needs no clamp");
+
+  // The first warp_roll frame after them may show late spans: the DR-1 frame holds the ring until
+  // its end, so the next camera frame's rows only start to flow at the binding.
+  scenario = "roll DR-1";
+  mark_frame(first + 3, MODE_LENIENT);
+  frame_need_shown[first + 3] = 100;
+  log_until(first + 4);
+  expect_flag(FLAG_CLAMP, 1, "one line over 34 rows, and near regions beside far ones");
+  expect_exact(first + 4, first + 4, "warp_roll again after the DR-1 frames");
+endtask
+
+// RUN 3: EDGES AND POSE CHANGE
+task automatic run_edges_pose();
+  int first;
+  watchdog_ns = 600000.0;
+  total_width = 640;
+  boot(CASE_EDGES, 9'h0, 0);
+  check_model_against_case(CASE_POSE_A);
+  check_model_against_case(CASE_POSE_B);
+  scenario = "edges";
+  pose_sequence[1] = CASE_POSE_A;
+  pose_sequence[2] = CASE_POSE_B;
+  start_traffic_camera_first(0, 4);
+  wait_bound(first);
+  log_until(first);
+  expect_exact(first, first, "warp_edges, enabled after a binding without it, right and bottom edges and a fill span");
+
+  scenario = "pose change DR-7";
+  log_until(first + 2);
+  expect_exact(first + 1, first + 2, "warp_pose_a then warp_pose_b on consecutive frames");
+endtask
+
+// RUN 4: RING FULL
+// The camera runs as fast as the ring takes its rows, so it stays about 31 rows ahead. The first
+// camera frame has exactly 15 rows in the ring at its binding.
+task automatic run_ring_full();
+  int first;
+  watchdog_ns = 600000.0;
+  total_width = 640;
+  boot(CASE_SCALE, 9'h0, 0);
+  scenario = "ring full, 15 rows at binding";
+  cam_mode = CAM_FULL;
+  cam_pre_cap = 28;
+  build_depth_step(CASE_SCALE);
+  pose_sequence[1] = POSE_DEPTH_STEP;
+  event_pre_rows = 15;
+  start_traffic(0);
+  take_events(first);
+  log_until(first);
+  expect_exact(first, first, "15 rows held at binding, then full rate with the ring full");
+
+  scenario = "ring full DR-2, depth step";
+  log_until(first + 1);
+  expect_exact(first + 1, first + 1, "ring full, region row 1 on a near plane ten rows above region row 0");
+  expect_flag(FLAG_CLAMP, 0, "no span clamped with the ring full");
+endtask
+
+// RUN 5: CAMERA ERRORS
+// Every camera error lands in a camera frame that is bound to a display frame of its own. Rows that
+// the error makes bad must show fill and every other pixel must be exact. Each set of events is
+// given before the camera frame that must take it starts.
+task automatic run_camera_errors();
+  int first;
+  int second;
+  int third;
+  int fourth;
+  watchdog_ns = 800000.0;
+  total_width = 640;
+  boot(CASE_SCALE, 9'h0, 0);
+
+  // a short row, a long row and a camera reset in mid-row, with the rest of the row after release
+  scenario = "short row, long row, camera reset DR-4";
+  event_short_row = 12;
+  event_long_row = 15;
+  event_reset_row = 20;
+  event_reset_beat = 100;
+  event_reset_resume = 1;
+  start_traffic(0);
+  take_events(first);
+
+  // the frame that starts at the release sends one row too many
+  event_extra_row = 1;
+  take_events(second);
+
+  // the next frame is cut after row 9 at line 3 of its display frame, and the frame that starts
+  // there is cut in mid-row
+  event_stall_row = 10;
+  event_stall_beat = 0;
+  event_stall_until = 3;
+  event_cut_row = 10;
+  event_cut_beat = 0;
+
+  log_until(first);
+  expect_exact(first, first, "row 12 short, row 15 long, rows from 20 cut by a camera reset");
+  expect_flag(FLAG_CAM_SHORT, 1, "row 12 ended at beat 200");
+  expect_flag(FLAG_CAM_LONG, 1, "row 15 had 400 beats");
+  expect_flag(FLAG_CAM_ABORT, 1, "frame cut by a camera reset");
+  clear_flags(9'h1FF);
+
+  scenario = "one row too many";
+  log_until(second);
+  expect_exact(second, second, "frame started by the first beat after the camera reset, extra row dropped");
+  expect_flag(FLAG_CAM_ABORT, 1, "41 rows in a 40-row frame");
+  expect_flag(FLAG_CAM_SHORT, 0, "cleared");
+  clear_flags(9'h1FF);
+
+  scenario = "early start of frame";
+  take_events(third);
+  event_cut_row = 15;
+  event_cut_beat = 150;
+  log_until(third);
+  expect_exact(third, third, "rows 10 to 39 of the cut frame show fill, never the next frame's rows");
+  expect_flag(FLAG_CAM_ABORT, 1, "frame cut after row 9");
+  clear_flags(9'h1FF);
+
+  scenario = "start of frame mid-row";
+  take_events(fourth);
+  log_until(fourth + 1);
+  expect_exact(fourth, fourth + 1, "frame cut at row 15 beat 150, and the next frame");
+  expect_flag(FLAG_CAM_ABORT, 1, "frame cut in mid-row");
+  expect_flag(FLAG_CAM_LONG, 0, "no long row since the clear");
+endtask
+
+// RUN 6: CORE RESET
+// The pose port is in mid-packet and the camera in mid-row at the reset edge. The first beat after
+// release is the header of a configuration packet and the first beat of a new camera frame.
+task automatic run_core_reset();
+  int          first;
+  int          again;
+  int          reset_frame;
+  int          accepted_after;
+  int          edges;
+  int          cam_high;
+  logic [63:0] beats [$];
+  int          index;
+  real         released;
+  int          addresses [$];
+  logic [31:0] values [$];
+
+  watchdog_ns = 800000.0;
+  total_width = 640;
+  boot(CASE_SCALE, 9'h0, 0);
+  scenario = "core reset at 90 Hz";
+  start_traffic(1);
+  wait_bound(first);
+  log_until(first);
+  expect_pix_rate(1, "90 Hz before the core reset");
+  expect_exact(first, first, "frame at 90 Hz");
+  expect_flag(FLAG_BOUND, 1, "frames bound before the reset");
+
+  // reset with both ports busy
+  while (!(raster_state == 2 && ras_line == 10)) @(line_tick);
+  while (cam_tvalid !== 1'b1) @(negedge clk_cam);
+  pose_generation++;
+  pose_acquire();
+  reset_frame = disp_frame;
+  if (frame_mode[reset_frame & 15] == MODE_EXACT) frame_mode[reset_frame & 15] = MODE_LENIENT;
+  cut_span_frame = reset_frame;
+  beats.push_back(packet_header(TYPE_CONFIG, 0));
+  for (int i = 0; i < 40; i++) beats.push_back(config_beat(REG_IRQ_MASK, 32'h0));
+  @(negedge clk_core);
+  index = 0;
+  accepted_after = 0;
+  edges = 0;
+  cam_high = 0;
+  fork
+    begin
+      if (rst_core_n !== 1'b0) @(negedge rst_core_n);
+      @(negedge clk_cam);
+      for (int i = 0; i < 50; i++) begin
+        #0.001;
+        if (cam_tready === 1'b1) begin
+          cam_high++;
+          if (i >= 4) fail($sformatf("cam_tready high %0d camera cycles into the core reset", i));
+        end
+        @(negedge clk_cam);
+      end
+    end
+  join_none
+  for (int cycle = 0; cycle < 160; cycle++) begin
+    pose_tdata = beats[index];
+    pose_tvalid = 1;
+    pose_tlast = index == beats.size() - 1;
+    if (cycle == 6) begin
+      rst_core_n = 0;
+      core_enable = 0;
+      enable_change_time = $realtime;
+      $display("core reset asserted at display frame %0d line %0d with pose and camera beats presented", disp_frame, ras_line);
+    end
+    #0.001;
+    if (!rst_core_n) begin
+      if (pose_tready === 1'b1) begin
+        accepted_after++;
+        if (edges >= 3) fail($sformatf("pose_tready high %0d core cycles into the core reset", edges));
+      end
+      edges++;
+    end
+    if (pose_tready === 1'b1 && index < beats.size() - 1) index++;
+    @(negedge clk_core);
+  end
+  $display("core reset: %0d pose beats and %0d camera beats accepted after the reset edge", accepted_after, cam_high);
+  expect_pix_rate(1, "90 Hz during the core reset");
+
+  // registers back to reset values in the bench's copy
+  core_rate_b = 0;
+  core_cam_rows = 1536;
+  core_active = 32'h0780_0780;
+  core_total = 32'h07D0_07D0;
+  core_fill = 24'h80_80_10;
+  core_irq_mask = 0;
+  core_perf_words = 0;
+  enable_display_frame = -1;
+  enable_fresh = 0;
+  pend_rate = 0;
+
+  // release with a configuration header and a start of frame presented
+  pose_tdata = packet_header(TYPE_CONFIG, 0);
+  pose_tvalid = 1;
+  pose_tlast = 0;
+  rst_core_n = 1;
+  released = $realtime;
+  core_reset_end_time = released;
+  cam_first_valid = cam_started;
+  cam_restart = 1;
+  edges = 0;
+  while (1) begin
+    #0.001;
+    if (pose_tready === 1'b1) break;
+    if (++edges > 200) begin
+      fail("pose_tready still low 200 core cycles after the core reset");
+      break;
+    end
+    @(negedge clk_core);
+  end
+  $display("core reset: pose_tready back %0d core cycles after release", edges);
+  @(negedge clk_core);
+  pose_tdata = config_beat(REG_CAM_ROWS, 32'(case_cam_rows[CASE_SCALE]));
+  pose_tlast = 1;
+  #0.001;
+  while (pose_tready !== 1'b1) begin
+    @(negedge clk_core);
+    #0.001;
+  end
+  @(negedge clk_core);
+  pose_tvalid = 0;
+  pose_tlast = 0;
+  note_config(REG_CAM_ROWS, 32'(case_cam_rows[CASE_SCALE]), $realtime);
+  pose_release();
+
+  addresses = '{REG_ACTIVE, REG_TOTAL, REG_FILL};
+  values = '{case_active[CASE_SCALE], boot_total, 32'(case_fill[CASE_SCALE])};
+  config_writes(addresses, values);
+  expect_flag(FLAG_BOUND, 0, "flags cleared by the core reset");
+
+  // The enable comes early in the frame after the reset, which stays fill because it was bound
+  // while disabled. The camera frame that started at release is not bound by then.
+  while (!(disp_frame == reset_frame + 1 && ras_line >= 2)) @(line_tick);
+  scenario = "after core reset";
+  enable_display(1);
+  log_until(reset_frame + 1);
+  expect_pix_rate(1, "90 Hz kept after the core reset");
+  if (frame_log_mode[reset_frame + 1] != MODE_FILL || frame_log_fill[reset_frame + 1] != pix_active_lines * (pix_active_width / 64))
+    fail($sformatf("display frame %0d after the reset did not show fill only", reset_frame + 1));
+  else pass_check("raster, rate and fill colour kept through the core reset");
+  wait_bound(again);
+  log_until(again);
+  expect_exact(again, again, "reconfigured after the core reset, camera frame from the first beat after release");
+endtask
+
+// RUN 7: PIXEL AND CAMERA RESETS
+task automatic run_pix_reset();
+  int  first;
+  int  again;
+  int  m;
+  real period;
+
+  watchdog_ns = 800000.0;
+  total_width = 640;
+  boot(CASE_SCALE, 9'h0, 0);
+  scenario = "pixel reset at 90 Hz";
+  start_traffic(1);
+  wait_bound(first);
+  log_until(first);
+  expect_pix_rate(1, "90 Hz before the pixel reset");
+  expect_exact(first, first, "frame at 90 Hz");
+
+  // reset in the middle of span 1 of line 10
+  while (!(raster_state == 2 && ras_line == 10)) @(line_tick);
+  while (ras_word < 40) @(negedge clk_pix_out);
+  @(negedge clk_pix_out);
+  rst_pix_n = 0;
+  raster_state = 0;
+  for (int i = 0; i < 24; i++) begin
+    @(negedge clk_pix_b);
+    if (disp_tvalid === 1'b1 && i >= 3) begin
+      fail($sformatf("disp_tvalid high %0d pixel cycles into the pixel reset", i));
+      break;
+    end
+  end
+  @(negedge clk_pix_a);
+  rst_pix_n = 1;
+  $display("pixel reset released at %0.3f us", $realtime / 1000.0);
+
+  // The core still holds RATE_B at 1. The raster is in blank, where a copy would be taken at
+  // once, so a rate that follows the core's value instead of a new write shows here.
+  repeat (400) @(negedge clk_pix_a);
+  expect_pix_rate(0, "120 Hz after the pixel reset, with RATE_B still 1 in the core and no new write");
+  repeat (400) @(negedge clk_pix_a);
+  if (disp_tvalid !== 1'b0) fail("display words within 800 cycles of the pixel reset, the raster should be in blank");
+  expect_pix_rate(0, "120 Hz kept");
+
+  // small raster again, taken at once in the blank
+  pix_active_width = 1920;
+  pix_active_lines = 1920;
+  pix_total_width = 2000;
+  pix_total_lines = 2000;
+  pix_fill = 24'h80_80_10;
+  pix_rate_b = 0;
+  disable_display(0);
+  config_write(REG_ACTIVE, case_active[CASE_SCALE]);
+  config_write(REG_TOTAL, boot_total);
+  config_write(REG_FILL, 32'(case_fill[CASE_SCALE]));
+  hunt_strict = 1;
+  follow_new_raster();
+  hunt_strict = 0;
+  frame_mode[disp_frame & 15] = MODE_FILL;
+  frame_note[disp_frame & 15] = "first frame after the pixel reset";
+
+  // The camera frame bound first after the enable is cut by a camera reset alone in mid-row, with
+  // a start of frame presented in the first cycle after release.
+  scenario = "after pixel reset";
+  wait_quiet_line();
+  event_reset_row = 18;
+  event_reset_beat = 50;
+  event_reset_resume = 0;
+  enable_display(0);
+  wait_bound(again);
+  take_events(m);
+  log_until(m + 1);
+  for (int d = first + 1; d < again; d++) begin
+    if (frame_log_mode.exists(d) && frame_log_mode[d] == MODE_FILL && frame_log_exact[d] != 0)
+      fail($sformatf("display frame %0d after the pixel reset shows spans", d));
+  end
+  expect_exact(again, again, "output resumes at the first frame bound after the pixel reset");
+  expect_pix_rate(0, "120 Hz");
+  scenario = "camera reset";
+  expect_exact(m, m + 1, "rows from 18 show fill after a camera reset, new frame from the first beat after release exact");
+  expect_flag(FLAG_CAM_ABORT, 1, "camera reset in mid-row");
+endtask
+
+// RUN 8: RATE SWITCH
+// A change of clk_pix_out's period is logged with the raster line at which it is seen.
+always @(posedge clk_pix_out) begin
+  real period;
+  period = $realtime - last_rise_seen;
+  if (pulse_check && raster_state == 2 && previous_period > 0.0 && (period > previous_period * 1.15 || period < previous_period * 0.85)) begin
+    if (rate_changes == 0) rate_change_first_line = ras_line;
+    rate_changes++;
+    rate_change_time = $realtime;
+    if (ras_line < rate_change_line || rate_change_line < 0) rate_change_line = ras_line;
+    rate_change_frame = disp_frame;
+  end
+  previous_period = pulse_check ? period : 0.0;
+  last_rise_seen = $realtime;
+end
+
+task automatic run_rate_switch();
+  int first;
+  int switch_frame;
+  int back_frame;
+  watchdog_ns = 800000.0;
+  boot(CASE_SMALL, 9'h0, 0);
+  scenario = "rate switch";
+  start_traffic(0);
+  wait_bound(first);
+  log_until(first);
+  expect_exact(first, first, "warp_small at 120 Hz");
+  expect_pix_rate(0, "120 Hz");
+
+  // 120 Hz to 90 Hz
+  while (!(raster_state == 2 && ras_line == 3)) @(line_tick);
+  switch_frame = disp_frame;
+  rate_changes = 0;
+  rate_change_line = -1;
+  config_write(REG_CONTROL, 32'h3);
+  log_until(switch_frame + 1);
+  expect_pix_rate(1, "90 Hz after RATE_B");
+  if (rate_changes == 0 || rate_change_frame != switch_frame || rate_change_line < pix_active_lines)
+    fail($sformatf("clock changed %0d times, last in display frame %0d line %0d, expected in the blank of frame %0d",
+                   rate_changes, rate_change_frame, rate_change_line, switch_frame));
+  else pass_check($sformatf("clock changed in the vertical blank of display frame %0d (line %0d)", switch_frame, rate_change_line));
+  expect_exact(switch_frame, switch_frame + 1, "frames before and after the switch to 90 Hz");
+
+  // 90 Hz back to 120 Hz
+  while (!(raster_state == 2 && ras_line == 3)) @(line_tick);
+  back_frame = disp_frame;
+  rate_changes = 0;
+  rate_change_line = -1;
+  config_write(REG_CONTROL, 32'h1);
+  log_until(back_frame + 1);
+  expect_pix_rate(0, "120 Hz again");
+  if (rate_changes == 0 || rate_change_frame != back_frame || rate_change_line < pix_active_lines)
+    fail($sformatf("clock changed %0d times, last in display frame %0d line %0d, expected in the blank of frame %0d",
+                   rate_changes, rate_change_frame, rate_change_line, back_frame));
+  else pass_check($sformatf("clock changed in the vertical blank of display frame %0d (line %0d)", back_frame, rate_change_line));
+  expect_exact(back_frame, back_frame + 1, "frames before and after the switch back");
+  if (short_pulses == 0 && pulses_measured > 0)
+    pass_check($sformatf("%0d clk_pix_out phases measured, shortest high %0.4f ns, shortest low %0.4f ns", pulses_measured, shortest_high, shortest_low));
+endtask
+
+// RUN 9: LATE SPANS, ENABLE PHASES AND A DROPPED FRAME
+task automatic wait_camera_target(int m);
+  while (cam_last_target < m) @(line_tick);
+endtask
+
+// The cases follow each other as closely as the camera allows: each one's events are set as soon
+// as the camera frame meant for the previous case's recovery frame has been planned.
+task automatic run_late();
+  int first;
+  int late;
+  int stalled;
+  int starved;
+  int dropped;
+  watchdog_ns = 1000000.0;
+  total_width = 640;
+  boot(CASE_SCALE, 9'h0, 0);
+
+  // the homography of the second frame arrives at its line 6
+  scenario = "late homography";
+  pose_late_frame = 1;
+  pose_late_line = 6;
+  start_traffic(0);
+  wait_bound(first);
+  late = first + 1;
+  mark_frame(late, MODE_LENIENT);
+  frame_need_fill[late] = 4;
+  frame_need_shown[late] = 40;
+
+  // camera stopped before row 18 until line 16 of its display frame
+  wait_camera_target(late + 1);
+  event_stall_row = 18;
+  event_stall_beat = 0;
+  event_stall_until = 16;
+  event_mode = MODE_LENIENT;
+  event_need_fill = 4;
+  event_need_shown = 40;
+
+  log_until(late);
+  expect_exact(first, first, "frame before the late homography");
+  expect_flag(FLAG_LATE, 1, "spans of the starved frame dropped");
+  expect_flag(FLAG_ALL_LATE, 0, "some spans were in time");
+  clear_flags(9'h1FF);
+  expect_recovery(late + 1, "frame after the late homography");
+
+  scenario = "late camera";
+  take_events(stalled);
+
+  // a camera frame that starts and sends nothing more until its display frame is over
+  wait_camera_target(stalled + 1);
+  event_stall_row = 0;
+  event_stall_beat = 1;
+  event_stall_until = pix_active_lines;
+  event_cut_row = 0;
+  event_cut_beat = 1;
+  event_mode = MODE_FILL;
+  event_next_mode = MODE_LENIENT;
+  event_next_need_shown = 64;
+
+  log_until(stalled);
+  expect_flag(FLAG_LATE, 1, "spans dropped behind a stalled camera");
+  clear_flags(9'h1FF);
+  expect_recovery(stalled + 1, "frame after the late camera");
+
+  scenario = "all late";
+  take_events(starved);
+
+  // a dropped camera frame: the display binds the previous one again, then recovers
+  wait_camera_target(starved + 2);
+  event_skip = 1;
+
+  log_until(starved + 1);
+  expect_flag(FLAG_ALL_LATE, 1, "no span of a frame in time");
+  clear_flags(9'h1FF);
+  expect_recovery(starved + 2, "frames after the all-late frame");
+
+  scenario = "dropped camera frame";
+  take_events(dropped);
+  log_until(dropped);
+  if (!frame_log_again[dropped]) fail($sformatf("display frame %0d after the dropped camera frame was not bound to the previous camera frame", dropped));
+  expect_recovery(dropped + 1, "frame after the dropped camera frame");
+endtask
+
+// RUN 10: PACKETS AND FLAGS
+task automatic send_raw(input logic [63:0] beats [$]);
+  bit sent;
+  pose_send(beats, sent);
+  if (!sent) fail("malformed packet was not taken by the port");
+endtask
+
+task automatic expect_packet_error(input logic [63:0] beats [$], string what);
+  bit value;
+  clear_flags(9'h1FF);
+  read_flag(FLAG_PKT_ERR, value);
+  if (value) fail($sformatf("PKT_ERR set before %s", what));
+  send_raw(beats);
+  expect_flag(FLAG_PKT_ERR, 1, what);
+endtask
+
+task automatic run_packets();
+  int          first;
+  logic [63:0] beats [$];
+  bit          value;
+  int          k;
+  int          addresses [$];
+  logic [31:0] values [$];
+
+  watchdog_ns = 800000.0;
+  total_width = 640;
+  boot(CASE_SCALE, 9'h0, 0);
+  scenario = "packets";
+  start_traffic(0);
+  wait_bound(first);
+  log_until(first);
+  expect_exact(first, first, "clean frame");
+  expect_flag(FLAG_PKT_ERR, 0, "well-formed stream");
+
+  // unknown type
+  wait_quiet_line();
+  beats = '{packet_header(8'h7F, 0), 64'h1234, 64'h5678};
+  expect_packet_error(beats, "unknown packet type 0x7F");
+
+  // CONFIG acts beat by beat: a bad beat is dropped alone
+  beats = '{packet_header(TYPE_CONFIG, 0), config_beat(16'h0009, 32'h1)};
+  expect_packet_error(beats, "write to unknown address 0x0009");
+  // the bad beat sets PKT_ERR and the good beat behind it unmasks it
+  clear_flags(9'h1FF);
+  beats = '{packet_header(TYPE_CONFIG, 0), config_beat(16'h0040, 32'h0), config_beat(REG_IRQ_MASK, 32'(1 << FLAG_PKT_ERR))};
+  send_raw(beats);
+  repeat (12) @(negedge clk_core);
+  if (pose_irq !== 1'b1) fail("write to unknown address 0x0040 ahead of an IRQ_MASK write: PKT_ERR not seen through the new mask");
+  else pass_check("a bad CONFIG beat is dropped alone and the beat behind it acts");
+  config_write(REG_IRQ_MASK, 32'h0);
+
+  // raster registers while enabled
+  beats = '{packet_header(TYPE_CONFIG, 0), config_beat(REG_ACTIVE, 32'h0010_0080)};
+  expect_packet_error(beats, "ACTIVE written while enabled");
+  beats = '{packet_header(TYPE_CONFIG, 0), config_beat(REG_TOTAL, 32'h0014_0100)};
+  expect_packet_error(beats, "TOTAL written while enabled");
+  beats = '{packet_header(TYPE_CONFIG, 0), config_beat(REG_CAM_ROWS, 32'd20)};
+  expect_packet_error(beats, "CAM_ROWS written while enabled");
+
+  // HOMOGRAPHY too long and truncated, for the set of the frame after next, which the port holds
+  // until the frame now shown has been warped. Then the set already loaded for the next frame, a
+  // DEPTH packet for the wrong region row, and a truncated one for the right row, which the port
+  // holds until the next frame is bound.
+  while (!(raster_state == 2 && ras_line == 24)) @(line_tick);
+  d_packets = disp_frame;
+  k = d_packets - enable_display_frame;
+  beats = '{packet_header(TYPE_HOMOGRAPHY, k % 2)};
+  for (int i = 0; i < 10; i++) beats.push_back({32'h0100_0000, 32'h0200_0000});
+  expect_packet_error(beats, "HOMOGRAPHY with ten coefficient beats");
+  beats = '{packet_header(TYPE_HOMOGRAPHY, k % 2)};
+  for (int i = 0; i < 5; i++) beats.push_back({32'h0100_0000, 32'h0200_0000});
+  expect_packet_error(beats, "HOMOGRAPHY with five coefficient beats");
+  beats = '{packet_header(TYPE_HOMOGRAPHY, (k + 1) % 2)};
+  for (int i = 0; i < 9; i++) beats.push_back({32'h0100_0000, 32'h0200_0000});
+  expect_packet_error(beats, "HOMOGRAPHY naming the set already loaded for the next frame");
+  beats = '{packet_header(TYPE_DEPTH, 0)};
+  for (int i = 0; i < 4; i++) beats.push_back(64'h0000_0000_FFFF_FFFF);
+  expect_packet_error(beats, "DEPTH for region row 0 when row 1 is due");
+  beats = '{packet_header(TYPE_DEPTH, 1), 64'h0000_0000_FFFF_FFFF, 64'h0000_0000_FFFF_FFFF};
+  expect_packet_error(beats, "DEPTH for region row 1 with two of four beats");
+  log_until(d_packets + 1);
+  expect_exact(first + 1, d_packets + 1, "frames around the dropped packets");
+
+  // IRQ_MASK and FLAG_CLEAR
+  scenario = "interrupt";
+  config_write(REG_IRQ_MASK, 32'(9'h1FF) & ~32'(1 << FLAG_PERF));
+  repeat (12) @(negedge clk_core);
+  if (pose_irq !== 1'b1) fail("pose_irq low with PKT_ERR and BOUND set and unmasked");
+  config_write(REG_IRQ_MASK, 32'h0);
+  repeat (12) @(negedge clk_core);
+  if (pose_irq !== 1'b0) fail("pose_irq high with every flag masked");
+  config_write(REG_IRQ_MASK, 32'(1 << FLAG_PKT_ERR));
+  repeat (12) @(negedge clk_core);
+  if (pose_irq !== 1'b1) fail("sticky PKT_ERR lost while masked");
+  clear_flags(9'(1 << FLAG_BOUND));
+  repeat (12) @(negedge clk_core);
+  if (pose_irq !== 1'b1) fail("clearing BOUND cleared PKT_ERR");
+  clear_flags(9'(1 << FLAG_PKT_ERR));
+  repeat (12) @(negedge clk_core);
+  if (pose_irq !== 1'b0) fail("pose_irq high after PKT_ERR was cleared");
+  else pass_check("IRQ_MASK gates pose_irq, flags stay set while masked and clear one by one");
+  config_write(REG_IRQ_MASK, 32'h0);
+
+  // set and clear of one flag in the same cycle
+  scenario = "set and clear together";
+  same_cycle_sweep();
+endtask
+
+// CAM_LONG is set a fixed number of core cycles after the long row's extra beat, because each
+// row starts on the 40 ns grid where the camera and core clocks repeat their phase. FLAG_CLEAR is
+// accepted at every offset across that cycle. Whatever the offset, the flag must be seen set at
+// least once: a clear that wins over a set in the same cycle shows as a trial with no rise.
+task automatic same_cycle_sweep();
+  int  stayed;
+  int  fell;
+  int  missed;
+  int  trials;
+  int  rises;
+  int  held;
+  real row_start;
+  bit  restarted;
+
+  stop_camera();
+  disable_display(0);
+  log_until(disp_frame + 1);
+  config_write(REG_CAM_ROWS, 32'd64);
+  config_write(REG_IRQ_MASK, 32'(1 << FLAG_CAM_LONG));
+
+  // one row to start a frame, then one long row a trial
+  @(negedge clk_cam);
+  for (int b = 0; b < 384; b++) cam_send_beat(pattern_beat(0, 0, b), b == 0, b == 383, cam_started % CAM_RECORDS, restarted);
+  cam_idle();
+  stayed = 0;
+  fell = 0;
+  missed = 0;
+  trials = 0;
+  for (int offset = 1068; offset <= 1094; offset++) begin
+    clear_flags(9'(1 << FLAG_CAM_LONG));
+    repeat (20) @(negedge clk_core);
+    if (pose_irq !== 1'b0) fail("CAM_LONG still set after FLAG_CLEAR");
+    row_start = ($floor($realtime / 40.0) + 2.0) * 40.0 + 2.8;
+    #(row_start - 0.1 - $realtime);
+    @(negedge clk_cam);
+    rises = irq_rises;
+    fork
+      begin
+        for (int b = 0; b < 385; b++) cam_send_beat(pattern_beat(0, 1 + trials, b), 0, b == 384, 0, restarted);
+        cam_idle();
+      end
+      begin
+        @(negedge clk_core);
+        repeat (offset - 1) @(negedge clk_core);
+        pose_acquire();
+        pose_tdata = packet_header(TYPE_CONFIG, 0);
+        pose_tvalid = 1;
+        pose_tlast = 0;
+        held = 0;
+        #0.001;
+        while (pose_tready !== 1'b1 && held < 100) begin
+          @(negedge clk_core);
+          held++;
+          #0.001;
+        end
+        @(negedge clk_core);
+        pose_tdata = config_beat(REG_FLAG_CLEAR, 32'(1 << FLAG_CAM_LONG));
+        pose_tlast = 1;
+        #0.001;
+        while (pose_tready !== 1'b1 && held < 100) begin
+          @(negedge clk_core);
+          held++;
+          #0.001;
+        end
+        if (held > 4) fail($sformatf("FLAG_CLEAR packet held %0d cycles", held));
+        @(negedge clk_core);
+        pose_tvalid = 0;
+        pose_tlast = 0;
+        pose_release();
+      end
+    join
+    repeat (60) @(negedge clk_core);
+    trials++;
+    if (irq_rises == rises) missed++;
+    else if (pose_irq === 1'b1) stayed++;
+    else fell++;
+  end
+  $display("same-cycle sweep: %0d trials, flag kept %0d, flag seen then cleared %0d, never seen %0d", trials, stayed, fell, missed);
+  if (missed == trials) begin
+    config_write(REG_IRQ_MASK, 32'h1FF);
+    repeat (12) @(negedge clk_core);
+    $display("same-cycle sweep: pose_irq with every flag unmasked is %b", pose_irq);
+    expect_flag(FLAG_CAM_ABORT, 1, "camera frame stopped for the sweep");
+    expect_flag(FLAG_CAM_LONG, 0, "no long row seen");
+  end
+  if (missed > 0) fail($sformatf("CAM_LONG never seen in %0d trials: a clear in the cycle of the set won", missed));
+  else if (stayed == 0 || fell == 0) fail("sweep did not cross the cycle in which CAM_LONG is set");
+  else pass_check("a flag set and cleared in the same cycle stays set");
+endtask
+
+// RUN 11: BACKPRESSURE
+task automatic run_backpressure();
+  int first;
+  watchdog_ns = 800000.0;
+  total_width = 800;
+  boot(CASE_SCALE, 9'h0, 0);
+  scenario = "backpressure";
+  cam_gap_percent = 30;
+  pose_gap_percent = 30;
+  ready_percent = 75;
+  start_traffic(0);
+  wait_bound(first);
+  log_until(first + 1);
+  expect_exact(first, first + 1, "gaps on camera and pose, display not ready a quarter of the time");
+endtask
+
+// RUN 12: RELEASE LATENCY
+task automatic run_latency();
+  int first;
+  watchdog_ns = 600000.0;
+  boot(CASE_SCALE, 9'(1) << FLAG_PERF, 1);
+  scenario = "latency DR-5";
+  cam_mode = CAM_LATENCY;
+  start_traffic(0);
+  wait_bound(first);
+  log_until(first + 1);
+  expect_exact(first, first + 1, "each line's last row arrives with 40 to 60 words in the display FIFO");
+  if (latency_cases < 20) fail($sformatf("only %0d spans waited with 40 to 60 words in the display FIFO", latency_cases));
+  else pass_check($sformatf("%0d spans waited for their last row with 40 to 60 words in the display FIFO", latency_cases));
+  $display("FIGURE release_latency_cycles %0d", latency_worst_cycles);
+  if (latency_measured == 0) fail("no release latency measured");
+  else if (latency_worst_cycles > 30)
+    fail($sformatf("%0d core cycles from a row's last camera beat to the span's first FIFO word", latency_worst_cycles));
+endtask
