@@ -36,3 +36,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - not routed
      - 18,572
      - shared span setup and normalised reciprocal, size down 18%
+   * - `03 <03-first-route/record.rst>`_
+     - detailed route, fill, GDS
+     - 106,090 (synthesis), 135,499 (routed)
+     - +25.6 (extracted)
+     - 0
+     - +7.4 (FF); scan_shift -26.3 (FF)
+     - 6 tracks (global route)
+     - 0 router violations
+     - not read yet
+     - routed clean; core insertion 369 ps at SS, scan_shift port hold short
