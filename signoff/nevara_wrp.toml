@@ -1,5 +1,6 @@
 include = "signoff/nevara_wrp.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/nevara_wrp.synth.v"
