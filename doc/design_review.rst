@@ -28,7 +28,7 @@ First review
      - high
      - Pairing display frame n with camera frame n left the display on fill for ever after an enable between the two starts of frame, a dropped camera frame, a rate switch or a pixel reset.
      - Each display frame is bound to the newest started camera frame one line before its line 0, with four-bit frame tags, late spans dropped, an all-late flag and a stated lead window.
-     - ``late`` (enable at several phases, dropped camera frame), ``pix_reset``
+     - ``roll`` (enable between a camera start and the binding), ``packets`` (enable after a binding without enable), ``late`` (dropped camera frame), ``pix_reset``
    * - DR-4
      - high
      - A camera reset, a short or long row or an early start of frame left the arrived count waiting for a row that never came, or wrote a 97th word into a live slot.
@@ -105,7 +105,7 @@ Second reading
      - medium
      - Binding one line ahead of the raster and the homography deadline at the last active line of the previous frame differed by the whole vertical blank and picked different camera frames.
      - Span bounding stops at the end of each frame and binds at word time 0 of the last line of the frame. The pose port holds packets back until their set or slot is free.
-     - ``late`` (enable phases), ``workload``
+     - ``roll`` and ``packets`` (enable phases), ``workload``
    * - R2-5
      - high
      - An aborted frame of 1,500 rows cannot be marked with 32 bad bits, so an old span later read the new frame's row 0 as its row 128.

@@ -217,6 +217,7 @@ Coefficients are in the order ``a_x, b_x, c_x, a_y, b_y, c_y, a_d, b_d, c_d`` (s
 Ordering rules, which hold packets back with ``pose_tready`` rather than drop them:
 
 - Display frame ``n`` (counted from the first frame after enable, from 0) uses homography set ``n mod 2``. A HOMOGRAPHY packet must name the set of the next frame that has none yet, else it sets ``PKT_ERR``. Its header is accepted only when no span of the frame that last used that set is still to be bounded or warped.
+- Clearing ``ENABLE`` restarts the packet order: the next HOMOGRAPHY must name set 0 and the next DEPTH packet region row 0.
 - DEPTH packets come in region row order within a frame (0, 1, 2 and so on, up to ``ACTIVE_LINES``/16 - 1, then 0 for the next frame). A packet for the wrong row sets ``PKT_ERR``. Its header is accepted only when span bounding has moved past region row ``R - 2`` of the same frame (or into the next frame, for rows 0 and 1).
 - A frame's HOMOGRAPHY packet must arrive before that frame is bound and its DEPTH packets before span bounding reaches each region row. If one is late, span bounding waits for it and the spans that it then produces are late (the display shows fill).
 
@@ -317,7 +318,7 @@ The display runs a raster of ``TOTAL_WIDTH``/2 word times by ``TOTAL_LINES`` lin
 
 Every active word position belongs to a span (64 pixels, 32 words). Display pixel ``(x, y)`` is the warp of the camera frame that the display frame was bound to. The display shows a span's words only if that span was complete in the display FIFO when its first word was due. Otherwise it shows the fill colour for the whole span and discards the span when it comes. Lines are never shifted by a late or missing span.
 
-Frame binding happens at word time 0 of line ``TOTAL_LINES`` - 1, one line before line 0. The display frame is bound to the newest camera frame whose ``cam_tuser`` beat had entered the core domain by then. When ``ENABLE`` is 0, or before any camera frame has started, every active word is fill.
+Frame binding happens at word time 0 of line ``TOTAL_LINES`` - 1, one line before line 0. The display frame is bound to the newest camera frame whose ``cam_tuser`` beat had entered the core domain by then. When ``ENABLE`` is 0, or before any camera frame has started, every active word is fill. A display frame bound while no camera frame has started still counts in the frame numbering (it uses its homography set) and shows fill. A ``cam_tuser`` beat enters the core domain a few camera and core cycles after it is accepted, through the camera FIFO, so a start of frame close to a binding point may or may not count for that binding.
 
 Rate switch
 -----------
@@ -335,7 +336,7 @@ Each reset is synchronised into its own domain, asserted and released on its own
    * - Reset alone
      - Outcome
    * - core
-     - ring bookkeeping, scheduler, lanes, core registers and flags return to reset, so ``ENABLE`` is 0. The display keeps its raster, rate, size and fill colour and shows fill. ``cam_tready`` and ``pose_tready`` are 0 until the core is out of reset.
+     - ring bookkeeping, scheduler, lanes, core registers and flags return to reset, so ``ENABLE`` is 0. The display keeps its raster, rate, size and fill colour and shows fill. A span on screen when the reset reaches the display FIFO ends with fill from that word on. ``cam_tready`` and ``pose_tready`` are 0 until the core is out of reset.
    * - camera
      - the row in progress is completed as bad, the frame counts as aborted (``CAM_ABORT``), and beats are dropped until the next ``cam_tuser``. ``cam_tready`` is 0 during the reset.
    * - pixel

@@ -15,6 +15,8 @@ The top module ``tb/nevara_wrp_tb.sv`` holds the clocks, the instance ``dut`` an
 
 The clocks run at the mission periods (``clk_core`` 0.888889 ns, ``clk_cam`` 2.5 ns, ``clk_pix_a`` 4.166667 ns, ``clk_pix_b`` 5.555556 ns), with edges placed on an absolute time grid so that picosecond rounding does not accumulate. ``+period_ns`` sets ``clk_core``. ``test_clk`` stays at 0, and ``test_mode`` and ``scan_en`` stay at 0.
 
+The plusarg ``+trace_camera`` prints when each camera row starts and ends, which is the first thing to read when a frame shows late spans or is bound to an unexpected camera frame. ``+seed=N`` changes the gaps and ready patterns of the ``backpressure`` run.
+
 Inputs are driven on the falling edge of their clock. ``cam_tready`` and ``pose_tready`` come from flops, so the value seen at the falling edge is the one the next rising edge uses. The display port is sampled on the falling edge of ``clk_pix_out``, where ``disp_tready`` is also set.
 
 Expected words
@@ -68,7 +70,7 @@ Flags are read through ``pose_irq``: the bench writes ``IRQ_MASK`` with the one 
 Runs
 ----
 
-Every run boots the block, writes the case's ``CAM_ROWS``, ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. Wall times are from one Verilator build, four runs side by side.
+Every run boots the block, writes the case's ``CAM_ROWS``, ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from one Verilator build of the RTL at commit ``037d9a3``, one run at a time on a shared machine: 25.6 s for all twelve, 3.67 ms of simulated time. The same runs took up to 37 s while other jobs loaded the machine.
 
 .. list-table::
    :header-rows: 1
@@ -80,51 +82,51 @@ Every run boots the block, writes the case's ``CAM_ROWS``, ``ACTIVE``, ``TOTAL``
    * - ``+test=workload``
      - ``warp_scale`` at 120 Hz, three bound frames, ``PERF_WORDS`` 16 and only ``PERF`` unmasked
      - every frame exact (the first also against the case file), ``PERF`` timed after each binding, ``FIGURE pixels_per_kcycle``
-     - WORKLOAD_S
+     - 1.9 s
    * - ``+test=roll``
-     - ``warp_roll``, enabled between a camera start of frame and the binding, then a pose with one line over 34 camera rows and a pose with near regions 32 rows beside far ones, then ``warp_roll`` again
-     - first frame exact, ``CLAMP`` 0, then ``CLAMP`` 1, at least 16 spans shown in each DR-1 frame, the next frame exact or fill and the one after exact
-     - ROLL_S
+     - ``warp_roll`` for two frames, enabled between a camera start of frame and the binding, then a pose with one line over 34 camera rows and a pose with near regions 32 rows beside far ones, each on a fresh camera frame, then ``warp_roll`` again
+     - first two frames exact, ``CLAMP`` 0, then ``CLAMP`` 1, at least 16 spans shown in each DR-1 frame, the next frame exact or fill and the one after exact
+     - 4.6 s
    * - ``+test=edges_pose``
-     - ``warp_edges`` enabled after a binding without enable, then ``warp_pose_a`` and ``warp_pose_b`` on consecutive frames
+     - ``warp_edges``, then ``warp_pose_a`` and ``warp_pose_b`` on consecutive frames
      - all three frames exact
-     - EDGES_S
+     - 1.9 s
    * - ``+test=ring_full``
      - camera as fast as the ring takes rows, with exactly 15 rows in at the first binding, then a frame whose region row 1 lies on a near plane ten rows above region row 0
      - both frames exact, ``CLAMP`` 0
-     - RING_S
+     - 1.3 s
    * - ``+test=camera_errors``
      - a short row, a long row and a camera reset in mid-row (the rest of the row presented after release), then a frame with one row too many, then a start of frame after row 9 while the display shows the frame, then a start of frame in mid-row
      - each of the five display frames exact with the bad rows as fill, ``cam_tready`` 0 from the fourth camera edge of the reset, ``CAM_SHORT``, ``CAM_LONG`` and ``CAM_ABORT`` seen and cleared
-     - CAMERA_S
+     - 2.2 s
    * - ``+test=core_reset``
      - 90 Hz, core reset in mid-frame with a pose beat and a camera beat presented at the reset edge, release with a configuration header and a start of frame presented, reconfiguration
      - ``pose_tready`` 0 from the fourth core edge and ``cam_tready`` from the fifth camera edge after the reset edge, 90 Hz, raster and fill kept, ``BOUND`` cleared, next frame all fill, frame after re-enable exact
-     - CORE_S
+     - 1.8 s
    * - ``+test=pix_reset``
      - 90 Hz, pixel reset in the middle of span 1 of line 10, new raster size, re-enable, then a camera reset alone in mid-row with a start of frame in the first cycle after release
      - ``disp_tvalid`` 0 in reset, 120 Hz after release and through 800 cycles of blank with ``RATE_B`` still 1 in the core, first word after release is line 0, frames fill until re-enable, frames after exact, ``CAM_ABORT``
-     - PIX_S
+     - 1.7 s
    * - ``+test=rate_switch``
      - ``warp_small``, ``RATE_B`` written at line 3, then written back
      - frames before and after each switch exact, the clock period changes only in vertical blank of the frame of the write, every ``clk_pix_out`` phase at least 2.08 ns
-     - RATE_S
+     - 1.6 s
    * - ``+test=late``
      - homography of the second frame sent at its line 6, camera stalled before row 18 until line 16, a camera frame that sends nothing after its first beat until its display frame is over, a dropped camera frame
      - fill only where late and other spans exact, ``LATE`` and ``ALL_LATE`` seen, the first frame bound to a new camera frame exact, the frame after a dropped camera frame bound to the previous one
-     - LATE_S
+     - 3.7 s
    * - ``+test=packets``
-     - unknown type, unknown addresses, a bad beat ahead of a good one, raster registers while enabled, homography too long, too short and for a loaded set, depth for the wrong row and too short, then ``IRQ_MASK`` and ``FLAG_CLEAR``, then a set and a clear of ``CAM_LONG`` in the same cycle
+     - enabled after a binding without enable, then unknown type, unknown addresses, a bad beat ahead of a good one, raster registers while enabled, homography too long, too short and for a loaded set, depth for the wrong row and too short, then ``IRQ_MASK`` and ``FLAG_CLEAR``, then a set and a clear of ``CAM_LONG`` in the same cycle
      - ``PKT_ERR`` for each, frames around them exact, mask and clear behaviour, flag never lost in a sweep of 27 clear cycles across the set
-     - PACKETS_S
+     - 2.2 s
    * - ``+test=backpressure``
      - 30% gaps in ``cam_tvalid`` and ``pose_tvalid``, ``disp_tready`` low a quarter of the time, lines of 800 pixels
      - two frames exact, raster held while ``disp_tready`` is 0
-     - BACK_S
+     - 1.2 s
    * - ``+test=latency``
      - each line's last row arrives with 40 to 60 words already in the display FIFO, ``PERF_WORDS`` 1
      - frames exact, at least 20 such cases, ``FIGURE release_latency_cycles``
-     - LATENCY_S
+     - 1.4 s
 
 Design review coverage
 ----------------------
@@ -142,7 +144,7 @@ Design review coverage
      - ``ring_full``
      - camera about 31 rows ahead with the ring full: every word exact, ``CLAMP`` 0
    * - DR-3
-     - ``roll``, ``edges_pose``, the other runs, ``late``, ``pix_reset``
+     - ``roll``, ``packets``, the other runs, ``late``, ``pix_reset``
      - enable between a camera start of frame and the binding, after a binding without enable, and before the camera starts, a dropped camera frame and a pixel reset: the first frame bound to a new camera frame exact
    * - DR-4
      - ``camera_errors``, ``pix_reset``
@@ -181,7 +183,7 @@ Design review coverage
      - every run
      - line 0 of every frame compared after the frame wrap
    * - R2-4
-     - ``roll``, ``edges_pose``
+     - ``roll``, ``packets``
      - enable phases against the binding
    * - R2-5
      - ``camera_errors``
@@ -193,7 +195,27 @@ Design review coverage
 Figures
 -------
 
-FIGURES_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+     - How it is measured
+   * - ``pixels_per_kcycle``
+     - 2,000 (target 2,000)
+     - ``workload``
+     - 16 words between ``PERF`` events 0 and 1 after each binding, inside span 0 of line 0, worst of three frames: 16 core cycles
+   * - ``pixels_per_kcycle_across_spans``
+     - 800
+     - ``workload``
+     - 32 words between ``PERF`` events 0 and 2, which take in the change from span 0 to span 1: 80 core cycles in every frame
+   * - ``release_latency_cycles``
+     - 15
+     - ``latency``
+     - worst time over 38 waiting spans from the last camera beat of a line's last row to the span's first word in the display FIFO (first ``PERF`` event with ``PERF_WORDS`` at 1)
+
+All three come from the RTL at commit ``037d9a3``. Note that the first figure holds only inside a span: the specification counts spans released back to back, and across a span boundary the block writes 32 words in 80 cycles.
 
 What the bench does not check
 -----------------------------

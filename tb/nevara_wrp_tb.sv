@@ -115,11 +115,10 @@ module nevara_wrp_tb;
   // RESULTS
   string  test_name = "workload";
   string  scenario = "setup";
-  int     failures;
-  longint words_compared;
-  longint case_words_compared;
-  longint model_checked_words;
-  longint checks_passed;
+  int     failures = 0;
+  longint words_compared = 0;
+  longint case_words_compared = 0;
+  longint checks_passed = 0;
   real    watchdog_ns = 2000000.0;
 
   task automatic fail(string message);

@@ -8,17 +8,15 @@ string mode_names [4] = '{"fill", "exact", "exact or fill", "raster only"};
 
 // CORE REGISTERS
 // The values the bench has written, with the time each write took effect.
-bit          core_enable;
-int          core_rate_b;
+bit          core_enable = 0;
 int          core_cam_rows = 1536;
 logic [31:0] core_active = 32'h0780_0780;
 logic [31:0] core_total = 32'h07D0_07D0;
 logic [23:0] core_fill = 24'h80_80_10;
-logic [8:0]  core_irq_mask;
-int          core_perf_words;
+logic [8:0]  core_irq_mask = '0;
 real         enable_change_time = -1.0e9;
-bit          enable_fresh;
-int          enable_frames;
+bit          enable_fresh = 0;
+int          enable_frames = 0;
 int          enable_display_frame = -1;
 real         core_reset_end_time = -1.0e9;
 
@@ -36,7 +34,7 @@ string flag_names [9] = '{"PKT_ERR", "CAM_SHORT", "CAM_LONG", "CAM_ABORT", "CLAM
 
 // POSE SEQUENCE
 // Display frame k after enable uses pose_sequence[k], or pose_default where none is given.
-int pose_default;
+int pose_default = 0;
 int pose_sequence [int];
 
 function automatic int pose_for(int k);
@@ -45,39 +43,36 @@ function automatic int pose_for(int k);
 endfunction
 
 // DISPLAY RASTER
-int          raster_state;        // 0 idle, 1 waiting for line 0, 2 following
-bit          hunt_strict;
-int          ras_line;
-int          ras_word;
-longint      disp_pos;
+int          raster_state = 0;        // 0 idle, 1 waiting for line 0, 2 following
+bit          hunt_strict = 0;
+int          ras_line = 0;
+int          ras_word = 0;
+longint      disp_pos = 0;
 int          disp_frame = -1;
-longint      frame_start_pos;
-bit          holding;
-logic [31:0] held_data;
+longint      frame_start_pos = 0;
+bit          holding = 0;
+logic [31:0] held_data = '0;
 logic [31:0] span_buffer [32];
-real         last_transfer_time;
-longint      transfers;
+real         last_transfer_time = 0.0;
 
 int          pix_active_width = 1920;
 int          pix_active_lines = 1920;
 int          pix_total_width = 2000;
 int          pix_total_lines = 2000;
 logic [23:0] pix_fill = 24'h80_80_10;
-int          pix_rate_b;
+int          pix_rate_b = 0;
 int          ready_percent = 100;
 
-bit          pend_size;
-bit          pend_fill;
-bit          pend_rate;
-real         pend_size_time;
-real         pend_fill_time;
-real         pend_rate_time;
-logic [31:0] pend_active;
-logic [31:0] pend_total;
-logic [23:0] pend_fill_value;
-int          pend_rate_value;
-real         last_rate_copy_time = -1.0;
-int          rate_copy_frame = -1;
+bit          pend_size = 0;
+bit          pend_fill = 0;
+bit          pend_rate = 0;
+real         pend_size_time = 0.0;
+real         pend_fill_time = 0.0;
+real         pend_rate_time = 0.0;
+logic [31:0] pend_active = '0;
+logic [31:0] pend_total = '0;
+logic [23:0] pend_fill_value = '0;
+int          pend_rate_value = 0;
 
 // Binding, vertical blank and camera starts closer than this are not judged.
 real         bind_guard_ns = 1000.0;
@@ -98,11 +93,10 @@ int          frame_override [int];
 int          frame_need_fill [int];
 int          frame_need_shown [int];
 int          last_bound_camera = -1;
-int          frames_checked;
 
 // Camera frames started since the bench began, and since the last core reset.
-int          cam_started;
-int          cam_first_valid;
+int          cam_started = 0;
+int          cam_first_valid = 0;
 
 function automatic logic [31:0] fill_word(logic [23:0] color);
   return {color[23:16], color[7:0], color[15:8], color[7:0]};
@@ -244,10 +238,6 @@ function automatic void vertical_blank();
     pend_fill = 0;
   end
   if (pend_rate && pend_rate_time < now - 100.0) begin
-    if (pend_rate_value != pix_rate_b) begin
-      last_rate_copy_time = now;
-      rate_copy_frame = disp_frame;
-    end
     pix_rate_b = pend_rate_value;
     pend_rate = 0;
   end
@@ -381,12 +371,8 @@ task automatic end_of_frame();
   if (frame_need_shown.exists(disp_frame) && frame_exact[slot] + frame_other[slot] < frame_need_shown[disp_frame])
     fail($sformatf("display frame %0d shows %0d spans that are not fill, at least %0d expected", disp_frame,
                    frame_exact[slot] + frame_other[slot], frame_need_shown[disp_frame]));
-  if (frame_mode[slot] != MODE_STRUCT) frames_checked++;
   log_frame(disp_frame);
-  frame_end_count++;
 endtask
-
-int frame_end_count;
 
 // RASTER STEP
 function automatic void advance();
@@ -406,7 +392,7 @@ function automatic void advance();
   if (ras_word == 0 && ras_line == pix_active_lines) vertical_blank();
 endfunction
 
-bit new_line;
+bit new_line = 0;
 
 task automatic display_step();
   bit active;
@@ -422,7 +408,6 @@ task automatic display_step();
     if (holding && disp_tdata !== held_data) fail($sformatf("disp_tdata changed while held, line %0d word %0d", ras_line, ras_word));
     if (ready) begin
       span_buffer[ras_word & 31] = disp_tdata;
-      transfers++;
       last_transfer_time = $realtime;
       holding = 0;
       if ((ras_word & 31) == 31) check_span(ras_line, ras_word >> 5);
@@ -482,14 +467,14 @@ initial begin
 end
 
 // PIXEL CLOCK PULSES
-bit  pulse_check;
+bit  pulse_check = 0;
 real last_rise = -1.0;
 real last_fall = -1.0;
 real shortest_high = 1.0e9;
 real shortest_low = 1.0e9;
-real pix_out_period;
-int  short_pulses;
-longint pulses_measured;
+real pix_out_period = 0.0;
+int  short_pulses = 0;
+longint pulses_measured = 0;
 
 always @(posedge clk_pix_out) begin
   if (pulse_check && last_fall >= 0.0) begin
@@ -539,13 +524,13 @@ endtask
 // The first three events after a binding come from the first 48 words of the frame, written while
 // the display FIFO (64 words) still has room. Events 0 and 1 lie inside span 0, events 1 and 2
 // take in the change from span 0 to span 1.
-bit     perf_enabled;
-bit     perf_armed;
-int     perf_count;
+bit     perf_enabled = 0;
+bit     perf_armed = 0;
+int     perf_count = 0;
 real    perf_times [4];
-int     perf_first_worst;
-int     perf_pair_worst;
-int     perf_frames;
+int     perf_first_worst = 0;
+int     perf_pair_worst = 0;
+int     perf_frames = 0;
 
 function automatic void perf_arm();
   if (!perf_enabled) return;

@@ -38,7 +38,6 @@ logic [31:0] pose_depth [POSES][MAX_REGIONS];
 // A record is kept for each camera frame that the bench starts, indexed by its count modulo 64.
 localparam int CAM_RECORDS = 64;
 
-longint cam_tuser_pos [CAM_RECORDS];
 real    cam_tuser_time [CAM_RECORDS];
 int     cam_pattern [CAM_RECORDS];
 int     cam_abort_row [CAM_RECORDS];
@@ -47,19 +46,19 @@ bit     cam_any_bad [CAM_RECORDS];
 int     cam_rows_in [CAM_RECORDS];
 
 // MODEL CONTEXT
-int          m_cam_rows;
-int          m_spans;
-logic [23:0] m_fill;
-int          m_pattern;
-int          m_record;
+int          m_cam_rows = 0;
+int          m_spans = 0;
+logic [23:0] m_fill = '0;
+int          m_pattern = 0;
+int          m_record = 0;
 
-bit     project_ok;
-longint project_u;
-longint project_v;
+bit     project_ok = 0;
+longint project_u = 0;
+longint project_v = 0;
 
-bit bound_fill;
-int bound_first;
-int bound_last;
+bit bound_fill = 0;
+int bound_first = 0;
+int bound_last = 0;
 
 logic [31:0] model_words [32];
 int          need_last [MAX_LINES];
@@ -207,7 +206,7 @@ int          slot_cam_rows [GEOMETRY_SLOTS];
 int          slot_spans [GEOMETRY_SLOTS];
 int          slot_lines [GEOMETRY_SLOTS];
 int          slot_age [GEOMETRY_SLOTS];
-int          slot_clock;
+int          slot_clock = 0;
 bit          geo_inside [GEOMETRY_SLOTS][MAX_PIXELS];
 bit [6:0]    geo_row_top [GEOMETRY_SLOTS][MAX_PIXELS];
 bit [6:0]    geo_row_bottom [GEOMETRY_SLOTS][MAX_PIXELS];
@@ -393,6 +392,7 @@ task automatic load_case(int index);
   int          expected;
   int          code;
 
+  case_loaded[index] = 0;
   path = {"tests/cases/", case_names[index], ".hex"};
   handle = $fopen(path, "r");
   if (handle == 0) begin
@@ -471,7 +471,6 @@ task automatic check_model_against_case(int index);
       end
     end
   end
-  model_checked_words += lines * line_words;
   if (mismatches == 0)
     $display("case %s: %0d words, bench arithmetic agrees with every word", case_names[index], lines * line_words);
 endtask

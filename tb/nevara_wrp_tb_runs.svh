@@ -1,14 +1,11 @@
 // RUN STATE
-int  all_late_frame = -1;
-int  d_packets;
-real last_rise_seen;
-real rate_change_time = -1.0;
+int  d_packets = 0;
+real last_rise_seen = 0.0;
 int  rate_change_line = -1;
 int  rate_change_frame = -1;
-int  rate_change_first_line = -1;
-int  rate_changes;
-real previous_period;
-int  irq_rises;
+int  rate_changes = 0;
+real previous_period = 0.0;
+int  irq_rises = 0;
 
 always @(posedge pose_irq) irq_rises++;
 
@@ -32,7 +29,7 @@ task automatic expect_exact(int first, int last, string what);
 endtask
 
 // Each set of camera events is taken by one camera frame, which names its display frame here.
-int events_consumed;
+int events_consumed = 0;
 
 task automatic take_events(output int m);
   while (event_frames.size() <= events_consumed) @(line_tick);
@@ -71,7 +68,7 @@ endtask
 // Expected words do not depend on TOTAL, so runs that need no blank of the case's length use
 // lines of 640 pixels, which the camera still leads at 0.75 rows a line.
 int          total_width = 0;
-logic [31:0] boot_total;
+logic [31:0] boot_total = '0;
 
 task automatic boot(int case_index, logic [8:0] irq_mask, int perf_words);
   int          addresses [$];
@@ -183,17 +180,13 @@ task automatic log_until(int d);
   wait_frame_end(d);
 endtask
 
-function automatic real figure_time();
-  return $realtime;
-endfunction
-
 // SYNTHETIC POSES
 localparam int POSE_ROLL_STEEP = 8;
 localparam int POSE_NEAR_BESIDE_FAR = 9;
 localparam int POSE_DEPTH_STEP = 10;
 
 // One display line over 34 camera rows (1.27 degrees of roll at a horizontal scale of 6).
-task automatic build_steep_roll(int cam_rows);
+task automatic build_steep_roll();
   real angle;
   angle = 1.27 * 3.14159265358979 / 180.0;
   set_affine(POSE_ROLL_STEEP, 0, 6.0 * $cos(angle), 0.0, 2.0, 6.0 * $sin(angle), 0.15, 1.0);
@@ -244,34 +237,38 @@ task automatic run_workload();
 endtask
 
 // RUN 2: ROLL
+// Lines of the case's 1,000 pixels leave the camera time to start a fresh frame for each DR-1
+// pose, whose rows must still flow while its display frame is shown. With 800 pixels the second
+// DR-1 frame was seen to show the first one's camera frame again.
 task automatic run_roll();
   int first;
-  watchdog_ns = 600000.0;
-  total_width = 640;
+  watchdog_ns = 800000.0;
   boot(CASE_ROLL, 9'h0, 0);
   scenario = "roll";
-  build_steep_roll(case_cam_rows[CASE_ROLL]);
+  build_steep_roll();
   build_near_beside_far();
-  pose_sequence[1] = POSE_ROLL_STEEP;
-  pose_sequence[2] = POSE_NEAR_BESIDE_FAR;
+  pose_sequence[2] = POSE_ROLL_STEEP;
+  pose_sequence[3] = POSE_NEAR_BESIDE_FAR;
   start_traffic_camera_first(0, pix_total_lines - 3);
   wait_bound(first);
-  for (int d = first + 1; d <= first + 2; d++) begin
+  for (int d = first + 2; d <= first + 3; d++) begin
     mark_frame(d, MODE_STRUCT);
     frame_need_shown[d] = 16;
   end
-  log_until(first);
-  expect_exact(first, first, "warp_roll, enabled between a camera start of frame and the binding");
+  log_until(first + 1);
+  expect_exact(first, first + 1, "warp_roll, enabled between a camera start of frame and the binding");
   expect_flag(FLAG_CLAMP, 0, "warp_roll needs no clamp");
 
   // The first warp_roll frame after them may show late spans: the DR-1 frame holds the ring until
   // its end, so the next camera frame's rows only start to flow at the binding.
   scenario = "roll DR-1";
-  mark_frame(first + 3, MODE_LENIENT);
-  frame_need_shown[first + 3] = 100;
-  log_until(first + 4);
+  mark_frame(first + 4, MODE_LENIENT);
+  frame_need_shown[first + 4] = 100;
+  log_until(first + 5);
+  for (int d = first + 2; d <= first + 3; d++)
+    if (frame_log_again[d]) fail($sformatf("DR-1 display frame %0d shows a camera frame bound before, so its rows did not flow", d));
   expect_flag(FLAG_CLAMP, 1, "one line over 34 rows, and near regions beside far ones");
-  expect_exact(first + 4, first + 4, "warp_roll again after the DR-1 frames");
+  expect_exact(first + 5, first + 5, "warp_roll again after the DR-1 frames");
 endtask
 
 // RUN 3: EDGES AND POSE CHANGE
@@ -285,10 +282,10 @@ task automatic run_edges_pose();
   scenario = "edges";
   pose_sequence[1] = CASE_POSE_A;
   pose_sequence[2] = CASE_POSE_B;
-  start_traffic_camera_first(0, 4);
+  start_traffic(0);
   wait_bound(first);
   log_until(first);
-  expect_exact(first, first, "warp_edges, enabled after a binding without it, right and bottom edges and a fill span");
+  expect_exact(first, first, "warp_edges, right and bottom edges and a fill span");
 
   scenario = "pose change DR-7";
   log_until(first + 2);
@@ -467,13 +464,11 @@ task automatic run_core_reset();
   expect_pix_rate(1, "90 Hz during the core reset");
 
   // registers back to reset values in the bench's copy
-  core_rate_b = 0;
   core_cam_rows = 1536;
   core_active = 32'h0780_0780;
   core_total = 32'h07D0_07D0;
   core_fill = 24'h80_80_10;
   core_irq_mask = 0;
-  core_perf_words = 0;
   enable_display_frame = -1;
   enable_fresh = 0;
   pend_rate = 0;
@@ -619,9 +614,7 @@ always @(posedge clk_pix_out) begin
   real period;
   period = $realtime - last_rise_seen;
   if (pulse_check && raster_state == 2 && previous_period > 0.0 && (period > previous_period * 1.15 || period < previous_period * 0.85)) begin
-    if (rate_changes == 0) rate_change_first_line = ras_line;
     rate_changes++;
-    rate_change_time = $realtime;
     if (ras_line < rate_change_line || rate_change_line < 0) rate_change_line = ras_line;
     rate_change_frame = disp_frame;
   end
@@ -783,10 +776,10 @@ task automatic run_packets();
   total_width = 640;
   boot(CASE_SCALE, 9'h0, 0);
   scenario = "packets";
-  start_traffic(0);
+  start_traffic_camera_first(0, 4);
   wait_bound(first);
   log_until(first);
-  expect_exact(first, first, "clean frame");
+  expect_exact(first, first, "enabled after a binding without it");
   expect_flag(FLAG_PKT_ERR, 0, "well-formed stream");
 
   // unknown type

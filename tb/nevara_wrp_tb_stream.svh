@@ -13,11 +13,10 @@ localparam logic [7:0] TYPE_DEPTH = 8'h02;
 localparam logic [7:0] TYPE_CONFIG = 8'h03;
 
 // POSE PORT
-bit  pose_busy;
-int  pose_gap_percent;
-real pose_accept_time;
+bit  pose_busy = 0;
+int  pose_gap_percent = 0;
+real pose_accept_time = 0.0;
 int  pose_hold_limit = 400000;
-bit  pose_abandon;
 
 task automatic pose_acquire();
   while (pose_busy) @(negedge clk_core);
@@ -40,7 +39,6 @@ task automatic pose_send(input logic [63:0] beats [$], output bit sent);
   held = 0;
   @(negedge clk_core);
   while (index < beats.size()) begin
-    if (pose_abandon) break;
     if (pose_gap_percent > 0 && random_below(100) < pose_gap_percent) begin
       pose_tvalid = 0;
       pose_tlast = 0;
@@ -87,7 +85,6 @@ function automatic void note_config(int address, logic [31:0] value, real when);
         if (value[0]) enable_fresh = 1;
       end
       core_enable = value[0];
-      core_rate_b = int'(value[1]);
       pend_rate = 1;
       pend_rate_value = int'(value[1]);
       pend_rate_time = when;
@@ -110,7 +107,6 @@ function automatic void note_config(int address, logic [31:0] value, real when);
       pend_fill_time = when;
     end
     REG_IRQ_MASK: core_irq_mask = value[8:0];
-    REG_PERF_WORDS: core_perf_words = int'(value);
     default: ;
   endcase
 endfunction
@@ -175,9 +171,9 @@ endtask
 // POSE STREAM
 // Packets for display frame k+1 go out during frame k, at lines where the port should take them,
 // so that configuration writes in between are not held behind them.
-int pose_generation;
+int pose_generation = 0;
 int pose_late_frame = -1;
-int pose_late_line;
+int pose_late_line = 0;
 
 function automatic int region_rows_now();
   return int'(core_active[31:16]) / 16;
@@ -245,49 +241,46 @@ int  cam_mode = CAM_PACED;
 int  camera_rows = 40;            // rows the camera sends in a frame, whatever CAM_ROWS holds
 int  cam_lead = 4;
 int  cam_pre_cap = 24;
-int  cam_gap_percent;
-int  cam_generation;
-int  cam_pattern_base;
-bit  cam_restart;
-int  cam_frames_done;
+int  cam_gap_percent = 0;
+int  cam_generation = 0;
+bit  cam_restart = 0;
 
 // One-shot events, taken by the next camera frame that starts.
 int  event_short_row = -1;
 int  event_short_beats = 200;
 int  event_long_row = -1;
 int  event_cut_row = -1;
-int  event_cut_beat;
+int  event_cut_beat = 0;
 int  event_reset_row = -1;
-int  event_reset_beat;
-bit  event_reset_resume;
-bit  event_extra_row;
+int  event_reset_beat = 0;
+bit  event_reset_resume = 0;
+bit  event_extra_row = 0;
 int  event_stall_row = -1;
-int  event_stall_beat;
-int  event_stall_lines;
+int  event_stall_beat = 0;
 int  event_stall_until = -1;
 int  event_pre_rows = -1;
-bit  event_skip;
+bit  event_skip = 0;
 int  event_mode = -1;
-int  event_need_fill;
-int  event_need_shown;
+int  event_need_fill = 0;
+int  event_need_shown = 0;
 int  event_next_mode = -1;
-int  event_next_need_shown;
+int  event_next_need_shown = 0;
 int  event_frames [$];
-int  cam_processes;
-bit  trace_camera;
+int  cam_processes = 0;
+bit  trace_camera = 0;
 int  cam_last_target = -1;
 
 // Latency cases seen by the camera in CAM_LATENCY mode.
-int  latency_cases;
-int  latency_measured;
-int  latency_worst_cycles;
-bit  latency_waiting;
-real latency_start;
+int  latency_cases = 0;
+int  latency_measured = 0;
+int  latency_worst_cycles = 0;
+bit  latency_waiting = 0;
+real latency_start = 0.0;
 
 longint row_start [MAX_CAM_ROWS];
 bit     row_critical [MAX_CAM_ROWS];
 int     row_line [MAX_CAM_ROWS];
-longint plan_tuser;
+longint plan_tuser = 0;
 
 function automatic longint steps_for(real nanoseconds);
   return longint'(nanoseconds / pix_period()) + 1;
@@ -390,7 +383,6 @@ task automatic cam_send_beat(logic [63:0] data, bit first, bit last, int record,
     if (cam_tready === 1'b1) begin
       if (first) begin
         cam_tuser_time[record] = $realtime;
-        cam_tuser_pos[record] = disp_pos;
         cam_started++;
       end
       @(negedge clk_cam);
@@ -441,7 +433,6 @@ task automatic camera_frame(int generation, inout bit start_now);
   bit          extra_row;
   int          stall_row;
   int          stall_beat;
-  int          stall_lines;
   int          pre_rows;
   bit          skip;
   int          stall_until;
@@ -467,7 +458,6 @@ task automatic camera_frame(int generation, inout bit start_now);
   extra_row = event_extra_row;
   stall_row = event_stall_row;
   stall_beat = event_stall_beat;
-  stall_lines = event_stall_lines;
   pre_rows = event_pre_rows;
   stall_until = event_stall_until;
   skip = event_skip;
@@ -522,7 +512,7 @@ task automatic camera_frame(int generation, inout bit start_now);
   end
 
   record = cam_started % CAM_RECORDS;
-  pattern = cam_started - cam_pattern_base;
+  pattern = cam_started;
   $display("camera: frame %0d for display frame %0d, planned at display frame %0d line %0d", pattern, m,
            disp_frame, ras_line);
   cam_pattern[record] = pattern;
@@ -566,7 +556,6 @@ task automatic camera_frame(int generation, inout bit start_now);
       if (r == stall_row && b == stall_beat) begin
         cam_idle();
         $display("camera: frame %0d stops at row %0d beat %0d", pattern, r, b);
-        if (stall_lines > 0) camera_wait_pos(disp_pos + longint'(stall_lines) * line_steps(), generation);
         if (stall_until >= 0) camera_wait_pos(line_pos(m, stall_until), generation);
         @(negedge clk_cam);
       end
@@ -615,7 +604,6 @@ task automatic camera_frame(int generation, inout bit start_now);
     if (critical_line_pos >= 0 && raster_state == 2) note_latency_case(critical_line_pos);
   end
   cam_idle();
-  cam_frames_done++;
   if (trace_camera) $display("camera: frame %0d done at display frame %0d line %0d", pattern, disp_frame, ras_line);
 endtask
 
