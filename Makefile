@@ -107,8 +107,8 @@ model:
 
 # SIGN-OFF
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: function early signoff
 function:

@@ -90,4 +90,20 @@ Diagnosis
 - The SRAM clock pins lead their launching flops by 12 to 56 ps, against a planned 30 ps. Six slices at SS and two at FF fall outside the 15 to 45 ps window of the clock report.
 - Fill is 1,397,236 plain filler cells, because no decap was placed before routing, so the final DEF is 264 MB and the GDS 232 MB.
 
-Not checked in this run: the sign-off command's full run, DRC, LVS, IR drop and power.
+Sign-off command
+----------------
+
+A whole ``signoff run`` was started on this layout (``build/signoff/full``, 4 jobs, ``patience = 3``). The checks it had finished when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  structure    6 of 6 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 351 s
+   PASS  coverage     3 of 3 items passed, 3194 s
+   FAIL  bench        19 of 20 items passed, 3521 s
+           fail pending/run/test=late: nothing fails under the pending row
+
+The bench item is a stale pending row that the run read at its start, since removed. The mutant check alone (``--only mutants``) caught 22 of 30 drawn mutants, against 26 needed, and passed the control-logic draw. Its survivors are a row of frames of fewer than 256 rows (bit 8 of a first row never set), ``PERF_WORDS`` bit 1, bit 6 of the in-flight row compare, the pixel mux's a-side reset synchroniser stuck at 1 (the rate switch run does not check the clock period after a switch), ``test_mode`` at the camera clock mux, ``CAM_ABORT`` raised at a normal frame end (no run checks its absence), a divider operand bit in span bounding, and the ``IRQ_MASK`` write. Timing, gate-level simulation, crossings, DRC, LVS, power and IR drop had not reported when this record was written.
