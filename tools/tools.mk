@@ -49,13 +49,13 @@ synth-report: $(SYNTH_NETLIST)
 EQ_BUDGET_S ?= 3600
 PLACE_NETLIST ?= $(BUILD)/place/$(TOP).place.v
 
-.PHONY: eqcheck-synth eqcheck-place
-eqcheck-synth: $(SYNTH_NETLIST)
+.PHONY: equivalence-synth equivalence-place
+equivalence-synth: $(SYNTH_NETLIST)
 	EQ_TOP=$(TOP) EQ_SOURCES="$(RTL_FILES)" EQ_NETLIST=$(SYNTH_NETLIST) EQ_STAGES=$(SYNTH_STAGES) \
 	EQ_DIR=$(SYNTH_DIR)/eqcheck EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(TOOL_THREADS) \
 	sh tools/eqcheck.sh
 
-eqcheck-place: $(PLACE_NETLIST)
+equivalence-place: $(PLACE_NETLIST)
 	EQ_TOP=$(TOP) EQ_SOURCES="$(RTL_FILES)" EQ_NETLIST=$(PLACE_NETLIST) EQ_STAGES=$(SYNTH_STAGES) \
 	EQ_DIR=$(BUILD)/place/eqcheck EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(TOOL_THREADS) \
 	sh tools/eqcheck.sh
