@@ -24,11 +24,20 @@ source $here/environment.sdc
 set display_budget 1900
 source $here/ports_func.sdc
 
+# In shift every port counts from test_clk, as the scan_shift constraints set it. The mission ports
+# get that budget as well, beside their own, so hold repair also covers the shift-mode paths from
+# the camera inputs, whose flops see test_clk later than its mean arrival.
 set test_clock [at_mean_arrival test_clk]
 set_input_delay {*}$test_clock -max 3000 [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$test_clock -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$test_clock -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_clock -min 0 [get_ports {scan_out[*]}]
+set shift_inputs [get_ports -filter "direction == input" {cam_* pose_* disp_*}]
+set shift_outputs [get_ports -filter "direction == output" {cam_* pose_* disp_*}]
+set_input_delay {*}$test_clock -max 3000 -add_delay $shift_inputs
+set_input_delay {*}$test_clock -min 0 -add_delay $shift_inputs
+set_output_delay {*}$test_clock -max 3000 -add_delay $shift_outputs
+set_output_delay {*}$test_clock -min 0 -add_delay $shift_outputs
 
 source $here/resets.sdc
 source $here/crossings_func.sdc
