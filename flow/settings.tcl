@@ -65,8 +65,10 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # CLOCK TREE
 set clock_layers {M5 M6}
 set clock_ndr clock_double
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# SLVT buffers: with LVT the core tree came to 369 ps at the slow corner against 350. In a trial on
+# the same placement, the SLVT tree was 36 ps earlier; larger LVT buffers were 21 ps later.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
 set small_clock_buffer BUFx4_ASAP7_75t_L
 set small_clock_sinks 10                ;# the tree builder may leave a clock this small unbuffered
