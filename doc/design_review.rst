@@ -68,7 +68,7 @@ First review
      - medium
      - ``clk_core`` and ``test_clk`` below the hub fell on the south SRAM row and reached the far pairs over 429 um against 350 ps of insertion.
      - Both enter on the notch's inner edge next to its corner, above the hub.
-     - floorplan check in CI, insertion per omain once the trees exist
+     - floorplan check in CI, insertion per domain once the trees exist
    * - DR-12
      - low
      - Resets on every flop and hold cells on every SRAM input put the size at 55,000 to 65,000 instances.
@@ -110,7 +110,7 @@ Second reading
      - high
      - An aborted frame of 1,500 rows cannot be marked with 32 bad bits, so an old span later read the new frame's row 0 as its row 128.
      - The last good row of each aborted frame is stored and rows above it count as arrived and bad by comparison.
-     - ``camera_errors`` (start of frame after ow 9 of a 40-row frame)
+     - ``camera_errors`` (start of frame after row 9 of a 40-row frame)
    * - R2-6
      - high
      - A pixel reset cleared the display FIFO in mid-span but the lanes and scheduler went on, so later spans were displaced by the lost words.
