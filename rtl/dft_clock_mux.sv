@@ -15,13 +15,13 @@ module dft_clock_mux (
         .Y (test_mode_n)
     );
 
-    NAND2x1_ASAP7_75t_L u_nand_func (
+    NAND2xp5_ASAP7_75t_R u_nand_func (
         .A (clk_func),
         .B (test_mode_n),
         .Y (func_n)
     );
 
-    NAND2x1_ASAP7_75t_L u_nand_test (
+    NAND2xp5_ASAP7_75t_R u_nand_test (
         .A (test_clk),
         .B (test_mode),
         .Y (test_n)

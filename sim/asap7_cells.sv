@@ -24,14 +24,6 @@ module NAND2x1_ASAP7_75t_R (
     assign Y = ~(A & B);
 endmodule
 
-module NAND2x1_ASAP7_75t_L (
-    input  logic A,
-    input  logic B,
-    output logic Y
-);
-    assign Y = ~(A & B);
-endmodule
-
 module NAND2x2_ASAP7_75t_L (
     input  logic A,
     input  logic B,
