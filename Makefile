@@ -227,8 +227,9 @@ $(FINAL_ODB): $(FINAL_DIR)/inputs.sha
 	    || { tail -20 merge_gds.log; exit 1; }
 	cat $(FINAL_DIR)/final.txt
 
-# Liberty for func_120 at each corner, and every mode's constraints as read, each in a session of its
-# own, from copies of the constraints without set_driving_cell.
+# Hand-off views: Liberty for every mode at each corner and every mode's constraints as read, each in
+# a session of its own from copies of the constraints without set_driving_cell, then the abstract,
+# the netlist, the SPEF and the GDS.
 VIEW_MODES ?= func_120 func_90 scan_shift
 $(VIEWS_DIR)/views.txt: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
 	rm -rf $(VIEWS_DIR)/sdc
@@ -240,6 +241,7 @@ $(VIEWS_DIR)/views.txt: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
 	            || { tail -30 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	done
+	cp $(ROUTE_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR) | tee $@
 
 $(ROUTE_DIR)/routed.png: $(ROUTE_ODB) flow/picture.tcl
@@ -265,3 +267,5 @@ clock-report:
 	else \
 	    echo "FAIL no clock tree database, run make cts first"; exit 1; \
 	fi
+
+include scripts/signoff.mk

@@ -1,0 +1,96 @@
+# PROJECT SIGN-OFF CHECKS
+# Include this file at the end of the Makefile, which sets the stage folders, SIGNOFF_CONFIG and
+# SIGNOFF_JOBS. Only the signoff rule builds the layout. The checks read what is there, so that a
+# check never starts the flow over.
+
+# SLVT SHARE
+VT_SHARE_DEF ?= $(FINAL_DIR)/$(TOP).def
+VT_SHARE_LIMIT ?= 25
+VT_SHARE_DIR ?= $(CHECKS_DIR)/vt_share
+
+.PHONY: vt-share
+vt-share:
+	mkdir -p $(VT_SHARE_DIR)
+	@status=0; \
+	python3 scripts/vt_share.py --limit $(VT_SHARE_LIMIT) $(VT_SHARE_DEF) > $(VT_SHARE_DIR)/vt_share.txt 2>&1 \
+	    || status=1; \
+	cat $(VT_SHARE_DIR)/vt_share.txt; \
+	exit $$status
+
+# ONE LAYOUT FOR ALL MODES
+# Each mode is read in a session of its own at one corner. A file left from an earlier run is
+# removed first, so that a session that dies leaves no file and the comparison fails.
+MODE_TREE_FUNCTIONAL ?= func_120 func_90
+MODE_TREE_SHIFT ?= scan_shift
+MODE_TREE_CORNER ?= ss
+MODE_TREE_LAYOUT ?= $(ROUTE_DIR)/$(TOP).route.odb
+MODE_TREE_SPEF ?= $(ROUTE_DIR)/$(TOP).spef
+MODE_TREE_DIR ?= $(CHECKS_DIR)/mode_trees
+
+.PHONY: mode-trees
+mode-trees:
+	mkdir -p $(MODE_TREE_DIR)
+	@status=0; \
+	for mode in $(MODE_TREE_FUNCTIONAL) $(MODE_TREE_SHIFT); do \
+	    rm -f $(MODE_TREE_DIR)/$$mode.txt; \
+	    FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$(MODE_TREE_CORNER) MODE_SDC=constraints/$$mode.sdc \
+	    CLOCK_LAYOUT=$(MODE_TREE_LAYOUT) CLOCK_SPEF=$(MODE_TREE_SPEF) TREE_FILE=$(MODE_TREE_DIR)/$$mode.txt \
+	    $(PNR_RUN) scripts/mode_trees.tcl > $(MODE_TREE_DIR)/$$mode.log 2>&1 \
+	        || { status=1; tail -5 $(MODE_TREE_DIR)/$$mode.log; }; \
+	    grep -h '^TREES ' $(MODE_TREE_DIR)/$$mode.log; \
+	done; \
+	python3 scripts/mode_trees.py --dir $(MODE_TREE_DIR) --functional $(MODE_TREE_FUNCTIONAL) \
+	    --shift $(MODE_TREE_SHIFT) > $(MODE_TREE_DIR)/mode_trees.txt 2>&1 || status=1; \
+	cat $(MODE_TREE_DIR)/mode_trees.txt; \
+	exit $$status
+
+# OWN CHECKS
+# Every check runs in a make of its own, whatever the earlier ones gave, and the rule fails at the
+# end if any of them failed. The pulse width is taken on the routed layout with its SPEF.
+OWN_CHECKS ?= scan-shift reset-x clock-report check-floorplan pulse-width vt-share mode-trees
+OWN_CHECKS_DIR ?= $(CHECKS_DIR)/own_checks
+OWN_PULSE_DEF ?= $(ROUTE_DIR)/$(TOP).route.def
+OWN_PULSE_SPEF ?= $(ROUTE_DIR)/$(TOP).spef
+
+# Only the line that calls make runs under make -n, so the verdicts are kept in files of their own
+# and the summary is written by the lines after it.
+.PHONY: own-checks
+own-checks:
+	@rm -f $(OWN_CHECKS_DIR)/summary.txt $(OWN_CHECKS_DIR)/*.verdict
+	@mkdir -p $(OWN_CHECKS_DIR); \
+	for check in $(OWN_CHECKS); do \
+	    log=$(OWN_CHECKS_DIR)/$$check.log; \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check PULSE_DEF=$(OWN_PULSE_DEF) PULSE_SPEF=$(OWN_PULSE_SPEF) \
+	        > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	    last=$$(grep -E '^(PASS|FAIL)|^[a-z_]+: (PASS|FAIL)' $$log | tail -1 | cut -c1-100); \
+	    printf '%s %-16s %s\n' $$verdict $$check "$${last:-see $$log}" \
+	        > $(OWN_CHECKS_DIR)/$$check.verdict; \
+	done
+	@for check in $(OWN_CHECKS); do \
+	    cat $(OWN_CHECKS_DIR)/$$check.verdict 2>/dev/null || echo "FAIL $$check gave no verdict"; \
+	done > $(OWN_CHECKS_DIR)/summary.txt
+	@cat $(OWN_CHECKS_DIR)/summary.txt
+	@! grep -q '^FAIL' $(OWN_CHECKS_DIR)/summary.txt
+
+# SIGN-OFF
+# The sign-off command and the project's own checks both run before the rule gives its verdict.
+# Only SIGNOFF PASS counts: an open item fails the rule as well.
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_SUMMARY ?= $(CHECKS_DIR)/signoff.txt
+
+.PHONY: signoff
+signoff: final views
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	@rm -f $(SIGNOFF_SUMMARY)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log; \
+	verdict=$$(tail -1 $(SIGNOFF_OUT).log); \
+	case "$$verdict" in \
+	    "SIGNOFF PASS"*) echo "PASS sign-off command: $$verdict" ;; \
+	    *) echo "FAIL sign-off command: $${verdict:-no verdict}, report in $(SIGNOFF_OUT)" ;; \
+	esac >> $(SIGNOFF_SUMMARY)
+	$(MAKE) --no-print-directory own-checks \
+	    && echo "PASS own checks, summary in $(OWN_CHECKS_DIR)/summary.txt" >> $(SIGNOFF_SUMMARY) \
+	    || echo "FAIL own checks, summary in $(OWN_CHECKS_DIR)/summary.txt" >> $(SIGNOFF_SUMMARY)
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
