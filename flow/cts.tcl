@@ -84,7 +84,25 @@ clock_tree_synthesis -clk_nets $tree_nets \
 assign_ndr -ndr $clock_ndr -all_clocks
 
 # test_clk enters at the notch corner and runs about 260 um to the camera clock mux on the west edge.
+# repair_clock_nets buffers that wire with small RVT cells, whose slow edge left the camera domain's
+# test_clk 418 ps late at SS and its shift-mode input paths short of hold. They take the root
+# buffer's cell, and legalisation after repair finds them room.
 repair_clock_nets
+set feed_master [[ord::get_db] findMaster $clock_root_buffer]
+set pending [list [$block findNet test_clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst swapMaster $feed_master
+    lappend pending [[$inst findITerm Y] getNet]
+    puts "CTS test_clk feed buffer [$inst getName] is now $clock_root_buffer"
+  }
+}
 set tree_seconds [expr {[clock seconds] - $stage_start}]
 
 # EARLY SRAM BRANCH
