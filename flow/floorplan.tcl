@@ -44,6 +44,14 @@ set core_width [snap [expr {sqrt($l_area / $box_share * $outline_aspect)}] $outl
 set core_height [snap [expr {$core_width / $outline_aspect}] $outline_grid]
 set notch_width [snap [expr {$core_width * $notch_width_share}] $outline_grid]
 set notch_height [snap [expr {$core_height * $notch_height_share}] $outline_grid]
+puts [format "OUTLINE derived core %.2f x %.2f um, notch %.2f x %.2f um" \
+  $core_width $core_height $notch_width $notch_height]
+
+# The outline is frozen with the RTL, so that a new synthesis cannot move the block's edges. The
+# floorplan check still holds the starting utilisation to its target.
+if {[llength $frozen_outline]} {
+  lassign $frozen_outline core_width core_height notch_width notch_height
+}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -19,6 +19,7 @@ set notch_width_share 0.5
 set notch_height_share 0.5
 set outline_grid 2.16                   ;# row height, site and M4 track pitch all divide it
 set core_margin 2.16
+set frozen_outline {414.72 304.56 207.36 153.36}   ;# core and notch (um), derived at RTL freeze
 set site_name asap7sc7p5t
 set min_routing_layer M2
 set max_routing_layer M7
