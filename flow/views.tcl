@@ -20,9 +20,17 @@ write_timing_model -corner $corner -library_name ${design_name}_${mode}_$corner 
 write_sdc $out_dir/${design_name}_$mode.sdc
 
 # ABSTRACT AND NETLIST
-# Obstructions follow the drawn shapes, so the notch, which holds none, stays free for the
-# neighbouring block.
+# The notch's blockage and obstructions keep this block's own cells and wires out of it. They are
+# dropped here, so that the abstract's obstructions follow the drawn shapes and leave the notch free
+# for the neighbouring block.
 if {$corner eq [lindex $corner_list 0] && $mode eq "func_120"} {
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
   write_abstract_lef $out_dir/$design_name.lef
   write_verilog -remove_cells [list $tap_master {*}$fill_masters] $out_dir/$design_name.v
 }
