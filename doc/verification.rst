@@ -13,7 +13,7 @@ The top module ``tb/nevara_wrp_tb.sv`` holds the clocks, the instance ``dut`` an
 - ``nevara_wrp_tb_stream.svh``: the pose packet driver, the pose stream and the camera driver with its pacing.
 - ``nevara_wrp_tb_runs.svh``: the twelve runs.
 
-The clocks run at the mission periods (``clk_core`` 0.888889 ns, ``clk_cam`` 2.5 ns, ``clk_pix_a`` 4.166667 ns, ``clk_pix_b`` 5.555556 ns), with edges placed on an absolute time grid so that picosecond rounding does not accumulate. ``+period_ns`` sets ``clk_core``. ``test_clk`` stays at 0, and ``test_mode`` and ``scan_en`` stay at 0.
+The clocks run at the mission periods (``clk_core`` 0.888889 ns, ``clk_cam`` 2.5 ns, ``clk_pix_a`` 4.166667 ns, ``clk_pix_b`` 5.555556 ns), with edges placed on an absolute time grid so that picosecond rounding does not accumulate. ``+period_ns`` sets ``clk_core``. ``scan_en`` stays at 0. ``test_clk`` and ``test_mode`` stay at 0 except in the capture check at the end of the ``core_reset`` run, where ``test_clk`` runs at 100 MHz (10 ns) with ``test_mode`` at 1.
 
 The plusarg ``+trace_camera`` prints when each camera row starts and ends, which is the first thing to read when a frame shows late spans or is bound to an unexpected camera frame. ``+seed=N`` changes the gaps and ready patterns of the ``backpressure`` run.
 
@@ -34,6 +34,7 @@ The camera is timed against the raster that the bench follows:
 - A camera frame is meant for one display frame. Its start of frame is sent at least 1.5 us before that frame's binding, and the rows that lines 0 and 1 need, plus a lead of 4 rows, follow at once (at most 24 rows, so a frame that no display frame has bound never holds more than the ring).
 - Each later row is sent two lines before the first line whose spans need the row 4 rows behind it. Rows that no line needs go as soon as the row before them. Every row is also sent early enough that the next camera frame can start on time.
 - In the ``ring_full`` run every row goes as fast as ``cam_tready`` allows, which keeps the camera about 31 rows ahead of the rows held. In the ``latency`` run the last row that each line needs is timed to end when the display is at word 80 of the line before, so about 48 words are in the display FIFO while the span waits.
+- A camera frame can begin with rows of one beat, which the block pads and marks bad. They are sent at once and do not count against the 24 rows, and where they would push the start of frame back past the binding before the frame's own, fewer picture rows go ahead of the binding. The ``ring_full`` run uses 258 of them to reach camera rows above 255, at about 150 ns a row.
 
 A start of frame that the bench sends within 1 us of a binding, or a ``CONTROL`` write within 1 us of one, makes that display frame ambiguous. Such a frame is judged on the raster only and the message says why.
 
@@ -58,19 +59,21 @@ At word time 0 of line ``TOTAL_LINES - 1`` the bench binds the next display fram
      - frames with late spans by design (stalled camera, late homography, the frame after an all-late one), a frame in which the display is disabled, the frame of a core reset (one span may end in fill where the reset empties the display FIFO)
      - the computed words or the fill colour in all 32 words
    * - raster only
-     - an ambiguous binding, a camera frame bound a second time or with more than 31 rows in before its binding (its first rows are overwritten), the two DR-1 frames
+     - an ambiguous binding, a camera frame bound a second time or with more than 31 rows in before its binding, not counting rows of one beat ahead of its picture (its first rows are overwritten), the two DR-1 frames
      - not compared, only counted
 
 Lines are never allowed to shift: a span is compared at the position where the raster shows it.
 
 The raster itself is checked in every cycle of ``clk_pix_out`` from the first followed frame on: ``disp_tvalid`` exactly in active word times, ``disp_tuser`` on the first word of line 0, ``disp_tlast`` on the last word of each line, ``disp_tdata`` held while ``disp_tready`` is 0, and nothing in blank. Every high and low phase of ``clk_pix_out`` must be at least 2.08 ns. A run fails when no display word is accepted for 300 us, and each run has a watchdog on simulated time.
 
-Flags are read through ``pose_irq``: the bench writes ``IRQ_MASK`` with the one flag it wants, samples ``pose_irq`` 12 core cycles later and restores the mask.
+Flags are read through ``pose_irq``: the bench writes ``IRQ_MASK`` with the one flag it wants, samples ``pose_irq`` 12 core cycles later and restores the mask. ``PERF`` events are counted as rises of ``pose_irq`` between two bindings, with ``PERF`` alone unmasked. Every word of an exact frame enters the display FIFO in that interval, so a frame of ``W`` words gives ``W / PERF_WORDS`` events, rounded either way.
+
+The display can be held at planned word times. A hold of ``disp_tready`` stops the raster, so the frame is still judged word for word.
 
 Runs
 ----
 
-Every run boots the block, writes the case's ``CAM_ROWS``, ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from one Verilator build of the RTL at commit ``037d9a3``, one run at a time on a shared machine: 25.6 s for all twelve, 3.67 ms of simulated time. The same runs took up to 37 s while other jobs loaded the machine.
+Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``), ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from the sign-off bench check in ``build/signoff/h_mut``, one Verilator build of the RTL at commit ``efe6b15`` with four runs side by side on a loaded shared machine: 34.0 s for all twelve, 3.78 ms of simulated time. A second bench check in ``build/signoff/h_mut/bench_recheck``, with a full sign-off running beside it, took 41.6 s. Before the checks for the capture mode, the 289-row frame and the display holds were added, the runs took 25.6 s one at a time at commit ``037d9a3``.
 
 .. list-table::
    :header-rows: 1
@@ -82,51 +85,51 @@ Every run boots the block, writes the case's ``CAM_ROWS``, ``ACTIVE``, ``TOTAL``
    * - ``+test=workload``
      - ``warp_scale`` at 120 Hz, three bound frames, ``PERF_WORDS`` 16 and only ``PERF`` unmasked
      - every frame exact (the first also against the case file), ``PERF`` timed after each binding, ``FIGURE pixels_per_kcycle``
-     - 1.9 s
+     - 2.0 s
    * - ``+test=roll``
      - ``warp_roll`` for two frames, enabled between a camera start of frame and the binding, then a pose with one line over 34 camera rows and a pose with near regions 32 rows beside far ones, each on a fresh camera frame, then ``warp_roll`` again
      - first two frames exact, ``CLAMP`` 0, then ``CLAMP`` 1, at least 16 spans shown in each DR-1 frame, the next frame exact or fill and the one after exact
-     - 4.6 s
+     - 3.7 s
    * - ``+test=edges_pose``
-     - ``warp_edges``, then ``warp_pose_a`` and ``warp_pose_b`` on consecutive frames
-     - all three frames exact
-     - 1.9 s
+     - ``warp_edges``, then ``warp_pose_a`` and ``warp_pose_b`` on consecutive frames, ``PERF_WORDS`` 6 and only ``PERF`` unmasked
+     - all three frames exact, 682 or 683 ``PERF`` events for the 4,096 words of each of the first two
+     - 1.4 s
    * - ``+test=ring_full``
-     - camera as fast as the ring takes rows, with exactly 15 rows in at the first binding, then a frame whose region row 1 lies on a near plane ten rows above region row 0
-     - both frames exact, ``CLAMP`` 0
-     - 1.3 s
-   * - ``+test=camera_errors``
-     - a short row, a long row and a camera reset in mid-row (the rest of the row presented after release), then a frame with one row too many, then a start of frame after row 9 while the display shows the frame, then a start of frame in mid-row
-     - each of the five display frames exact with the bad rows as fill, ``cam_tready`` 0 from the fourth camera edge of the reset, ``CAM_SHORT``, ``CAM_LONG`` and ``CAM_ABORT`` seen and cleared
+     - ``CAM_ROWS`` 289, so each 40-row camera frame ends at the next start of frame. Camera as fast as the ring takes rows, with exactly 15 rows in at the first binding, then ``warp_roll`` with region row 1 on a near plane ten rows above region row 0, with four holds of 3 us at word 66 of a line, where the lanes wait inside span 0 of the next line and no queued span starts as low. Then a 289-row camera frame whose rows 0 to 257 have one beat, with a pose whose spans each cover 48 rows from row 240
+     - first two frames exact, ``CLAMP`` 0 after them. In the 289-row frame every span shown exact, with the 30-row limit raising each first row to 258, at least 16 shown, fill in the lines whose rows arrive after the binding, then ``CLAMP`` 1
      - 2.2 s
+   * - ``+test=camera_errors``
+     - a short row, a long row and a camera reset in mid-row (the rest of the row presented after release), then a frame with one row too many, then a start of frame after row 9 while the display shows the frame, then a start of frame in mid-row, then a frame whose last row has 400 beats and no ``cam_tlast``, ended by the next start of frame
+     - each of the five display frames exact with the bad rows as fill, ``cam_tready`` 0 from the fourth camera edge of the reset, ``CAM_SHORT``, ``CAM_LONG`` and ``CAM_ABORT`` seen and cleared, ``CAM_LONG`` 1 and ``CAM_ABORT`` 0 after the long last row
+     - 2.8 s
    * - ``+test=core_reset``
-     - 90 Hz, core reset in mid-frame with a pose beat and a camera beat presented at the reset edge, release with a configuration header and a start of frame presented, reconfiguration
-     - ``pose_tready`` 0 from the fourth core edge and ``cam_tready`` from the fifth camera edge after the reset edge, 90 Hz, raster and fill kept, ``BOUND`` cleared, next frame all fill, frame after re-enable exact
-     - 1.8 s
+     - 90 Hz, core reset in mid-frame with a pose beat and a camera beat presented at the reset edge, release with a configuration header and a start of frame presented, reconfiguration. Then capture mode: ``test_mode`` 1 with ``test_clk`` running and ``scan_en`` 0, a CONFIG packet, a core reset with a header presented, another packet, a camera reset
+     - ``pose_tready`` 0 from the fourth core edge and ``cam_tready`` from the fifth camera edge after the reset edge, 90 Hz, raster and fill kept, ``BOUND`` cleared, next frame all fill, frame after re-enable exact. In capture mode both packets taken within 40 ``test_clk`` cycles, ``pose_tready`` and ``cam_tready`` 0 from the fourth ``test_clk`` cycle of their resets, ``cam_tready`` back within 60
+     - 2.6 s
    * - ``+test=pix_reset``
      - 90 Hz, pixel reset in the middle of span 1 of line 10, new raster size, re-enable, then a camera reset alone in mid-row with a start of frame in the first cycle after release
-     - ``disp_tvalid`` 0 in reset, 120 Hz after release and through 800 cycles of blank with ``RATE_B`` still 1 in the core, first word after release is line 0, frames fill until re-enable, frames after exact, ``CAM_ABORT``
-     - 1.7 s
+     - ``disp_tvalid`` 0 in reset, ``clk_pix_out`` at the 120 Hz period (within 1%) in every period from the 12th ``clk_pix_b`` cycle of the 24-cycle reset to 40 cycles after release, with at least 8 rises in reset, 120 Hz through 800 cycles of blank with ``RATE_B`` still 1 in the core, first word after release is line 0, frames fill until re-enable, frames after exact, ``CAM_ABORT``
+     - 2.9 s
    * - ``+test=rate_switch``
      - ``warp_small``, ``RATE_B`` written at line 3, then written back
      - frames before and after each switch exact, the clock period changes only in vertical blank of the frame of the write, every ``clk_pix_out`` phase at least 2.08 ns
-     - 1.6 s
+     - 3.1 s
    * - ``+test=late``
      - homography of the second frame sent at its line 6, camera stalled before row 18 until line 16, a camera frame that sends nothing after its first beat until its display frame is over, a dropped camera frame
      - fill only where late and other spans exact, ``LATE`` and ``ALL_LATE`` seen, the first frame bound to a new camera frame exact, the frame after a dropped camera frame bound to the previous one
-     - 3.7 s
+     - 5.9 s
    * - ``+test=packets``
-     - enabled after a binding without enable, then unknown type, unknown addresses, a bad beat ahead of a good one, raster registers while enabled, homography too long, too short and for a loaded set, depth for the wrong row and too short, then ``IRQ_MASK`` and ``FLAG_CLEAR``, then a set and a clear of ``CAM_LONG`` in the same cycle
-     - ``PKT_ERR`` for each, frames around them exact, mask and clear behaviour, flag never lost in a sweep of 27 clear cycles across the set
-     - 2.2 s
+     - enabled after a binding without enable, then unknown type, unknown addresses, a bad beat ahead of a good one, raster registers while enabled, homography too long, too short and for a loaded set, depth for the wrong row and too short, then ``IRQ_MASK`` and ``FLAG_CLEAR``, one packet whose consecutive beats unmask ``PKT_ERR`` and clear it, then a set and a clear of ``CAM_LONG`` in the same cycle
+     - ``PKT_ERR`` for each, frames around them exact, mask and clear behaviour, exactly one ``pose_irq`` pulse from the two beats, flag never lost in a sweep of 27 clear cycles across the set
+     - 3.2 s
    * - ``+test=backpressure``
-     - 30% gaps in ``cam_tvalid`` and ``pose_tvalid``, ``disp_tready`` low a quarter of the time, lines of 800 pixels
+     - 30% gaps in ``cam_tvalid`` and ``pose_tvalid``, ``disp_tready`` low a quarter of the time, lines of 800 pixels. The second frame has a constant denominator (``c_d`` = 0x4D48_6E80, normalised to 10,129,629) and rows 0.8 a line, with line 16 at 1/256 of a row under row 19, so the first row of its spans moves with the smallest error in the reciprocal
      - two frames exact, raster held while ``disp_tready`` is 0
-     - 1.2 s
+     - 2.3 s
    * - ``+test=latency``
-     - each line's last row arrives with 40 to 60 words already in the display FIFO, ``PERF_WORDS`` 1
-     - frames exact, at least 20 such cases, ``FIGURE release_latency_cycles``
-     - 1.4 s
+     - each line's last row arrives with 40 to 60 words already in the display FIFO, ``PERF_WORDS`` 1. In the second frame the last row of one line from line 16 on, whose next line needs no new row, ends six words into that line
+     - first frame exact, in the second frame span 0 of that line fill and every other span exact, at least 20 such cases, ``FIGURE release_latency_cycles``
+     - 1.9 s
 
 Design review coverage
 ----------------------
@@ -213,9 +216,36 @@ Figures
    * - ``release_latency_cycles``
      - 15
      - ``latency``
-     - worst time over 38 waiting spans from the last camera beat of a line's last row to the span's first word in the display FIFO (first ``PERF`` event with ``PERF_WORDS`` at 1)
+     - worst time over 37 waiting spans from the last camera beat of a line's last row to the span's first word in the display FIFO (first ``PERF`` event with ``PERF_WORDS`` at 1)
 
-All three come from the RTL at commit ``037d9a3``. Note that the first figure holds only inside a span: the specification counts spans released back to back, and across a span boundary the block writes 32 words in 80 cycles.
+All three come from the RTL at commit ``037d9a3``, and the sign-off bench check in ``build/signoff/h_mut`` gave the same three values on the RTL at commit ``efe6b15`` with the bench as described here (37 waiting spans, one line of the second ``latency`` frame being late on purpose). Note that the first figure holds only inside a span: the specification counts spans released back to back, and across a span boundary the block writes 32 words in 80 cycles.
+
+Project checks
+--------------
+
+Besides the sign-off command, which judges the bench, coverage, mutants, gate-level runs and the layout, the project runs its own checks on the layout with ``make own-checks``. Each prints its figures and a PASS or FAIL line, and each was seen to fail on an edited input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``scan-shift``
+     - traces the eight chains through the final netlist (lengths from the stitching report, polarities from the netlist) and shifts a pattern through every chain in the simulator with the kit's cell models
+   * - ``reset-x``
+     - starts every flop and memory at X in the RTL and in the synthesised netlist, applies the three resets, and requires every control output to be known after reset
+   * - ``clock-report``
+     - skew and insertion of every domain at both corners in every mode against 80 ps and 350 ps (400 ps for the pixel tree), and the lead of each SRAM clock pin over its launching flops against a window of 15 to 45 ps
+   * - ``check-floorplan``
+     - the outline, notch, macro places, pins and the starting utilisation of 53% within one point over the L
+   * - ``pulse-width``
+     - the pulse width at the pixel mux's root buffer and at ``clk_pix_out`` against 2,080 ps, at both corners and both rates, on the routed layout with its SPEF
+   * - ``vt-share``
+     - counts the final DEF's standard cells by threshold (SRAMs, taps and fill left out) and fails if SLVT cells exceed 25%; an unparsed component, a count that differs from the declared one, an unknown master or a missing file fails it
+   * - ``mode-trees``
+     - loads the routed database with each mode's constraints at SS, traces every register and SRAM clock pin back to its source, and requires the two display rates to use identical tree cells and ``test_clk`` to reach each domain through the same cells as its mission clock
+
+``make signoff`` builds the block to GDS and views, runs the whole sign-off command and then the project checks, and fails unless the command ends with SIGNOFF PASS and every project check passes.
 
 What the bench does not check
 -----------------------------
@@ -224,4 +254,9 @@ What the bench does not check
 - Pixels of frames judged on the raster only are not compared: the DR-1 frames, whose clamping depends on timing, ambiguous bindings and camera frames whose first rows the ring has overwritten.
 - A set and a clear of one flag in the same cycle is arranged by sweeping the clear across the set, since the set cycle is not visible at the ports. The check is that the flag is never lost, and that the sweep saw both outcomes.
 - ``FILL`` stays constant in every run. The lanes use the core's value and the display its own copy, so a ``FILL`` change in mid-frame is not judged.
-- The forced mid-line mux switch of the netlist simulation, scan shift and the four-state reset check are separate scripts.
+- Scan shift and the four-state reset check are separate scripts (see Project checks). The netlist simulation of a rate switch in blank and of one forced mid-line, which the plan asks for, has not been written.
+- Capture mode is checked only through the pose port and the core and camera resets. The pixel domain on ``test_clk`` is not followed.
+- The ``PERF`` count allows one event either way per frame, because the word count runs on across frames (4,096 words at ``PERF_WORDS`` 6 gave 682 and 683).
+- In the 289-row frame of ``ring_full`` the rows of one beat take about as long as a display frame less the guards, so only a few picture rows are in at the binding and the first 22 lines show fill. Only the shown spans (40 in the run) are compared.
+- The late span of the ``latency`` run is placed six words into its line. In trial runs at 16 words the span behind it was still being written when due and showed fill as well, and at 18 words or more the two spans after those came late too, four in all. The interface note allows both, so the run keeps the six-word case, which showed one fill span.
+- An error in the reciprocal of span bounding shows only where a span's first or last row lies close to a row boundary. The ``backpressure`` run places one line there for one denominator, and other denominators are not swept.

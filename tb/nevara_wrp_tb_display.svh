@@ -92,7 +92,14 @@ string       frame_note [16];
 int          frame_override [int];
 int          frame_need_fill [int];
 int          frame_need_shown [int];
+int          frame_max_fill [int];
 int          last_bound_camera = -1;
+
+// Rises of pose_irq, and their count at each binding.
+int          irq_rises = 0;
+int          binding_rises [int];
+
+always @(posedge pose_irq) irq_rises++;
 
 // Camera frames started since the bench began, and since the last core reset.
 int          cam_started = 0;
@@ -153,6 +160,7 @@ function automatic void decide_binding(int d);
 
   slot = d & 15;
   now = $realtime;
+  binding_rises[d] = irq_rises;
   frame_exact[slot] = 0;
   frame_fills[slot] = 0;
   frame_other[slot] = 0;
@@ -202,7 +210,7 @@ function automatic void decide_binding(int d);
         frame_mode[slot] = MODE_STRUCT;
         frame_note[slot] = "camera frame bound again, its first rows are overwritten";
       end
-      else if (cam_rows_in[newest % CAM_RECORDS] > 31) begin
+      else if (cam_rows_in[newest % CAM_RECORDS] - cam_lead_rows[newest % CAM_RECORDS] > 31) begin
         frame_mode[slot] = MODE_STRUCT;
         frame_note[slot] = "camera frame had more rows in than the ring holds before its binding";
       end
@@ -368,6 +376,8 @@ task automatic end_of_frame();
            frame_note[slot] == "" ? "" : ", ", frame_note[slot]);
   if (frame_need_fill.exists(disp_frame) && frame_fills[slot] < frame_need_fill[disp_frame])
     fail($sformatf("display frame %0d shows %0d fill spans, at least %0d expected", disp_frame, frame_fills[slot], frame_need_fill[disp_frame]));
+  if (frame_max_fill.exists(disp_frame) && frame_fills[slot] > frame_max_fill[disp_frame])
+    fail($sformatf("display frame %0d shows %0d fill spans, at most %0d expected", disp_frame, frame_fills[slot], frame_max_fill[disp_frame]));
   if (frame_need_shown.exists(disp_frame) && frame_exact[slot] + frame_other[slot] < frame_need_shown[disp_frame])
     fail($sformatf("display frame %0d shows %0d spans that are not fill, at least %0d expected", disp_frame,
                    frame_exact[slot] + frame_other[slot], frame_need_shown[disp_frame]));
@@ -394,12 +404,33 @@ endfunction
 
 bit new_line = 0;
 
+// Planned holds of disp_tready, each at a word time of a display frame.
+int  stall_frame = -1;
+int  stall_lines [$];
+int  stall_word = 0;
+real stall_ns = 0.0;
+real stall_until = 0.0;
+int  stalls_done = 0;
+int  stall_done_lines [$];
+
 task automatic display_step();
   bit active;
   bit ready;
 
   active = ras_line < pix_active_lines && ras_word < pix_active_width / 2;
   ready = ready_percent >= 100 || random_below(100) < ready_percent;
+  if ($realtime < stall_until) ready = 0;
+  else if (active && disp_frame == stall_frame && ras_word == stall_word) begin
+    foreach (stall_lines[i]) begin
+      if (stall_lines[i] == ras_line) begin
+        stall_lines.delete(i);
+        stall_until = $realtime + stall_ns;
+        stalls_done++;
+        ready = 0;
+        break;
+      end
+    end
+  end
   disp_tready = ready;
   if (active) begin
     if (disp_tvalid !== 1'b1) fail($sformatf("disp_tvalid low in active time, line %0d word %0d of display frame %0d", ras_line, ras_word, disp_frame));
@@ -500,6 +531,12 @@ always @(negedge clk_pix_out) begin
   end
   last_fall = $realtime;
 end
+
+// Rises of clk_pix_out, kept while record_pix_out is set.
+bit  record_pix_out = 0;
+real pix_out_rises [$];
+
+always @(posedge clk_pix_out) if (record_pix_out) pix_out_rises.push_back($realtime);
 
 // Mean period of clk_pix_out over eight cycles.
 task automatic measure_pix_out(output real period);

@@ -4,7 +4,7 @@ localparam int CASE_HEADER = 26;
 localparam int MAX_LINES = 64;
 localparam int MAX_LINE_WORDS = 256;
 localparam int MAX_REGIONS = 32;
-localparam int MAX_CAM_ROWS = 128;
+localparam int MAX_CAM_ROWS = 512;
 localparam int CASE_WORDS = CASE_HEADER + MAX_REGIONS + MAX_LINES * MAX_LINE_WORDS;
 localparam logic [31:0] CASE_MAGIC = 32'h4E57_5243;
 
@@ -44,6 +44,7 @@ int     cam_abort_row [CAM_RECORDS];
 bit     cam_bad [CAM_RECORDS][MAX_CAM_ROWS];
 bit     cam_any_bad [CAM_RECORDS];
 int     cam_rows_in [CAM_RECORDS];
+int     cam_lead_rows [CAM_RECORDS];
 
 // MODEL CONTEXT
 int          m_cam_rows = 0;
@@ -208,8 +209,8 @@ int          slot_lines [GEOMETRY_SLOTS];
 int          slot_age [GEOMETRY_SLOTS];
 int          slot_clock = 0;
 bit          geo_inside [GEOMETRY_SLOTS][MAX_PIXELS];
-bit [6:0]    geo_row_top [GEOMETRY_SLOTS][MAX_PIXELS];
-bit [6:0]    geo_row_bottom [GEOMETRY_SLOTS][MAX_PIXELS];
+bit [10:0]   geo_row_top [GEOMETRY_SLOTS][MAX_PIXELS];
+bit [10:0]   geo_row_bottom [GEOMETRY_SLOTS][MAX_PIXELS];
 bit [10:0]   geo_luma_left [GEOMETRY_SLOTS][MAX_PIXELS];
 bit [10:0]   geo_luma_right [GEOMETRY_SLOTS][MAX_PIXELS];
 bit [10:0]   geo_chroma_left [GEOMETRY_SLOTS][MAX_PIXELS];
@@ -248,8 +249,8 @@ function automatic void pixel_geometry(int slot, int index, int x, int line);
   geo_inside[slot][index] = 1;
   geo_fraction_u[slot][index] = 8'(project_u);
   geo_fraction_v[slot][index] = 8'(project_v);
-  geo_row_top[slot][index] = 7'(clamp_int(row, bound_first, bound_last));
-  geo_row_bottom[slot][index] = 7'(clamp_int(row + 1 > m_cam_rows - 1 ? m_cam_rows - 1 : row + 1, bound_first, bound_last));
+  geo_row_top[slot][index] = 11'(clamp_int(row, bound_first, bound_last));
+  geo_row_bottom[slot][index] = 11'(clamp_int(row + 1 > m_cam_rows - 1 ? m_cam_rows - 1 : row + 1, bound_first, bound_last));
   geo_luma_left[slot][index] = 11'(column_u);
   geo_luma_right[slot][index] = 11'(column_u + 1 > 1535 ? 1535 : column_u + 1);
 

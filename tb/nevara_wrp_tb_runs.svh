@@ -5,9 +5,6 @@ int  rate_change_line = -1;
 int  rate_change_frame = -1;
 int  rate_changes = 0;
 real previous_period = 0.0;
-int  irq_rises = 0;
-
-always @(posedge pose_irq) irq_rises++;
 
 task automatic wait_frame_end(int d);
   while (!(disp_frame > d || (disp_frame == d && ras_line >= pix_active_lines) || raster_state != 2)) @(line_tick);
@@ -26,6 +23,24 @@ task automatic expect_exact(int first, int last, string what);
     else good++;
   end
   if (good == last - first + 1) pass_check($sformatf("%s: display frames %0d to %0d exact", what, first, last));
+endtask
+
+// With PERF alone unmasked, pose_irq rises once for every PERF_WORDS words that enter the display
+// FIFO, and every word of an exact frame enters it between its binding and the next.
+task automatic expect_perf_events(int first, int last, int period);
+  int words;
+  int events;
+  words = pix_active_lines * (pix_active_width / 2);
+  for (int d = first; d <= last; d++) begin
+    if (!binding_rises.exists(d) || !binding_rises.exists(d + 1)) begin
+      fail($sformatf("display frame %0d: PERF events not counted between its binding and the next", d));
+      continue;
+    end
+    events = binding_rises[d + 1] - binding_rises[d];
+    if (events < words / period || events > (words + period - 1) / period)
+      fail($sformatf("display frame %0d: %0d PERF events for %0d words with PERF_WORDS %0d", d, events, words, period));
+    else pass_check($sformatf("display frame %0d: %0d PERF events for %0d words with PERF_WORDS %0d", d, events, words, period));
+  end
 endtask
 
 // Each set of camera events is taken by one camera frame, which names its display frame here.
@@ -68,6 +83,7 @@ endtask
 // Expected words do not depend on TOTAL, so runs that need no blank of the case's length use
 // lines of 640 pixels, which the camera still leads at 0.75 rows a line.
 int          total_width = 0;
+int          boot_cam_rows = 0;
 logic [31:0] boot_total = '0;
 
 task automatic boot(int case_index, logic [8:0] irq_mask, int perf_words);
@@ -91,7 +107,7 @@ task automatic boot(int case_index, logic [8:0] irq_mask, int perf_words);
 
   addresses = '{REG_CAM_ROWS, REG_ACTIVE, REG_TOTAL, REG_FILL, REG_IRQ_MASK, REG_PERF_WORDS};
   boot_total = total_width > 0 ? {case_total[case_index][31:16], 16'(total_width)} : case_total[case_index];
-  values = '{32'(case_cam_rows[case_index]), case_active[case_index], boot_total, 32'(case_fill[case_index]),
+  values = '{32'(boot_cam_rows > 0 ? boot_cam_rows : case_cam_rows[case_index]), case_active[case_index], boot_total, 32'(case_fill[case_index]),
              32'(irq_mask), 32'(perf_words)};
   config_writes(addresses, values);
   follow_new_raster();
@@ -184,6 +200,8 @@ endtask
 localparam int POSE_ROLL_STEEP = 8;
 localparam int POSE_NEAR_BESIDE_FAR = 9;
 localparam int POSE_DEPTH_STEP = 10;
+localparam int POSE_RECIPROCAL = 11;
+localparam int POSE_TALL_ROWS = 12;
 
 // One display line over 34 camera rows (1.27 degrees of roll at a horizontal scale of 6).
 task automatic build_steep_roll();
@@ -211,6 +229,31 @@ task automatic build_depth_step(int source);
   pose_near[POSE_DEPTH_STEP][5] = pose_far[source][5] - 32'(10 * 4096);
   for (int r = 0; r < MAX_REGIONS; r++) pose_depth[POSE_DEPTH_STEP][r] = r >= 4 ? 32'hFFFF_FFFF : 32'h0;
   forget_geometry(POSE_DEPTH_STEP);
+endtask
+
+// A constant denominator, c_d = 0x4D48_6E80 (about 1.21), which normalises to m = 10,129,629.
+// Rows advance 0.8 a line, and c_y puts line 16 one 256th of a row under row 19 (n_v = 46,988),
+// so the first row of its spans, 18, moves with the smallest error in the reciprocal. Far and
+// near planes are the same.
+task automatic build_reciprocal_pose();
+  logic [31:0] value [9];
+  value = '{32'h00F7_5000, 32'h0, 32'h0007_8C13, 32'h0, 32'h00F7_5000, 32'h0000_77C9, 32'h0, 32'h0, 32'h4D48_6E80};
+  for (int k = 0; k < 9; k++) begin
+    pose_far[POSE_RECIPROCAL][k] = value[k];
+    pose_near[POSE_RECIPROCAL][k] = value[k];
+  end
+  for (int r = 0; r < MAX_REGIONS; r++) pose_depth[POSE_RECIPROCAL][r] = 32'h0;
+  forget_geometry(POSE_RECIPROCAL);
+endtask
+
+// Every span covers 48 rows from row 240: a roll of 0.75 rows a pixel, taken back by 48 rows a
+// span through the depth weights of a near plane 192 rows higher. The 30-row limit raises the
+// first row of every span to 258, so the left pixels of each span read row 258.
+task automatic build_tall_rows();
+  set_affine(POSE_TALL_ROWS, 0, 1.0, 0.0, 600.0, 0.75, 0.0, 240.0);
+  set_affine(POSE_TALL_ROWS, 1, 1.0, 0.0, 600.0, 0.75, 0.0, 48.0);
+  for (int r = 0; r < MAX_REGIONS; r++) pose_depth[POSE_TALL_ROWS][r] = {2{16'(16384 * (r % 4))}};
+  forget_geometry(POSE_TALL_ROWS);
 endtask
 
 // RUN 1: WORKLOAD
@@ -276,7 +319,7 @@ task automatic run_edges_pose();
   int first;
   watchdog_ns = 600000.0;
   total_width = 640;
-  boot(CASE_EDGES, 9'h0, 0);
+  boot(CASE_EDGES, 9'(1) << FLAG_PERF, 6);
   check_model_against_case(CASE_POSE_A);
   check_model_against_case(CASE_POSE_B);
   scenario = "edges";
@@ -290,6 +333,39 @@ task automatic run_edges_pose();
   scenario = "pose change DR-7";
   log_until(first + 2);
   expect_exact(first + 1, first + 2, "warp_pose_a then warp_pose_b on consecutive frames");
+
+  scenario = "PERF_WORDS 6";
+  expect_perf_events(first, first + 1, 6);
+endtask
+
+// A span in flight must keep its rows however long the lanes wait inside it. Stalls of the
+// display are placed at word 66 of a line, where the display FIFO holds spans 2 and 3 and the
+// lanes wait in span 0 of the next line, and only at lines where that span starts lower than
+// every other span of the next three lines, so that no queued span holds its first row.
+task automatic plan_flight_stalls(int d, int pose, int from_line, int count);
+  int  lowest;
+  bit  alone;
+  stall_frame = d;
+  stall_word = 66;
+  stall_ns = 3000.0;
+  stall_lines.delete();
+  stalls_done = 0;
+  m_cam_rows = core_cam_rows;
+  m_spans = pix_active_width / 64;
+  for (int line = from_line; line < pix_active_lines - 3 && stall_lines.size() < count; line++) begin
+    span_bounds(pose, 0, line + 1);
+    lowest = bound_first;
+    alone = 1;
+    for (int y = line + 1; y <= line + 3; y++) begin
+      for (int span = 0; span < m_spans; span++) begin
+        if (y == line + 1 && span == 0) continue;
+        span_bounds(pose, span, y);
+        if (bound_first <= lowest) alone = 0;
+      end
+    end
+    if (alone) stall_lines.push_back(line);
+  end
+  stall_done_lines = stall_lines;
 endtask
 
 // RUN 4: RING FULL
@@ -297,24 +373,54 @@ endtask
 // camera frame has exactly 15 rows in the ring at its binding.
 task automatic run_ring_full();
   int first;
+  int second;
+  int tall;
   watchdog_ns = 600000.0;
   total_width = 640;
+  boot_cam_rows = 289;
   boot(CASE_SCALE, 9'h0, 0);
   scenario = "ring full, 15 rows at binding";
   cam_mode = CAM_FULL;
   cam_pre_cap = 28;
-  build_depth_step(CASE_SCALE);
+  build_depth_step(CASE_ROLL);
   pose_sequence[1] = POSE_DEPTH_STEP;
   event_pre_rows = 15;
   start_traffic(0);
   take_events(first);
+
+  // The next camera frame sends 18 rows before its binding, so the ring is full early in the
+  // second frame, where the display stalls four times with span 0 of a line in flight.
+  event_pre_rows = 18;
+  plan_flight_stalls(first + 1, POSE_DEPTH_STEP, 12, 4);
+  take_events(second);
+
+  // CAM_ROWS is 289 from the boot, so each 40-row camera frame ends at the next start of frame.
+  // The third one sends rows 0 to 257 as rows of one beat and then rows 258 to 288 in full.
+  build_tall_rows();
+  for (int k = 2; k <= 4; k++) pose_sequence[k] = POSE_TALL_ROWS;
+  event_lead_rows = 258;
+  event_rows = 289;
+  event_pre_rows = 20;
+  event_mode = MODE_LENIENT;
+  event_need_shown = 16;
   log_until(first);
   expect_exact(first, first, "15 rows held at binding, then full rate with the ring full");
 
   scenario = "ring full DR-2, depth step";
   log_until(first + 1);
   expect_exact(first + 1, first + 1, "ring full, region row 1 on a near plane ten rows above region row 0");
+  if (stalls_done != 4) fail($sformatf("%0d of 4 display stalls made", stalls_done));
+  else pass_check($sformatf("rows of the span in flight kept through display stalls at lines %0d, %0d, %0d and %0d",
+                            stall_done_lines[0], stall_done_lines[1], stall_done_lines[2], stall_done_lines[3]));
   expect_flag(FLAG_CLAMP, 0, "no span clamped with the ring full");
+
+  scenario = "rows above 255";
+  take_events(tall);
+  log_until(tall);
+  if (frame_log_mode[tall] != MODE_LENIENT) fail($sformatf("display frame %0d of the 289-row camera frame was not judged (%s)", tall, mode_names[frame_log_mode[tall]]));
+  else pass_check($sformatf("display frame %0d, rows 258 to 288 of a 289-row camera frame: %0d spans exact, %0d fill while its rows came in",
+                            tall, frame_log_exact[tall], frame_log_fill[tall]));
+  expect_flag(FLAG_CLAMP, 1, "spans over 48 rows raised to their last 31");
 endtask
 
 // RUN 5: CAMERA ERRORS
@@ -326,6 +432,8 @@ task automatic run_camera_errors();
   int second;
   int third;
   int fourth;
+  int fifth;
+  int started;
   watchdog_ns = 800000.0;
   total_width = 640;
   boot(CASE_SCALE, 9'h0, 0);
@@ -377,10 +485,25 @@ task automatic run_camera_errors();
 
   scenario = "start of frame mid-row";
   take_events(fourth);
-  log_until(fourth + 1);
-  expect_exact(fourth, fourth + 1, "frame cut at row 15 beat 150, and the next frame");
+
+  // the frame that starts there ends on a long last row without tlast, which the next start of
+  // frame closes
+  event_long_row = camera_rows - 1;
+  event_long_open = 1;
+  take_events(fifth);
+  log_until(fourth);
   expect_flag(FLAG_CAM_ABORT, 1, "frame cut in mid-row");
   expect_flag(FLAG_CAM_LONG, 0, "no long row since the clear");
+  clear_flags(9'h1FF);
+  started = cam_started;
+
+  scenario = "long last row";
+  log_until(fifth);
+  expect_exact(fourth, fifth, "frame cut at row 15 beat 150, and the next frame with a long last row");
+  while (cam_started == started) @(line_tick);
+  #1000.0;
+  expect_flag(FLAG_CAM_LONG, 1, "last row of the frame had 400 beats");
+  expect_flag(FLAG_CAM_ABORT, 0, "a complete frame whose long last row is closed by the next start of frame");
 endtask
 
 // RUN 6: CORE RESET
@@ -525,6 +648,109 @@ task automatic run_core_reset();
   wait_bound(again);
   log_until(again);
   expect_exact(again, again, "reconfigured after the core reset, camera frame from the first beat after release");
+
+  scenario = "test clock";
+  test_clock_check();
+endtask
+
+// CAPTURE MODE
+// With test_mode at 1 and scan_en at 0 every domain runs on test_clk, here at 100 MHz, so the
+// pose port and the core and camera resets must act through it alone. The display is no longer
+// followed, because its raster then runs on test_clk too.
+bit test_clock_on = 0;
+
+// Waits up to a limit of test_clk cycles for a ready, sampled at the falling edge.
+task automatic wait_ready_test_clock(int domain, int limit, output int cycles);
+  cycles = 0;
+  while ((domain == 0 ? pose_tready : cam_tready) !== 1'b1 && cycles < limit) begin
+    @(negedge test_clk);
+    cycles++;
+  end
+endtask
+
+// The header presented, then one IRQ_MASK beat once the header is taken.
+task automatic pose_packet_test_clock(output bit taken);
+  int cycles;
+  pose_tdata = packet_header(TYPE_CONFIG, 0);
+  pose_tvalid = 1;
+  pose_tlast = 0;
+  wait_ready_test_clock(0, 40, cycles);
+  taken = cycles < 40;
+  if (taken) begin
+    @(negedge test_clk);
+    pose_tdata = config_beat(REG_IRQ_MASK, 32'h0);
+    pose_tlast = 1;
+    wait_ready_test_clock(0, 40, cycles);
+    taken = cycles < 40;
+    @(negedge test_clk);
+  end
+  pose_tvalid = 0;
+  pose_tlast = 0;
+endtask
+
+task automatic test_clock_check();
+  bit taken;
+  bit high_in_reset;
+  int cycles;
+
+  raster_state = 0;
+  pulse_check = 0;
+  stop_camera();
+  pose_generation++;
+  while (pose_busy) @(negedge clk_core);
+  pose_acquire();
+
+  // both clocks low, so no domain clock sees an edge at the switch
+  @(negedge clk_core);
+  test_mode = 1;
+  test_clock_on = 1;
+  fork
+    while (test_clock_on) begin
+      #5.0 test_clk = 1'b1;
+      #5.0 test_clk = 1'b0;
+    end
+  join_none
+  repeat (8) @(negedge test_clk);
+
+  // a packet, then a core reset with a header presented from its second cycle
+  pose_packet_test_clock(taken);
+  if (!taken) fail("CONFIG packet not taken within 40 test_clk cycles with test_mode at 1");
+  else pass_check("CONFIG packet taken on test_clk with test_mode at 1");
+  rst_core_n = 0;
+  high_in_reset = 0;
+  for (int i = 0; i < 8; i++) begin
+    @(negedge test_clk);
+    if (i == 1) begin
+      pose_tdata = packet_header(TYPE_CONFIG, 0);
+      pose_tvalid = 1;
+    end
+    if (i >= 3 && pose_tready !== 1'b0) high_in_reset = 1;
+  end
+  rst_core_n = 1;
+  pose_tvalid = 0;
+  pose_packet_test_clock(taken);
+  if (high_in_reset) fail("pose_tready high four test_clk cycles into a core reset with test_mode at 1");
+  else if (!taken) fail("CONFIG packet not taken within 40 test_clk cycles of a core reset with test_mode at 1");
+  else pass_check("pose_tready low in a core reset and a packet taken after it, on test_clk");
+
+  // camera reset
+  rst_cam_n = 0;
+  high_in_reset = 0;
+  for (int i = 0; i < 8; i++) begin
+    @(negedge test_clk);
+    if (i >= 3 && cam_tready !== 1'b0) high_in_reset = 1;
+  end
+  rst_cam_n = 1;
+  wait_ready_test_clock(1, 60, cycles);
+  if (high_in_reset) fail("cam_tready high four test_clk cycles into a camera reset with test_mode at 1");
+  else if (cycles >= 60) fail("cam_tready still low 60 test_clk cycles after a camera reset with test_mode at 1");
+  else pass_check($sformatf("cam_tready low in a camera reset and back %0d test_clk cycles after it, on test_clk", cycles));
+
+  test_clock_on = 0;
+  @(negedge test_clk);
+  @(negedge clk_core);
+  test_mode = 0;
+  pose_release();
 endtask
 
 // RUN 7: PIXEL AND CAMERA RESETS
@@ -533,6 +759,11 @@ task automatic run_pix_reset();
   int  again;
   int  m;
   real period;
+  real reset_half;
+  real released;
+  int  rises_in_reset;
+  int  off_period;
+  real first_off;
 
   watchdog_ns = 800000.0;
   total_width = 640;
@@ -548,10 +779,14 @@ task automatic run_pix_reset();
   while (!(raster_state == 2 && ras_line == 10)) @(line_tick);
   while (ras_word < 40) @(negedge clk_pix_out);
   @(negedge clk_pix_out);
+  pix_out_rises.delete();
+  record_pix_out = 1;
   rst_pix_n = 0;
   raster_state = 0;
+  reset_half = 0.0;
   for (int i = 0; i < 24; i++) begin
     @(negedge clk_pix_b);
+    if (i == 11) reset_half = $realtime;
     if (disp_tvalid === 1'b1 && i >= 3) begin
       fail($sformatf("disp_tvalid high %0d pixel cycles into the pixel reset", i));
       break;
@@ -559,11 +794,34 @@ task automatic run_pix_reset();
   end
   @(negedge clk_pix_a);
   rst_pix_n = 1;
+  released = $realtime;
   $display("pixel reset released at %0.3f us", $realtime / 1000.0);
+
+  // The pixel domain is reset on its own clock, which must come from clk_pix_a, the reset rate,
+  // from the second half of the reset on.
+  repeat (40) @(negedge clk_pix_a);
+  record_pix_out = 0;
+  rises_in_reset = 0;
+  off_period = 0;
+  first_off = pix_a_period;
+  for (int i = 1; i < pix_out_rises.size(); i++) begin
+    if (pix_out_rises[i - 1] < reset_half) continue;
+    if (pix_out_rises[i] <= released) rises_in_reset++;
+    period = pix_out_rises[i] - pix_out_rises[i - 1];
+    if (period < pix_a_period * 0.99 || period > pix_a_period * 1.01) begin
+      off_period++;
+      if (off_period == 1) first_off = period;
+    end
+  end
+  if (rises_in_reset < 8)
+    fail($sformatf("clk_pix_out rose %0d times in the second half of the pixel reset, it must run there", rises_in_reset));
+  else if (off_period > 0)
+    fail($sformatf("%0d clk_pix_out periods off the 120 Hz period around the pixel reset release, the first %0.4f ns", off_period, first_off));
+  else pass_check($sformatf("clk_pix_out at the 120 Hz period from the second half of the pixel reset on, %0d rises in reset", rises_in_reset));
 
   // The core still holds RATE_B at 1. The raster is in blank, where a copy would be taken at
   // once, so a rate that follows the core's value instead of a new write shows here.
-  repeat (400) @(negedge clk_pix_a);
+  repeat (360) @(negedge clk_pix_a);
   expect_pix_rate(0, "120 Hz after the pixel reset, with RATE_B still 1 in the core and no new write");
   repeat (400) @(negedge clk_pix_a);
   if (disp_tvalid !== 1'b0) fail("display words within 800 cycles of the pixel reset, the raster should be in blank");
@@ -771,6 +1029,7 @@ task automatic run_packets();
   int          k;
   int          addresses [$];
   logic [31:0] values [$];
+  int          rises;
 
   watchdog_ns = 800000.0;
   total_width = 640;
@@ -849,6 +1108,24 @@ task automatic run_packets();
   repeat (12) @(negedge clk_core);
   if (pose_irq !== 1'b0) fail("pose_irq high after PKT_ERR was cleared");
   else pass_check("IRQ_MASK gates pose_irq, flags stay set while masked and clear one by one");
+  config_write(REG_IRQ_MASK, 32'h0);
+
+  // PKT_ERR unmasked by one beat and cleared by the next: it drives pose_irq between the two
+  beats = '{packet_header(TYPE_CONFIG, 0), config_beat(16'h0009, 32'h1)};
+  send_raw(beats);
+  repeat (12) @(negedge clk_core);
+  if (pose_irq !== 1'b0) fail("pose_irq high with every flag masked");
+  rises = irq_rises;
+  beats = '{packet_header(TYPE_CONFIG, 0), config_beat(REG_IRQ_MASK, 32'(1 << FLAG_PKT_ERR)),
+            config_beat(REG_FLAG_CLEAR, 32'(1 << FLAG_PKT_ERR))};
+  send_raw(beats);
+  note_config(REG_IRQ_MASK, 32'(1 << FLAG_PKT_ERR), pose_accept_time);
+  repeat (12) @(negedge clk_core);
+  if (pose_body_waits != 0) fail($sformatf("body beats of a CONFIG packet waited %0d cycles", pose_body_waits));
+  else if (irq_rises - rises != 1 || pose_irq !== 1'b0)
+    fail($sformatf("PKT_ERR unmasked and cleared by consecutive beats: pose_irq rose %0d times and ends at %b, one pulse expected",
+                   irq_rises - rises, pose_irq));
+  else pass_check("a flag unmasked by one beat and cleared by the next drives pose_irq once");
   config_write(REG_IRQ_MASK, 32'h0);
 
   // set and clear of one flag in the same cycle
@@ -953,13 +1230,15 @@ task automatic run_backpressure();
   total_width = 800;
   boot(CASE_SCALE, 9'h0, 0);
   scenario = "backpressure";
+  build_reciprocal_pose();
+  pose_sequence[1] = POSE_RECIPROCAL;
   cam_gap_percent = 30;
   pose_gap_percent = 30;
   ready_percent = 75;
   start_traffic(0);
   wait_bound(first);
   log_until(first + 1);
-  expect_exact(first, first + 1, "gaps on camera and pose, display not ready a quarter of the time");
+  expect_exact(first, first + 1, "gaps on camera and pose, display not ready a quarter of the time, the second frame on a denominator of 10,129,629");
 endtask
 
 // RUN 12: RELEASE LATENCY
@@ -971,8 +1250,19 @@ task automatic run_latency();
   cam_mode = CAM_LATENCY;
   start_traffic(0);
   wait_bound(first);
+
+  // In the second frame one line's last row ends six words into that line. Its span 0 is late
+  // and discarded, and the spans behind it, whose rows are in, must still be shown. The line
+  // chosen needs no new row for the line after it, so the lanes run on into that line.
+  latency_late_frame = first + 1;
+  mark_frame(first + 1, MODE_LENIENT);
+  frame_need_fill[first + 1] = 1;
+  frame_max_fill[first + 1] = 1;
   log_until(first + 1);
-  expect_exact(first, first + 1, "each line's last row arrives with 40 to 60 words in the display FIFO");
+  expect_exact(first, first, "each line's last row arrives with 40 to 60 words in the display FIFO");
+  if (latency_late_line < 0) fail("no line of the second frame was given a late last row");
+  else pass_check($sformatf("display frame %0d: span 0 of line %0d late and shown as fill, the other %0d spans exact", first + 1,
+                            latency_late_line, frame_log_exact[first + 1]));
   if (latency_cases < 20) fail($sformatf("only %0d spans waited with 40 to 60 words in the display FIFO", latency_cases));
   else pass_check($sformatf("%0d spans waited for their last row with 40 to 60 words in the display FIFO", latency_cases));
   $display("FIGURE release_latency_cycles %0d", latency_worst_cycles);

@@ -17,6 +17,7 @@ bit  pose_busy = 0;
 int  pose_gap_percent = 0;
 real pose_accept_time = 0.0;
 int  pose_hold_limit = 400000;
+int  pose_body_waits = 0;        // cycles in which a body beat of the last packet waited
 
 task automatic pose_acquire();
   while (pose_busy) @(negedge clk_core);
@@ -37,6 +38,7 @@ task automatic pose_send(input logic [63:0] beats [$], output bit sent);
   pose_acquire();
   index = 0;
   held = 0;
+  pose_body_waits = 0;
   @(negedge clk_core);
   while (index < beats.size()) begin
     if (pose_gap_percent > 0 && random_below(100) < pose_gap_percent) begin
@@ -56,9 +58,12 @@ task automatic pose_send(input logic [63:0] beats [$], output bit sent);
       end
       held = 0;
     end
-    else if (++held > pose_hold_limit) begin
-      fail($sformatf("pose_tready low for %0d cycles with packet type %02h waiting", held, beats[0][63:56]));
-      break;
+    else begin
+      if (index > 0) pose_body_waits++;
+      if (++held > pose_hold_limit) begin
+        fail($sformatf("pose_tready low for %0d cycles with packet type %02h waiting", held, beats[0][63:56]));
+        break;
+      end
     end
     @(negedge clk_core);
   end
@@ -249,6 +254,7 @@ bit  cam_restart = 0;
 int  event_short_row = -1;
 int  event_short_beats = 200;
 int  event_long_row = -1;
+bit  event_long_open = 0;         // no tlast, the next start of frame ends the row
 int  event_cut_row = -1;
 int  event_cut_beat = 0;
 int  event_reset_row = -1;
@@ -259,6 +265,8 @@ int  event_stall_row = -1;
 int  event_stall_beat = 0;
 int  event_stall_until = -1;
 int  event_pre_rows = -1;
+int  event_lead_rows = 0;         // rows of one beat, sent at once, ahead of the frame's picture
+int  event_rows = 0;              // rows of the frame, where not camera_rows
 bit  event_skip = 0;
 int  event_mode = -1;
 int  event_need_fill = 0;
@@ -277,6 +285,11 @@ int  latency_worst_cycles = 0;
 bit  latency_waiting = 0;
 real latency_start = 0.0;
 
+// In this display frame one line from the middle on gets its last row six words into the line
+// instead of 80 words before it.
+int  latency_late_frame = -1;
+int  latency_late_line = -1;
+
 longint row_start [MAX_CAM_ROWS];
 bit     row_critical [MAX_CAM_ROWS];
 int     row_line [MAX_CAM_ROWS];
@@ -286,8 +299,11 @@ function automatic longint steps_for(real nanoseconds);
   return longint'(nanoseconds / pix_period()) + 1;
 endfunction
 
+// A row of one beat, which the block pads, takes about this long on the camera port.
+localparam real LEAD_ROW_NS = 150.0;
+
 // Start position of every row of a camera frame meant for display frame m.
-function automatic void plan_frame(int m, int pose, int pre_forced);
+function automatic void plan_frame(int m, int pose, int pre_forced, int lead_rows, int frame_rows);
   int     next_pose;
   int     next_pre;
   int     lines;
@@ -301,37 +317,52 @@ function automatic void plan_frame(int m, int pose, int pre_forced);
   longint binding;
   longint planned;
   longint deadline;
+  longint per_lead_row;
+  longint next_lead;
 
   lines = pix_active_lines;
-  rows = camera_rows;
+  rows = frame_rows;
   m_cam_rows = core_cam_rows;
   m_spans = pix_active_width / 64;
+  if (m == latency_late_frame) latency_late_line = -1;
 
   // The next frame's rows before its binding bound this frame's end.
   next_pose = enable_display_frame >= 0 && m + 1 >= enable_display_frame ? pose_for(m + 1 - enable_display_frame) : pose_default;
   model_needs(next_pose, lines);
-  next_pre = cam_mode == CAM_LATENCY ? need_last[0] : need_last[lines > 1 ? 1 : 0] + 1 + cam_lead;
+  next_pre = cam_mode == CAM_LATENCY ? need_last[0] : need_last[lines > 1 ? 1 : 0] + 1 + cam_lead - event_lead_rows;
   if (next_pre > cam_pre_cap) next_pre = cam_pre_cap;
+  if (next_pre < 0) next_pre = 0;
+  if (event_pre_rows >= 0) next_pre = event_pre_rows;
 
   model_needs(pose, lines);
   most = -1;
   for (int i = 0; i < lines; i++) if (need_last[i] > most) most = need_last[i];
 
   per_row = steps_for(384.0 * cam_period * 100.0 / (100.0 - cam_gap_percent)) + 12;
+  per_lead_row = steps_for(LEAD_ROW_NS);
+  next_lead = longint'(event_lead_rows) * per_lead_row;
   guard = steps_for(bind_guard_ns * 1.5);
   binding = bind_pos(m);
 
-  pre = need_last[lines > 1 ? 1 : 0] + 1 + cam_lead;
+  pre = need_last[lines > 1 ? 1 : 0] + 1 + cam_lead - lead_rows;
   if (pre > cam_pre_cap) pre = cam_pre_cap;
+  if (pre < 0) pre = 0;
   if (pre_forced >= 0) pre = pre_forced;
   if (cam_mode == CAM_LATENCY) pre = need_last[0];
-  plan_tuser = binding - guard - longint'(pre) * per_row;
+  plan_tuser = binding - guard - longint'(pre) * per_row - longint'(lead_rows) * per_lead_row;
+
+  // Rows of one beat can push the start of frame back past the binding before this frame's, so
+  // fewer rows go before the binding then.
+  while (lead_rows > 0 && pre > 0 && plan_tuser < bind_pos(m - 1) + guard) begin
+    pre--;
+    plan_tuser += per_row;
+  end
 
   for (int r = 0; r < rows; r++) begin
     row_critical[r] = 0;
     row_line[r] = lines;
     for (int i = lines - 1; i >= 0; i--) if (need_last[i] >= r) row_line[r] = i;
-    if (r < pre) planned = plan_tuser;
+    if (r < lead_rows + pre) planned = plan_tuser;
     else if (cam_mode == CAM_FULL) planned = plan_tuser;
     else if (cam_mode == CAM_LATENCY) begin
       planned = plan_tuser;
@@ -339,6 +370,10 @@ function automatic void plan_frame(int m, int pose, int pre_forced);
       if (y < lines && need_last[y] == r && (y == 0 || need_last[y - 1] < r)) begin
         row_critical[r] = 1;
         planned = line_pos(m, y - 1) + 80 - steps_for(384.0 * cam_period) - 3;
+        if (m == latency_late_frame && latency_late_line < 0 && y >= lines / 2 && y + 1 < lines && need_last[y + 1] == r) begin
+          latency_late_line = y;
+          planned = line_pos(m, y) + 6 - steps_for(384.0 * cam_period) - 3;
+        end
       end
     end
     else begin
@@ -352,9 +387,9 @@ function automatic void plan_frame(int m, int pose, int pre_forced);
     end
     // Every row must still leave time for the rows after it before the next frame starts, and
     // rows past the cap wait for the binding, so that an unbound frame never fills the ring.
-    deadline = bind_pos(m + 1) - guard - longint'(next_pre) * per_row - longint'(rows - r) * per_row;
+    deadline = bind_pos(m + 1) - guard - longint'(next_pre) * per_row - next_lead - longint'(rows - r) * per_row;
     if (planned > deadline) planned = deadline;
-    if (r >= (pre_forced >= 0 ? pre_forced : cam_pre_cap) && planned < binding + guard) planned = binding + guard;
+    if (r - lead_rows >= (lead_rows > 0 ? pre : pre_forced >= 0 ? pre_forced : cam_pre_cap) && planned < binding + guard) planned = binding + guard;
     if (planned < plan_tuser) planned = plan_tuser;
     row_start[r] = planned;
   end
@@ -425,6 +460,7 @@ task automatic camera_frame(int generation, inout bit start_now);
   int          short_row;
   int          short_beats;
   int          long_row;
+  bit          long_open;
   int          cut_row;
   int          cut_beat;
   int          reset_row;
@@ -434,6 +470,8 @@ task automatic camera_frame(int generation, inout bit start_now);
   int          stall_row;
   int          stall_beat;
   int          pre_rows;
+  int          lead_rows;
+  int          frame_rows;
   bit          skip;
   int          stall_until;
   int          mode;
@@ -450,6 +488,7 @@ task automatic camera_frame(int generation, inout bit start_now);
   short_row = event_short_row;
   short_beats = event_short_beats;
   long_row = event_long_row;
+  long_open = event_long_open;
   cut_row = event_cut_row;
   cut_beat = event_cut_beat;
   reset_row = event_reset_row;
@@ -459,6 +498,8 @@ task automatic camera_frame(int generation, inout bit start_now);
   stall_row = event_stall_row;
   stall_beat = event_stall_beat;
   pre_rows = event_pre_rows;
+  lead_rows = event_lead_rows;
+  frame_rows = event_rows > 0 ? event_rows : camera_rows;
   stall_until = event_stall_until;
   skip = event_skip;
   mode = event_mode;
@@ -467,15 +508,18 @@ task automatic camera_frame(int generation, inout bit start_now);
   next_mode = event_next_mode;
   next_need_shown = event_next_need_shown;
   marked = short_row >= 0 || long_row >= 0 || cut_row >= 0 || reset_row >= 0 || extra_row || stall_row >= 0
-           || pre_rows >= 0 || skip || mode >= 0 || next_mode >= 0;
+           || pre_rows >= 0 || lead_rows > 0 || skip || mode >= 0 || next_mode >= 0;
   event_short_row = -1;
   event_long_row = -1;
+  event_long_open = 0;
   event_cut_row = -1;
   event_reset_row = -1;
   event_reset_resume = 0;
   event_extra_row = 0;
   event_stall_row = -1;
   event_pre_rows = -1;
+  event_lead_rows = 0;
+  event_rows = 0;
   event_stall_until = -1;
   event_skip = 0;
   event_mode = -1;
@@ -488,11 +532,11 @@ task automatic camera_frame(int generation, inout bit start_now);
   m = disp_frame + 1;
   if (start_now && disp_pos > bind_pos(m) - steps_for(bind_guard_ns * 1.5)) m++;
   pose = enable_display_frame >= 0 && m >= enable_display_frame ? pose_for(m - enable_display_frame) : pose_default;
-  plan_frame(m, pose, pre_rows);
+  plan_frame(m, pose, pre_rows, lead_rows, frame_rows);
   if (!start_now && plan_tuser < disp_pos) begin
     m++;
     pose = enable_display_frame >= 0 && m >= enable_display_frame ? pose_for(m - enable_display_frame) : pose_default;
-    plan_frame(m, pose, pre_rows);
+    plan_frame(m, pose, pre_rows, lead_rows, frame_rows);
   end
   cam_last_target = m;
   if (marked) begin
@@ -517,11 +561,12 @@ task automatic camera_frame(int generation, inout bit start_now);
            disp_frame, ras_line);
   cam_pattern[record] = pattern;
   cam_abort_row[record] = -1;
-  cam_any_bad[record] = 0;
   cam_tuser_time[record] = 1.0e18;
   cam_rows_in[record] = 0;
-  for (int r = 0; r < MAX_CAM_ROWS; r++) cam_bad[record][r] = 0;
-  rows = camera_rows;
+  cam_lead_rows[record] = lead_rows;
+  for (int r = 0; r < MAX_CAM_ROWS; r++) cam_bad[record][r] = r < lead_rows;
+  cam_any_bad[record] = lead_rows > 0;
+  rows = frame_rows;
 
   if (!start_now) begin
     cam_idle();
@@ -547,6 +592,7 @@ task automatic camera_frame(int generation, inout bit start_now);
       cam_any_bad[record] = 1;
     end
     if (r == long_row) beats = 400;
+    if (r < lead_rows) beats = 1;
     critical_line_pos = r < rows && row_critical[r] && row_line[r] >= 1 ? line_pos(m, row_line[r] - 1) : -1;
     if (trace_camera)
       $display("camera: frame %0d row %0d starts at display frame %0d line %0d word %0d (planned %0d steps from line 0 of frame %0d)%s",
@@ -574,7 +620,7 @@ task automatic camera_frame(int generation, inout bit start_now);
         return;
       end
       first = r == 0 && b == 0;
-      last = b == beats - 1;
+      last = b == beats - 1 && !(r == long_row && long_open);
       if (r == reset_row && b == reset_beat) begin
         cam_tdata = pattern_beat(pattern, r, b);
         cam_tvalid = 1;
