@@ -108,7 +108,7 @@ model:
 # SIGN-OFF
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function early signoff
 function:
