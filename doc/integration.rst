@@ -39,4 +39,29 @@ Test
 Power
 -----
 
-The block's supply pins are its M9 straps. The block's own static IR-drop target is 3% per rail, assuming 6 mW for each SRAM; it has not been measured yet (no routed layout). In the SoC the drops of the top grid and of the block add, so the top must share out the IR budget between the levels.
+The block's supply pins are its M9 straps, 1.6 um wide, with a VDD and a VSS strap every 21.6 um. The top must feed every M9 strap of each rail at least every 43.2 um along it, the feed-point pitch at which the block's own static drop was analysed (see the specification, section Power grid). The block's IR-drop target is 3% per rail, assuming 6 mW for each SRAM. In the SoC the drops of the top grid and of the block add, so the top must share out the IR budget between the levels.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``, each from the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``nevara_wrp.gds``
+   * - abstract (the notch left free)
+     - ``nevara_wrp.lef``
+   * - timing model, per mode and corner
+     - ``nevara_wrp_MODE_CORNER.lib`` (func_120, func_90, scan_shift at ss and ff)
+   * - constraints, per mode
+     - ``nevara_wrp_MODE.sdc``
+   * - netlist
+     - ``nevara_wrp.v``
+   * - parasitics
+     - ``nevara_wrp.spef``
+
+Each timing model is written in a session of its own with one corner loaded, from constraints without ``set_driving_cell``, so that the fast model carries no slow clock-to-output and no port driver delay.

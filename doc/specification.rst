@@ -260,3 +260,279 @@ Resets
 ~~~~~~
 
 Each of ``rst_core_n``, ``rst_cam_n`` and ``rst_pix_n`` passes a ``reset_sync`` that asserts and releases on its own clock, so control flops use synchronous resets (no ASAP7 scan flop has an asynchronous one). Datapath and storage flops have no reset. A crossing FIFO is reset when either of its domains is reset, each reset being synchronised into the other side. The outcome of each reset alone is given in the interface note, section Resets.
+
+Physical plan
+-------------
+
+The block is one flat L with a notch at its northeast corner. The twelve slices stand in two arms, three pairs along the south edge and three in the west, and the hub sits at the inner corner of the L, where the core and test clocks enter. Figures in this section come from run 05 (commit ``b4f9fff``), the first layout of the frozen RTL, unless a table or sentence names another run.
+
+Outline
+~~~~~~~
+
+The L is sized from the standard-cell area at the floorplan stage, where every flop that will join a scan chain is already counted at the size of its scan twin, because the twins are larger than the plain flops. That area and the SRAM area, divided by the starting utilisation of 53%, give the core area of the L. The bounding box keeps an aspect ratio of 380:280, and the notch takes half its width and half its height from the northeast corner, a quarter of the box, so the box has 4/3 of the area of the L. Widths and heights are rounded to a multiple of 2.16 um, which the row height, the site width and the M4 track pitch all divide, and a core margin of 2.16 um on every side gives the die. The outline below was derived from the netlist of the frozen RTL and is now fixed in the flow settings, so that a later synthesis cannot move the block's edges. The floorplan still derives the outline, prints it beside the fixed one, and the floorplan check holds the starting utilisation to 53% within one point.
+
+.. list-table:: Frozen outline (netlist of run 05)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - standard cells, scan twins counted
+     - 17,015.0 um2
+     - floorplan stage
+   * - SRAMs
+     - 33,516.0 um2
+     - 12 x 33.25 um x 84.0 um
+   * - L core area wanted
+     - 95,341.5 um2
+     - (17,015.0 + 33,516.0) / 0.53
+   * - bounding box area wanted
+     - 127,122.0 um2
+     - 95,341.5 / 0.75
+   * - core width
+     - 414.72 um
+     - sqrt(127,122.0 x 380 / 280) = 415.36, rounded to 192 x 2.16
+   * - core height
+     - 304.56 um
+     - 414.72 x 280 / 380 = 305.58, rounded to 141 x 2.16
+   * - notch
+     - 207.36 x 153.36 um
+     - 414.72 / 2 = 96 x 2.16, and 304.56 / 2 = 152.28, rounded to 71 x 2.16
+   * - L core area
+     - 94,506.4 um2
+     - 414.72 x 304.56 - 207.36 x 153.36 = 126,307.1 - 31,800.7
+   * - starting utilisation
+     - 53.47%
+     - 50,531.0 / 94,506.4
+   * - die box
+     - 419.04 x 308.88 um, 129,433.1 um2
+     - core plus 2 x 2.16 in each direction
+   * - die inside the L
+     - 96,848.5 um2
+     - die box less the notch out to the die edge, 209.52 x 155.52 um
+
+The core runs from (2.16, 2.16) to (416.88, 306.72) and the notch from (209.52, 153.36) to the die corner. Rounding the notch height up lifts the starting utilisation to 53.47%.
+
+The notch is a hard placement blockage and an obstruction on every routing layer out to the die edge, so no cell, row, strap or wire can enter it. Rows that cross it are cut back to its west edge, and so is the row just below it, whose upper rail would otherwise lie on the notch edge and be cut away.
+
+Macros
+~~~~~~
+
+The two slices of one column group (parity 0 and 1) form a facing pair. The even slice is mirrored (``MY``), then comes the pair channel, then the odd slice (``R0``), so both pin edges face the channel. The channel is 16.4 um rounded up to the 0.432 um macro grid, 16.43 um, which leaves over 14 um of cell rows in it, enough for tap cells. Pairs stand back to back 2.16 um apart with no rows between them. Every SRAM has a halo of 1.08 um, at which the rows stop, and the SRAM grid uses the same halo. At each open end of a channel a soft blockage 6.48 um deep keeps the global placer from piling logic across the mouth, where every slice's read and write buses enter.
+
+The south arm holds three pairs flush with the south and east core edges. The west arm holds two pairs flush with the north edge, the eastern one against the notch, and a third pair below the western one, with a band of 19.44 um (nine rows) between them for the buses of the north pairs. The strip between the west arm and the west edge, where the camera pins enter, must be at least 15.08 um wide for rows with taps, and is 39.31 um.
+
+.. list-table:: Pair places of run 05
+   :header-rows: 1
+
+   * - Column group
+     - Place
+     - Pair origin (um)
+     - Channel x (um)
+   * - 0
+     - ``south_near``
+     - (163.73, 2.16)
+     - 196.98 to 213.41
+   * - 1
+     - ``west_far``
+     - (41.47, 222.48)
+     - 74.72 to 91.15
+   * - 2
+     - ``south_mid``
+     - (248.83, 2.16)
+     - 282.08 to 298.51
+   * - 3
+     - ``west_near``
+     - (41.47, 118.80)
+     - 74.72 to 91.15
+   * - 4
+     - ``south_far``
+     - (333.94, 2.16)
+     - 367.19 to 383.62
+   * - 5
+     - ``west_mid``
+     - (126.58, 222.48)
+     - 159.83 to 176.26
+
+Every read leaves its slice through the channel and runs to the hub register at the inner corner of the L, so the longest read paths start in the two far channels. A lane window takes two adjacent words, which lie in adjacent column groups (see Ring memory). Adjacent groups are therefore placed in different arms, so the two words of a window come over the buses of both arms. The far places hold groups 1 and 4, which are never adjacent, so no window draws both of its words over the longest paths.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Order
+   * - camera (``cam_*``, ``clk_cam``, ``rst_cam_n``)
+     - west, centred on the strip beside the west arm
+     - M4
+     - ``cam_tdata[31:0]``, clock, reset and control, then ``cam_tdata[63:32]``
+   * - pose (``pose_*``)
+     - south, from 10 um east of the southwest core corner
+     - M5
+     - ``pose_tdata``, then valid, last, ready and ``pose_irq``
+   * - display and pixel clocks (``clk_pix_out``, ``clk_pix_a``, ``clk_pix_b``, ``rst_pix_n``, ``disp_*``)
+     - south edge of the notch, from 2.16 um east of its corner
+     - M5
+     - ``clk_pix_out`` nearest the corner, then the two pixel clocks, reset, control and ``disp_tdata``
+   * - core clock and test (``clk_core``, ``test_clk``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
+     - west edge of the notch, from 2.16 um above its corner
+     - M4
+     - clocks first, then reset, test controls and the scan ports
+
+``clk_core`` and ``test_clk`` enter over the hub, so the core tree starts in the middle of the L and not on the south SRAM row (see the design review, DR-11). ``scan_en`` and ``test_mode`` start their trees from the same place, and the scan ports sit with them so that the SoC's test controller meets all eight chains at one point. The camera pins are centred on the strip between the west arm and the west edge, with ``clk_cam`` amid its bus. The pose port takes the free west end of the south edge and must end 10 um short of the south pairs. The pixel clocks take the first places east of the notch corner, beside the pixel mux. Every reset enters beside its own clock, where its reset synchroniser is placed.
+
+Pins are 0.024 um wide and 0.288 um deep, centred on the 0.048 um tracks of their layer, at a pitch of 0.864 um along the edge, more where a pin steps past the grid. A pin that would come within 0.048 um of a supply strap or a via landing pad on its layer moves along one track at a time until it is clear. Via landing pads count as well as straps, because four pins beside them shorted to VDD in the first routed layout. Pins on the notch edges stand 0.3 um inside the L, clear of the notch obstruction.
+
+The three DFT clock muxes and the pixel mux are placed beside their pins, fixed and left alone by repair. The pixel mux's port buffer (``u_buf_port``) sits under ``clk_pix_out``, one row below the notch edge, to hold the load of the ``clk_pix_out`` pin net near 6 fF. The rise and fall asymmetry of that net takes a share of the 3.33 ps pulse-width margin at 120 Hz (see Clocks and modes).
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M5
+     - straps over cells and SRAMs
+     - 0.12
+     - 0.192
+     - 10.8
+     - 1.2
+   * - M6
+     - straps over cells and SRAMs
+     - 0.288
+     - 0.192
+     - 10.8
+     - 1.2
+   * - M7
+     - lift straps from M6 to M8
+     - 0.544
+     - 0.448
+     - 43.2
+     - 4.32
+   * - M8
+     - mesh
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.32
+   * - M9
+     - mesh and block supply pins
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.32
+
+The rails connect straight to the M5 straps, and each layer from M5 up connects to the next. M7 carries only the few straps that lift M6 to M8, to leave it to signals, which are routed on M2 to M7. M8 and M9 carry the grid alone, and the M9 straps are the block's supply pins. The via arrays use a cut pitch of 0.078 um on V6 and 0.114 um on V8 to keep to the cut spacing of the rule deck.
+
+The SRAM supplies are M4 stripes across the whole macro. The M5 straps of the core grid cross them and connect to them. The notch obstructions cut every strap at the notch edge.
+
+Tap cells stand every 25 um along each row, with endcaps at the row ends. Rows narrower than 10 um get none, a limit set below the width of the channel rows so that those rows get taps. Run 05 has 10,151 tap and endcap cells.
+
+Feed points
+^^^^^^^^^^^
+
+The chip feeds every M9 strap of each rail at points 43.2 um apart along it, which the sign-off IR analysis takes as its sources (a generated list of 97 VDD and 100 VSS points). Between two points a strap carries the current of the 21.6 um band that it serves, so its drop midway is ``i r p^2 / 8``, with ``i`` the current per micron of strap, ``r`` the strap's resistance per micron and ``p`` the pitch. We size the pitch for a block power of 200 mW at 0.7 V, about 2.1 W/mm2 over the L core. Then ``i`` is 6.5e-5 A/um, and with M9 at 0.4 ohm a square, as the sign-off command takes it, ``r`` is 0.25 ohm/um for a 1.6 um strap. A pitch of 43.2 um gives 3.8 mV, 0.5% of the supply, in the straps. That leaves most of the 3% budget to the vias and lower layers down to the rails, and the crossing M8 straps share the current further. A pitch of 86.4 um would give 2.2% in the straps alone. The pitch is two M8 strap pitches, so every point lies beside an M8 crossing. The integration notes pass the pitch on to the chip team.
+
+Clock trees
+~~~~~~~~~~~
+
+We build one tree per domain, from the output of its DFT clock mux. The pixel domain's DFT mux stands behind the fixed root buffer (``u_buf_root``) of the pixel mux, so one pixel tree serves both rates. At every corner the skew target is 80 ps and the insertion target is 350 ps, or 400 ps for the pixel tree, which includes the pixel mux. Insertion is the late arrival of the rising edge at a register or SRAM clock pin, with derates. The tree builder is asked for 40 ps of skew, half the target.
+
+The trees use SLVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``) with a ``BUFx12f`` at each root. The plan asked for LVT, but with LVT the core tree missed its insertion target by 19 ps at SS in run 03, and a trial tree on that placement came 36 ps earlier with SLVT buffers and 21 ps later with larger LVT ones. The output stage of each DFT clock mux is an LVT ``NAND2x2`` for the same reason. The input stages stay RVT ``NAND2xp5``, because the pixel mux's root buffer drives one of them and its pulse width is balanced for that load. Clock wires are kept to M5 and M6 with a rule of double width and double spacing. After the trees are built the clock nets are repaired, because ``test_clk`` runs about 260 um from the notch corner to the camera's DFT mux on the west edge. The few registers that ``clk_pix_a`` and ``clk_pix_b`` clock directly get one ``BUFx4`` each, so that each port still drives the pixel mux directly.
+
+The twelve SRAM clock pins are taken off the core net while the tree is built, because the tree builder would otherwise balance them on a macro tree of their own. After it, each pin gets a ``BUFx12f`` of its own, hung on an early branch two levels above the registers, on the input net of the buffer that drives the leaf buffer nearest the SRAM. The SRAM then leads the channel registers that launch its inputs by about 30 ps, which covers most of its hold time, and its 25 fF clock pin slows no branch of the tree. The clock report accepts a lead of 15 to 45 ps. The hold time and the pin load come from the SRAM's typical-only view, so the 30 ps lead, the leads measured in run 05 and the SRAM sinks' part of the core figures below are estimates.
+
+.. list-table:: Clock trees in run 05, routed, with extracted parasitics (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS insertion / skew
+     - FF insertion / skew
+     - Target insertion / skew
+   * - clk_core
+     - 324.6 / 58.0
+     - 211.3 / 47.4
+     - 350 / 80
+   * - clk_cam
+     - 170.9 / 8.2
+     - 104.8 / 4.9
+     - 350 / 80
+   * - clk_pix (func_120)
+     - 282.2 / 3.9
+     - 163.5 / 3.4
+     - 400 / 80
+   * - test_clk, core domain
+     - 349.7 / 58.0
+     - 221.9 / 47.4
+     - 350 / 80
+   * - test_clk, camera domain
+     - 272.0 / 8.2
+     - 174.4 / 4.9
+     - 350 / 80
+   * - test_clk, pixel domain
+     - 213.7 / 3.9
+     - 128.9 / 3.4
+     - 350 / 80
+
+Every target is met. ``test_clk`` in the core domain meets its insertion target by only 0.3 ps at SS, because its port also drives the feed buffers to the camera's DFT mux. The SRAM clock pins lead their launching flops by 15 to 35 ps, inside the window, at both corners. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
+
+Scan
+~~~~
+
+At the floorplan stage every flop that joins a chain is swapped for the ``SDFH`` twin of its size and threshold (``DFFHQNx1`` becomes ``SDFHx1``, and likewise x2 and x3), with its SE pin on ``scan_en``. The flops of the two-flop synchronisers and reset synchronisers keep their plain cells and stay out of the chains, and so does the whole pixel mux, which runs on the raw input clocks that no DFT mux controls. Run 05 swapped 23,707 flops and kept 99.
+
+The chains are stitched by location after global placement, before legalisation and repair. A flop belongs to the domain of the DFT mux that its clock pin reaches back through buffers, inverters and clock gates. Chains are built domain by domain, so each stays inside one domain, and a scan flop that reaches no DFT mux stops the flow. Within a domain the flops are ordered in bands 4.32 um high, taken eastward and westward in turn to keep each hop short, and the order is cut into the domain's chains, equal in length to within one flop. The last flop of each chain drives its ``scan_out`` through a ``BUFx2`` placed beside it, which replaces the tie-low of the RTL.
+
+.. list-table:: Scan chains of run 05
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - DFT mux
+     - Flops
+   * - 0 to 4
+     - core
+     - ``u_core_clk_mux``
+     - 3,742 each
+   * - 5
+     - core
+     - ``u_core_clk_mux``
+     - 3,743
+   * - 6
+     - camera
+     - ``u_cam_clk_mux``
+     - 1,069
+   * - 7
+     - pixel
+     - ``u_pix_clk_dft_mux``
+     - 185
+
+The ``SDFH`` cells have only an inverted output (QN), which feeds the SI pin of the next flop, so every flop inverts the data it shifts. A chain inverts when its flops and any inverters that repair puts on the path add up to an odd count, and the scan shift check traces this from the netlist.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT cells at the slow corner. The layout reads the RVT, LVT and SLVT libraries at both corners, and its cell bar is the same for every threshold. It bars the weak ``x1p`` and ``xp`` cells, scan flops (which enter only through the swap), clock gates, latches, falling-edge flops and the flops that have no scan twin. Repair can therefore pick any of the three thresholds, and it is the only step that brings in SLVT logic.
+
+SLVT is held to 25% of the instances. The flow sets no cap of its own. The placement stage counts the SLVT cells of each run, and the SLVT share check counts those of the final layout, standard cells only (SRAMs, taps and fill left out). The clock tree buffers are SLVT and count against the same 25%. In run 05, SLVT cells are 12.88% of the 123,173 standard cells of the final layout.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``01f149f``, the last change to ``rtl/``, which gave the DFT clock muxes their LVT output stage to meet the core tree's insertion target. On this RTL, with the testbench of commit ``77b523a``, every run passes, the sign-off coverage check reaches 98.1% of lines and 97.6% of branches, and the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic. The outline derived from its netlist is fixed in the flow (see Outline). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
