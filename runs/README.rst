@@ -46,3 +46,23 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations
      - not read yet
      - routed clean; core insertion 369 ps at SS, scan_shift port hold short
+   * - `04 <04-slvt-tree/record.rst>`_
+     - detailed route, fill, GDS
+     - 101,852 (synthesis), 134,075 (routed)
+     - +17.4 (extracted)
+     - 0
+     - +6.3 (FF); scan_shift -2.4 (FF)
+     - 33 tracks (global route)
+     - 0 router violations
+     - 18,570 (placed)
+     - SLVT trees meet every insertion target; one shift-mode output short of hold
+   * - `05 <05-frozen-outline/record.rst>`_
+     - detailed route, fill, GDS, views, whole sign-off run
+     - 101,852 (synthesis), 133,336 (routed)
+     - +16.2 (extracted), +20.2 (sign-off)
+     - 0
+     - +7.2 (FF), every mode
+     - 27 tracks (global route)
+     - 0 router violations, DRC clean
+     - 18,570 (placed)
+     - frozen outline; every mode met; sign-off result in the record

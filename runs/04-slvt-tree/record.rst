@@ -1,5 +1,5 @@
 Run 04: SLVT clock trees and shift-mode port budgets
-===================================================
+====================================================
 
 Run 03 missed two targets: ``clk_core`` insertion (368.6 ps at SS against 350) and scan_shift hold at the camera inputs (-26.3 ps at FF). This run took the block from synthesis to fill and GDS with three changes, at commit ``8dbafcf`` plus the revert of the mux input stages (``01f149f``):
 
