@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/../flow/setup.tcl
+source [file dirname [file normalize [info script]]]/clock_layout.tcl
 source $flow_dir/scan_stitch.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -9,24 +10,8 @@ set ram_lead_window {15.0 45.0}        ;# the early SRAM branch aims at about 30
 
 # DESIGN
 # One corner a session, as sign-off times it.
-read_timing_views $corner
-if {[string match *.def $::env(CLOCK_LAYOUT)]} {
-  read_cell_views
-  read_def $::env(CLOCK_LAYOUT)
-} else {
-  read_db $::env(CLOCK_LAYOUT)
-}
-set ::clock_tree_built 1
-read_constraints $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-set_layer_parasitics
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics spef
-} else {
-  estimate_parasitics -placement
-  set parasitics placement
-}
+set parasitics [read_clock_layout $corner $::env(CLOCK_LAYOUT) $::env(MODE_SDC) \
+  [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]]
 
 # SINKS BY DOMAIN
 # A sink is a register or SRAM clock pin, and its insertion is the late arrival of the rising edge.

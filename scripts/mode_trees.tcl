@@ -1,26 +1,13 @@
 source [file dirname [file normalize [info script]]]/../flow/setup.tcl
+source [file dirname [file normalize [info script]]]/clock_layout.tcl
 source $flow_dir/scan_stitch.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set tree_file $::env(TREE_FILE)
 
 # DESIGN
-read_timing_views $corner
-if {[string match *.def $::env(CLOCK_LAYOUT)]} {
-  read_cell_views
-  read_def $::env(CLOCK_LAYOUT)
-} else {
-  read_db $::env(CLOCK_LAYOUT)
-}
-set ::clock_tree_built 1
-read_constraints $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-set_layer_parasitics
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+read_clock_layout $corner $::env(CLOCK_LAYOUT) $::env(MODE_SDC) \
+  [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 
 # SINKS
 # Register and SRAM clock pins, each with the domain of the DFT clock mux that it reaches back
