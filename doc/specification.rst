@@ -447,7 +447,7 @@ Tap cells stand every 25 um along each row, with endcaps at the row ends. Rows n
 Feed points
 ^^^^^^^^^^^
 
-The chip feeds every M9 strap of each rail at points 43.2 um apart along it, which the sign-off IR analysis takes as its sources (a generated list of 97 VDD and 100 VSS points). Between two points a strap carries the current of the 21.6 um band that it serves, so its drop midway is ``i r p^2 / 8``, with ``i`` the current per micron of strap, ``r`` the strap's resistance per micron and ``p`` the pitch. We size the pitch for a block power of 200 mW at 0.7 V, about 2.1 W/mm2 over the L core. Then ``i`` is 6.5e-5 A/um, and with M9 at 0.4 ohm a square, as the sign-off command takes it, ``r`` is 0.25 ohm/um for a 1.6 um strap. A pitch of 43.2 um gives 3.8 mV, 0.5% of the supply, in the straps. That leaves most of the 3% budget to the vias and lower layers down to the rails, and the crossing M8 straps share the current further. A pitch of 86.4 um would give 2.2% in the straps alone. The pitch is two M8 strap pitches, so every point lies beside an M8 crossing. The integration notes pass the pitch on to the chip team.
+The chip feeds every M9 strap of each rail at points 43.2 um apart along it, which the sign-off IR analysis takes as its sources (a generated list of 97 VDD and 100 VSS points). Between two points a strap carries the current of the 21.6 um band that it serves, so its drop midway is ``i r p^2 / 8``, with ``i`` the current per micron of strap, ``r`` the strap's resistance per micron and ``p`` the pitch. We size the pitch for a block power of 200 mW at 0.7 V, about 2.1 W/mm2 over the L core. Then ``i`` is 6.5e-5 A/um, and with M9 at 0.4 ohm a square, as the sign-off command takes it, ``r`` is 0.25 ohm/um for a 1.6 um strap. A pitch of 43.2 um gives 3.8 mV, 0.5% of the supply, in the straps. That leaves most of the 3% budget to the vias and lower layers down to the rails, and the crossing M8 straps share the current further. A pitch of 86.4 um would give 2.2% in the straps alone. The pitch is two M8 strap pitches, so every point lies beside an M8 crossing. The integration notes pass the pitch on to the chip team. The sign-off IR analysis of run 05 with these points, at 156 mW, gave 6.46% on VDD and 5.26% on VSS, above the 3% limit, with an average drop of 2.2% on VDD. The straps above M8 are therefore not where the drop lies, and the grid below them has to be strengthened; this is open.
 
 Clock trees
 ~~~~~~~~~~~

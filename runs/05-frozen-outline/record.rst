@@ -153,6 +153,16 @@ Worst slack per mode and corner from the command's timing reports (ps, TNS 0 eve
 
 The mutant check read the bench of ``efe6b15``, which still missed eight mutants; the bench of ``77b523a`` catches 30 of 30 (see the verification plan), and the landing check of ``ffd951d`` passed the mutant check with it. The electrical failure is this layout's: the flow never runs ``buffer_ports``, and repair put buffers on every port but these 14. It stands in ``signoff/pending``, and the next layout buffers every port after global placement. Paths through the SRAMs rest on its typical-only view and are estimates. The checks macros, routing, power, IR drop, clocks, sdc, constrained, exceptions, goals and record had not reported when the session that ran it closed, so this run has no verdict.
 
+A separate ``--only power,ir`` run on the same outputs (``build/signoff/ir05``) gave:
+
+.. code-block:: text
+
+   PASS  power        6 of 6 items passed, 1876 s
+   Net VDD: total power 1.56e-01 W, worst-case IR drop 4.52e-02 V, average 1.51e-02 V, 6.46 %
+   Net VSS: worst-case IR drop 3.68e-02 V, average 1.19e-02 V, 5.26 %
+
+Both rails miss the 3% limit. The worst VDD point is at (198.7, 48.9) um, at the west edge of column group 0's pair channel, and the average drop is already 2.2%, so the drop lies in the grid below M9: the feed-point pitch was derived for the M9 straps alone. The drop has not yet been taken apart by layer. The SRAM power is the 6 mW a macro that the specification assumes, so these figures are estimates.
+
 .. image:: routed.png
    :width: 600
 
