@@ -38,3 +38,21 @@ scan-shift: scan-chains $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv tests/scan_sh
 	    || { grep -E '^(scan_shift|ERROR|FATAL)|error' $(SCAN_DIR)/sim.log | head -40; exit 1; }
 	grep '^scan_shift' $(SCAN_DIR)/sim.log
 	grep -q '^scan_shift: PASS' $(SCAN_DIR)/sim.log
+
+# RATE SWITCH
+# The simulator's run is cut off after RATE_SWITCH_LIMIT_S seconds of wall time, which the
+# testbench's own watchdog cannot see if the simulation stops advancing.
+RATE_SWITCH_NETLIST ?= $(BUILD)/final/$(TOP).v
+RATE_SWITCH_DIR ?= $(CHECKS_DIR)/rate_switch
+RATE_SWITCH_LIMIT_S ?= 3600
+
+.PHONY: rate-switch
+rate-switch: $(RATE_SWITCH_NETLIST) $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv tests/rate_switch/rate_switch_tb.sv
+	mkdir -p $(RATE_SWITCH_DIR)
+	status=0; \
+	timeout $(RATE_SWITCH_LIMIT_S) $(SIM_RUN) -nospecify --top rate_switch_tb $(RATE_SWITCH_NETLIST) \
+	    -f $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv tests/rate_switch/rate_switch_tb.sv \
+	    > $(RATE_SWITCH_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(rate_switch|ERROR|FATAL)|error' $(RATE_SWITCH_DIR)/sim.log | head -60; \
+	if [ $$status -ne 0 ]; then echo "simulator exit status $$status, 124 is the time limit"; exit 1; fi
+	grep -q '^rate_switch: PASS' $(RATE_SWITCH_DIR)/sim.log
