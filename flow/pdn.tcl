@@ -14,15 +14,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6 over cells and SRAMs, and an M8/M9 mesh whose M9 straps are the
-# block's supply pins. M7 carries only the few straps that lift M6 to M8, to leave it to signals.
-# The notch obstructions cut every strap at its edge.
+# Rails on M1 and M2, straps on M5 and M6 over cells and SRAMs, M7 straps that lift M6 to M8, and an
+# M8/M9 mesh whose M9 straps are the block's supply pins. The notch obstructions cut every strap at its edge.
+# Run 05's grid (M5 every 10.8 um, M7 every 43.2 um) dropped 6.46% on VDD: M6 carried each SRAM's
+# current up to 21.6 um sideways to an M7 strap, and the pair channels, whose registers draw the most
+# current per area, had one M5 strap of each rail. M7 every 10.8 um shortens the M6 runs to 5.4 um, and
+# M5 every 5.4 um gives each channel row three feeds. Both use vertical layers only, away from the
+# horizontal crowding at the notch corner.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.192 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.192 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 43.2 -offset 4.32
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 4.32
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
 

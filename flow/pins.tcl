@@ -51,8 +51,10 @@ proc strap_boxes {layer_name} {
   return $boxes
 }
 
+# The gap is the spacing that M4 and M5 want beside a wire wider than 25 nm, as a strap is. With
+# M5 straps every 5.4 um, pins at the old 48 nm gap broke it in run 06.
 proc clear_of {boxes x0 y0 x1 y1} {
-  set space [um 0.048]
+  set space [um 0.072]
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
     if {$bx0 < $x1 + $space && $bx1 > $x0 - $space && $by0 < $y1 + $space && $by1 > $y0 - $space} {
