@@ -21,6 +21,17 @@ set global_seconds [expr {[clock seconds] - $stage_start}]
 # SCAN CHAINS
 stitch_scan_chains $out_dir/scan_chains.rpt
 
+# PORT BUFFERS
+# Each data, control and scan port, input or output, meets one buffer beside its pin, so that the
+# chip sees one known cell behind every port. The tool leaves clock inputs to the trees. Repairs keep
+# these buffers, so they come before them and after the chains, which add the scan ports' nets.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer -max_utilization 0
+
+# test_mode drives the fixed cells of the DFT clock muxes, which buffer_ports does not rewire, so
+# its buffer goes in by hand.
+insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 # LEGALISE AND REPAIR
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 estimate_parasitics -placement

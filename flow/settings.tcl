@@ -54,6 +54,7 @@ set place_density 0.60
 set place_pad_global 1
 set place_pad_detail 0
 set setup_slack_margin 0.0
+set port_buffer BUFx3_ASAP7_75t_SL
 
 # SCAN
 set scan_twin(DFFHQNx1) SDFHx1
