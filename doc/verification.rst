@@ -244,6 +244,8 @@ Besides the sign-off command, which judges the bench, coverage, mutants, gate-le
      - counts the final DEF's standard cells by threshold (SRAMs, taps and fill left out) and fails if SLVT cells exceed 25%; an unparsed component, a count that differs from the declared one, an unknown master or a missing file fails it
    * - ``mode-trees``
      - loads the routed database with each mode's constraints at SS, traces every register and SRAM clock pin back to its source, and requires the two display rates to use identical tree cells and ``test_clk`` to reach each domain through the same cells as its mission clock
+   * - ``rate-switch``
+     - runs the final netlist with zero delay at the mission clock periods and boots a 64 by 16 raster in 80 by 18 through configuration packets, then writes ``RATE_B`` in the middle of a line and later forces the rate select register in the middle of a line, once each way; it requires a written switch to change ``clk_pix_out`` only in the vertical blank, no phase under 2.08 ns or stopped high, the new period afterwards, and every frame with all its lines, words and word times
 
 ``make signoff`` builds the block to GDS and views, runs the whole sign-off command and then the project checks, and fails unless the command ends with SIGNOFF PASS and every project check passes.
 
@@ -254,7 +256,8 @@ What the bench does not check
 - Pixels of frames judged on the raster only are not compared: the DR-1 frames, whose clamping depends on timing, ambiguous bindings and camera frames whose first rows the ring has overwritten.
 - A set and a clear of one flag in the same cycle is arranged by sweeping the clear across the set, since the set cycle is not visible at the ports. The check is that the flag is never lost, and that the sweep saw both outcomes.
 - ``FILL`` stays constant in every run. The lanes use the core's value and the display its own copy, so a ``FILL`` change in mid-frame is not judged.
-- Scan shift and the four-state reset check are separate scripts (see Project checks). The netlist simulation of a rate switch in blank and of one forced mid-line, which the plan asks for, has not been written.
+- Scan shift, the four-state reset check and the netlist rate switch are separate scripts (see Project checks). The rate-switch run has no camera or pose traffic, so only fill words reach the display and the span path is not exercised there. Each switch is tried at one clock phase. The ``rst_pix_n`` form of a mid-line switch is not simulated on the netlist. With zero delay it sees only the logic of the mux, and the 240 MHz high phase of 2.083 ns passes the 2.08 ns rule by 3 ps; duty-cycle distortion through the cells is left to ``pulse-width``.
+- A forced select stays forced to the end of the rate-switch run, because the register's hold path takes in the forced value and a release would not restore the old rate.
 - Capture mode is checked only through the pose port and the core and camera resets. The pixel domain on ``test_clk`` is not followed.
 - The ``PERF`` count allows one event either way per frame, because the word count runs on across frames (4,096 words at ``PERF_WORDS`` 6 gave 682 and 683).
 - In the 289-row frame of ``ring_full`` the rows of one beat take about as long as a display frame less the guards, so only a few picture rows are in at the binding and the first 22 lines show fill. Only the shown spans (40 in the run) are compared.
