@@ -106,68 +106,78 @@ while {[llength $pending]} {
 set tree_seconds [expr {[clock seconds] - $stage_start}]
 
 # EARLY SRAM BRANCH
-# Each slice clock pin gets a buffer of its own, two levels above the registers: on the input net of
-# the buffer that drives the nearest leaf buffer. The SRAM then leads the channel registers that
-# launch its inputs by about 30 ps, which covers most of its hold time, and its 25 fF pin slows no
-# branch of the tree.
-set ram_root [$block findNet [lindex $tree_nets 0]]
-set leaf_buffers {}
-set pending [list $ram_root]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+# Each slice clock pin gets a buffer of its own on a branch two levels above the registers that
+# launch the SRAM's inputs, the branch that clocks most of them. The SRAM then leads those registers
+# by about 30 ps, which covers most of its hold time, and its 25 fF pin slows no branch of the tree.
+# Run 07 took the branch above the leaf buffer nearest the SRAM, and one SRAM whose launching
+# registers hung on another branch led them by only 7 ps.
+proc launching_leaves {ram} {
+  set leaves {}
+  foreach iterm [$ram getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $::ram_clock_pin} {
       continue
     }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set drives_registers 0
-    foreach load [$output getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-        set drives_registers 1
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
         break
       }
-    }
-    if {$drives_registers} {
-      lappend leaf_buffers $inst
-    } else {
-      lappend pending $output
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isClocked] && [$pin getNet] ne "NULL"} {
+            lappend leaves [[$pin getNet] getName]
+          }
+        }
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
     }
   }
+  return $leaves
 }
-puts "CTS core tree has [llength $leaf_buffers] leaf buffers"
 
 set ram_index 0
 foreach iterm $ram_clock_terms {
+  set ram [$iterm getInst]
   lassign [pin_location $iterm] ram_x ram_y
-  set best ""
-  set best_distance 1e9
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx / double($dbu) - $ram_x) + abs($by / double($dbu) - $ram_y)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
+  set leaves [launching_leaves $ram]
+  if {![llength $leaves]} {
+    error "no register launches an input of [$ram getName]"
+  }
+  set branches {}
+  foreach leaf $leaves {
+    set leaf_input [[[[$block findNet $leaf] getFirstOutput] getInst] findITerm A]
+    set branch [$leaf_input getNet]
+    foreach driver [$branch getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set branch [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    lappend branches [$branch getName]
+  }
+  set branch_name ""
+  set branch_count 0
+  foreach name [lsort -unique $branches] {
+    set count [llength [lsearch -all -exact $branches $name]]
+    if {$count > $branch_count} {
+      set branch_name $name
+      set branch_count $count
     }
   }
-  set leaf_input [[$best findITerm A] getNet]
-  set branch $leaf_input
-  foreach driver [$leaf_input getITerms] {
-    if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      set branch [[[$driver getInst] findITerm A] getNet]
-    }
-  }
+  set branch [$block findNet $branch_name]
   $iterm connect $branch
-  set ram_name [[$iterm getInst] getName]
+  set ram_name [$ram getName]
   insert_buffer -buffer_cell $ram_clock_buffer -load_pins [get_pins $ram_name/$ram_clock_pin] \
     -location [list $ram_x $ram_y] -buffer_name ram_clock_$ram_index -net_name ram_clock_$ram_index
   incr ram_index
-  puts [format "CTS %s on %s through %s, %.1f um from %s" $ram_name [$branch getName] $ram_clock_buffer \
-    $best_distance [$best getName]]
+  puts [format "CTS %s on %s through %s, the branch of %d of its %d launching registers" \
+    $ram_name $branch_name $ram_clock_buffer $branch_count [llength $leaves]]
 }
 
 # POST-TREE REPAIR
