@@ -385,7 +385,7 @@ Pins
 
 ``clk_core`` and ``test_clk`` enter over the hub, so the core tree starts in the middle of the L and not on the south SRAM row (see the design review, DR-11). ``scan_en`` and ``test_mode`` start their trees from the same place, and the scan ports sit with them so that the SoC's test controller meets all eight chains at one point. The camera pins are centred on the strip between the west arm and the west edge, with ``clk_cam`` amid its bus. The pose port takes the free west end of the south edge and must end 10 um short of the south pairs. The pixel clocks take the first places east of the notch corner, beside the pixel mux. Every reset enters beside its own clock, where its reset synchroniser is placed.
 
-Pins are 0.024 um wide and 0.288 um deep, centred on the 0.048 um tracks of their layer, at a pitch of 0.864 um along the edge, more where a pin steps past the grid. A pin that would come within 0.048 um of a supply strap or a via landing pad on its layer moves along one track at a time until it is clear. Via landing pads count as well as straps, because four pins beside them shorted to VDD in the first routed layout. Pins on the notch edges stand 0.3 um inside the L, clear of the notch obstruction.
+Pins are 0.024 um wide and 0.288 um deep, centred on the 0.048 um tracks of their layer, at a pitch of 0.864 um along the edge, more where a pin steps past the grid. A pin that would come within 0.072 um of a supply strap or a via landing pad on its layer moves along one track at a time until it is clear. That is the spacing that M4 and M5 require beside a wire wider than 0.025 um; the first layout with M5 straps every 5.4 um (run 06) placed three pins at the old 0.048 um and the router left three spacing errors beside them. Via landing pads count as well as straps, because four pins beside them shorted to VDD in the first routed layout. Pins on the notch edges stand 0.3 um inside the L, clear of the notch obstruction.
 
 The three DFT clock muxes and the pixel mux are placed beside their pins, fixed and left alone by repair. The pixel mux's port buffer (``u_buf_port``) sits under ``clk_pix_out``, one row below the notch edge, to hold the load of the ``clk_pix_out`` pin net near 6 fF. The rise and fall asymmetry of that net takes a share of the 3.33 ps pulse-width margin at 120 Hz (see Clocks and modes).
 
@@ -411,7 +411,7 @@ Power grid
      - straps over cells and SRAMs
      - 0.12
      - 0.192
-     - 10.8
+     - 5.4
      - 1.2
    * - M6
      - straps over cells and SRAMs
@@ -423,7 +423,7 @@ Power grid
      - lift straps from M6 to M8
      - 0.544
      - 0.448
-     - 43.2
+     - 10.8
      - 4.32
    * - M8
      - mesh
@@ -438,9 +438,31 @@ Power grid
      - 21.6
      - 4.32
 
-The rails connect straight to the M5 straps, and each layer from M5 up connects to the next. M7 carries only the few straps that lift M6 to M8, to leave it to signals, which are routed on M2 to M7. M8 and M9 carry the grid alone, and the M9 straps are the block's supply pins. The via arrays use a cut pitch of 0.078 um on V6 and 0.114 um on V8 to keep to the cut spacing of the rule deck.
+The rails connect straight to the M5 straps, and each layer from M5 up connects to the next. Signals are routed on M2 to M7, so the M7 straps take about 12% of that layer's tracks and the M5 straps about 7% of theirs. M8 and M9 carry the grid alone, and the M9 straps are the block's supply pins. The via arrays use a cut pitch of 0.078 um on V6 and 0.114 um on V8 to keep to the cut spacing of the rule deck.
 
 The SRAM supplies are M4 stripes across the whole macro. The M5 straps of the core grid cross them and connect to them. The notch obstructions cut every strap at the notch edge.
+
+Run 05 had M5 straps every 10.8 um and M7 straps every 43.2 um, and its static drop was 6.46% on VDD. In that analysis each SRAM draws 9.16 mW (its Liberty power and the 6 mW that the limits add), so the twelve draw 110 of the 156 mW over less than a third of the L. Their current reached M7 along the M6 straps, up to 21.6 um sideways, and each channel between the two SRAMs of a pair, where the write and read registers draw the most current per area, had one M5 strap of each rail. We tried other grids on run 05's routed database with the router's static analyzer, fed at the same points with the instance powers of the sign-off run. It read 43.7 mV for the grid as built, against 45.2 mV from the sign-off command, so the trials below compare well but are not sign-off figures.
+
+.. list-table:: Grid trials on run 05, worst VDD drop
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop (mV)
+   * - as built
+     - 43.7
+   * - M5 every 5.4 um
+     - 30.3
+   * - M7 every 10.8 um
+     - 26.8
+   * - M5 every 5.4 um, M7 every 21.6 um
+     - 18.0
+   * - M5 every 5.4 um, M7 every 10.8 um
+     - 14.0
+   * - M5 and M6 every 5.4 um, M7 every 10.8 um
+     - 12.8
+
+We took M5 every 5.4 um and M7 every 10.8 um, which changes only vertical layers, since the crowding at the notch corner is horizontal. The trial read 12.7 mV on VSS for that grid.
 
 Tap cells stand every 25 um along each row, with endcaps at the row ends. Rows narrower than 10 um get none, a limit set below the width of the channel rows so that those rows get taps. Run 05 has 10,151 tap and endcap cells.
 
@@ -456,7 +478,7 @@ We build one tree per domain, from the output of its DFT clock mux. The pixel do
 
 The trees use SLVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``) with a ``BUFx12f`` at each root. The plan asked for LVT, but with LVT the core tree missed its insertion target by 19 ps at SS in run 03, and a trial tree on that placement came 36 ps earlier with SLVT buffers and 21 ps later with larger LVT ones. The output stage of each DFT clock mux is an LVT ``NAND2x2`` for the same reason. The input stages stay RVT ``NAND2xp5``, because the pixel mux's root buffer drives one of them and its pulse width is balanced for that load. Clock wires are kept to M5 and M6 with a rule of double width and double spacing. After the trees are built the clock nets are repaired, because ``test_clk`` runs about 260 um from the notch corner to the camera's DFT mux on the west edge. The few registers that ``clk_pix_a`` and ``clk_pix_b`` clock directly get one ``BUFx4`` each, so that each port still drives the pixel mux directly.
 
-The twelve SRAM clock pins are taken off the core net while the tree is built, because the tree builder would otherwise balance them on a macro tree of their own. After it, each pin gets a ``BUFx12f`` of its own, hung on an early branch two levels above the registers, on the input net of the buffer that drives the leaf buffer nearest the SRAM. The SRAM then leads the channel registers that launch its inputs by about 30 ps, which covers most of its hold time, and its 25 fF clock pin slows no branch of the tree. The clock report accepts a lead of 15 to 45 ps. The hold time and the pin load come from the SRAM's typical-only view, so the 30 ps lead, the leads measured in run 05 and the SRAM sinks' part of the core figures below are estimates.
+The twelve SRAM clock pins are taken off the core net while the tree is built, because the tree builder would otherwise balance them on a macro tree of their own. After it, each pin gets a ``BUFx12f`` of its own, hung on an early branch two levels above the registers: the tree stage traces each SRAM input back through buffers to the register that launches it, and takes the branch that clocks most of those registers (the input net of the buffers that drive their leaf buffers). Runs up to 07 took the branch above the leaf buffer nearest the SRAM, which in run 07 left one SRAM 7.1 ps ahead of its launching registers at SS, because most of them hung on another branch. The SRAM then leads the channel registers that launch its inputs by about 30 ps, which covers most of its hold time, and its 25 fF clock pin slows no branch of the tree. The clock report accepts a lead of 15 to 45 ps. The hold time and the pin load come from the SRAM's typical-only view, so the 30 ps lead, the leads measured in run 05 and the SRAM sinks' part of the core figures below are estimates.
 
 .. list-table:: Clock trees in run 05, routed, with extracted parasitics (ps)
    :header-rows: 1
