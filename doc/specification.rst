@@ -480,7 +480,7 @@ The trees use SLVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``) wi
 
 The twelve SRAM clock pins are taken off the core net while the tree is built, because the tree builder would otherwise balance them on a macro tree of their own. After it, each pin gets a ``BUFx12f`` of its own, hung on an early branch two levels above the registers: the tree stage traces each SRAM input back through buffers to the register that launches it, and takes the branch that clocks most of those registers (the input net of the buffers that drive their leaf buffers). Runs up to 07 took the branch above the leaf buffer nearest the SRAM, which in run 07 left one SRAM 7.1 ps ahead of its launching registers at SS, because most of them hung on another branch. The SRAM then leads the channel registers that launch its inputs by about 30 ps, which covers most of its hold time, and its 25 fF clock pin slows no branch of the tree. The clock report accepts a lead of 15 to 45 ps. The hold time and the pin load come from the SRAM's typical-only view, so the 30 ps lead, the leads measured in run 05 and the SRAM sinks' part of the core figures below are estimates.
 
-.. list-table:: Clock trees in run 05, routed, with extracted parasitics (ps)
+.. list-table:: Clock trees in run 08, routed, with extracted parasitics (ps)
    :header-rows: 1
 
    * - Clock
@@ -488,31 +488,31 @@ The twelve SRAM clock pins are taken off the core net while the tree is built, b
      - FF insertion / skew
      - Target insertion / skew
    * - clk_core
-     - 324.6 / 58.0
-     - 211.3 / 47.4
+     - 308.5 / 47.7
+     - 200.9 / 38.9
      - 350 / 80
    * - clk_cam
-     - 170.9 / 8.2
-     - 104.8 / 4.9
+     - 171.3 / 8.6
+     - 104.5 / 5.1
      - 350 / 80
    * - clk_pix (func_120)
-     - 282.2 / 3.9
-     - 163.5 / 3.4
+     - 281.8 / 5.1
+     - 166.8 / 3.2
      - 400 / 80
    * - test_clk, core domain
-     - 349.7 / 58.0
-     - 221.9 / 47.4
+     - 330.7 / 47.7
+     - 210.3 / 38.9
      - 350 / 80
    * - test_clk, camera domain
-     - 272.0 / 8.2
-     - 174.4 / 4.9
+     - 269.1 / 8.6
+     - 172.2 / 5.1
      - 350 / 80
    * - test_clk, pixel domain
-     - 213.7 / 3.9
-     - 128.9 / 3.4
+     - 218.3 / 5.1
+     - 134.0 / 3.2
      - 350 / 80
 
-Every target is met. ``test_clk`` in the core domain meets its insertion target by only 0.3 ps at SS, because its port also drives the feed buffers to the camera's DFT mux. The SRAM clock pins lead their launching flops by 15 to 35 ps, inside the window, at both corners. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
+Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. Ten SRAM clock pins lead their launching flops by 16.7 to 25.1 ps at FF and 26.8 to 34.6 ps at SS. Group 1's two SRAMs lead by 19.7 and 23.0 ps at SS but by only 12.9 and 12.2 ps at FF, below the window. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below 15 ps at FF only. Taking the branch one level higher would add about one buffer delay (an estimate of about 30 ps at SS, not a measured figure) and put their SS lead above 45 ps. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
 
 Scan
 ~~~~

@@ -66,3 +66,23 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations, DRC clean
      - 18,570 (placed)
      - frozen outline; every mode met; sign-off result in the record
+   * - `06 <06-port-buffers-grid/record.rst>`_
+     - detailed route
+     - 101,852 (synthesis), 134,802 (routed)
+     - +17.1 (extracted, flow)
+     - 0
+     - +3.7 (flow)
+     - 4 tracks (global route)
+     - 3 router violations (M5 spacing at pins)
+     - not read
+     - every port buffered but ``test_mode``; pins too close to the new M5 straps
+   * - `07 <07-sram-branch-miss/record.rst>`_
+     - detailed route, fill, GDS, views
+     - 101,852 (synthesis), 134,882 (routed)
+     - +26.3 (extracted, flow)
+     - 0
+     - +6.8 (flow)
+     - 6 tracks (global route)
+     - 0 router violations
+     - not read
+     - clean route; one SRAM clock 7.1 ps ahead of its registers at SS (window 15 to 45)
