@@ -39,7 +39,7 @@ Test
 Power
 -----
 
-The block's supply pins are its M9 straps, 1.6 um wide, with a VDD and a VSS strap every 21.6 um. The top must feed every M9 strap of each rail at least every 43.2 um along it, the feed-point pitch at which the block's own static drop was analysed (see the specification, section Power grid). The block's IR-drop target is 3% per rail, assuming 6 mW for each SRAM. The sign-off analysis adds those 6 mW to the SRAM's own Liberty power, so it takes about 9.2 mW for each SRAM, and its drop figures are on the safe side of that assumption. In the SoC the drops of the top grid and of the block add, so the top must share out the IR budget between the levels.
+The block's supply pins are its M9 straps, 1.6 um wide, with a VDD and a VSS strap every 21.6 um. The top must feed every M9 strap of each rail at least every 43.2 um along it, at the strap's crossings with the M8 straps of the same net, which is where the block's own static drop was analysed (see the specification, section Feed points). The list of points is in the sign-off configuration's feed-point part, and ``make feed-points`` writes it again from a layout. The block's IR-drop target is 3% per rail, assuming 6 mW for each SRAM. The sign-off analysis adds those 6 mW to the SRAM's own Liberty power, so it takes about 9.2 mW for each SRAM, and its drop figures are on the safe side of that assumption. In the SoC the drops of the top grid and of the block add, so the top must share out the IR budget between the levels.
 
 Hand-off views
 --------------

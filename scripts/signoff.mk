@@ -73,6 +73,16 @@ own-checks:
 	@cat $(OWN_CHECKS_DIR)/summary.txt
 	@! grep -q '^FAIL' $(OWN_CHECKS_DIR)/summary.txt
 
+# FEED POINTS
+# The sign-off configuration's IR feed points are generated from the final DEF and committed. This
+# rule writes them again from the layout that is there; git then shows whether the grid moved them.
+FEED_PITCH ?= 43.2
+FEED_DEF ?= $(FINAL_DIR)/$(TOP).def
+
+.PHONY: feed-points
+feed-points:
+	python3 scripts/power_sources.py --def $(FEED_DEF) --pitch $(FEED_PITCH) --out signoff/power_sources.toml
+
 # SIGN-OFF
 # The sign-off command and the project's own checks both run before the rule gives its verdict.
 # Only SIGNOFF PASS counts: an open item fails the rule as well.
