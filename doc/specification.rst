@@ -469,7 +469,9 @@ Tap cells stand every 25 um along each row, with endcaps at the row ends. Rows n
 Feed points
 ^^^^^^^^^^^
 
-The chip feeds every M9 strap of each rail at points 43.2 um apart along it, which the sign-off IR analysis takes as its sources (a generated list of 97 VDD and 100 VSS points). Between two points a strap carries the current of the 21.6 um band that it serves, so its drop midway is ``i r p^2 / 8``, with ``i`` the current per micron of strap, ``r`` the strap's resistance per micron and ``p`` the pitch. We size the pitch for a block power of 200 mW at 0.7 V, about 2.1 W/mm2 over the L core. Then ``i`` is 6.5e-5 A/um, and with M9 at 0.4 ohm a square, as the sign-off command takes it, ``r`` is 0.25 ohm/um for a 1.6 um strap. A pitch of 43.2 um gives 3.8 mV, 0.5% of the supply, in the straps. That leaves most of the 3% budget to the vias and lower layers down to the rails, and the crossing M8 straps share the current further. A pitch of 86.4 um would give 2.2% in the straps alone. The pitch is two M8 strap pitches, so every point lies beside an M8 crossing. The integration notes pass the pitch on to the chip team. The sign-off IR analysis of run 05 with these points, at 156 mW, gave 6.46% on VDD and 5.26% on VSS, above the 3% limit, with an average drop of 2.2% on VDD. The straps above M8 are therefore not where the drop lies, and the grid below them has to be strengthened; this is open.
+The chip feeds every M9 strap of each rail at points 43.2 um apart along it, which the sign-off IR analysis takes as its sources (a list of 97 VDD and 100 VSS points, generated from the final DEF by ``make feed-points``). Each point stands on a crossing of the strap with an M8 strap of the same net, over the via array that joins them, so that its current goes straight down into the mesh. The M8 straps are 21.6 um apart, so every second crossing carries a point; the points are spread evenly along each strap and each is moved to the nearest crossing. Between two points a strap carries the current of the 21.6 um band that it serves, so its drop midway is ``i r p^2 / 8``, with ``i`` the current per micron of strap, ``r`` the strap's resistance per micron and ``p`` the pitch. We size the pitch for a block power of 200 mW at 0.7 V, about 2.1 W/mm2 over the L core. Then ``i`` is 6.5e-5 A/um, and with M9 at 0.4 ohm a square, as the sign-off command takes it, ``r`` is 0.25 ohm/um for a 1.6 um strap. A pitch of 43.2 um gives 3.8 mV, 0.5% of the supply, in the straps. That leaves most of the 3% budget to the vias and lower layers down to the rails, and the crossing M8 straps share the current further. A pitch of 86.4 um would give 2.2% in the straps alone. The integration notes pass the pitch and the crossings on to the chip team.
+
+Up to run 08 the points were only spread evenly along each strap, and most did not stand on a crossing. The whole sign-off run on run 08 read 4.04% (28.3 mV) on VDD and 3.03% (21.2 mV) on VSS, worst at the SRAMs of groups 4 and 2 in the south of the east arm, while the router's static analyzer, on the same database with the same instance powers and points, read 2.16% on VDD. The two agreed in the west arm and differed in the east arm. The sign-off command's current file shows why: in its network, the current of each point that we looked at leaves along the strap only towards the next crossing above it, and none continues along the strap past that crossing's via array. In the west arm the points stood 6.4 um below a crossing; in the east arm, whose straps end at the notch and so centred their three points differently, they stood 2.8 um above one and fed the next, 18.8 um up, through about 4.7 ohm of strap at 4.4 mA. With every point on a crossing, the router's analyzer reads 2.01% on VDD and 1.86% on VSS, and the sign-off command's IR drop check, run on its own on run 08 with the configuration of commit ``d9f5e91``, reads 1.96% (13.7 mV) on VDD and 1.56% (10.9 mV) on VSS, both worst at a clock buffer in the channel of column group 0. These figures rest on the SRAM's typical-only power and are estimates.
 
 Clock trees
 ~~~~~~~~~~~

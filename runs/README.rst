@@ -86,3 +86,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations
      - not read
      - clean route; one SRAM clock 7.1 ps ahead of its registers at SS (window 15 to 45)
+   * - `08 <08-whole-signoff/record.rst>`_
+     - detailed route, fill, GDS, views, whole sign-off run
+     - 101,852 (synthesis), 134,550 (routed)
+     - +25.4 (sign-off)
+     - 0
+     - +2.8 (sign-off, scan_shift at FF)
+     - 7 tracks (global route)
+     - 0 router violations; DRC and LVS pass
+     - 19,027 (sign-off)
+     - SIGNOFF FAIL on IR drop alone (4.04% on VDD); group 1's SRAM clock lead 12.2 ps at FF
