@@ -112,4 +112,4 @@ Open points
 
 - The specification does not say what the line floor takes from an end point with ``D <= 0``. The model skips such a point and returns no floor when all four have ``D <= 0``.
 - The specification does not bound the width of ``u_fx`` and ``v_fx``. Far outside the camera frame they grow without limit in the model, so the RTL must reach the same inside decision for any value it cannot hold.
-- The model is checked against itself, against exact division and against hand-worked examples. It has not yet been compared with the RTL.
+- The model is checked against itself, against exact division and against hand-worked examples. The RTL meets it only through the case files: the testbench compares the display words of the frames bound to a case file's camera frame with that file (see Verification), so the model's arithmetic outside those cases is not compared with the RTL.
