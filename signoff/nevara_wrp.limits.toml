@@ -1,7 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 instances planned; the ceiling is twice that estimate
+# planned size at LANES = 2: the 50,000-cell estimate corrected by synthesis of the full RTL
+# (about 102,000 cells); the size check allows 1.5 times this
 cells = 100000
 
 [limits]
@@ -10,6 +11,8 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
+# added to each SRAM's own Liberty power, so the drop is analysed at more than the
+# 6 mW per SRAM that the specification assumes
 [power]
 macro_mw.fakeram7_256x256 = 6.0
 
@@ -97,3 +100,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 2000
+
+# outline frozen with the RTL: 53% starting utilisation over the L, die 419.04 x 308.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 129433.1
