@@ -206,6 +206,7 @@ module nevara_wrp #(
     logic                bq_full;
     logic [15:0]         line_floor_abs;
     logic                line_floor_valid;
+    logic                raster_stop;
     logic [1:0]          set_busy;
 
     // HEAD SPAN
@@ -441,6 +442,7 @@ module nevara_wrp #(
         .bq_full          (bq_full),
         .line_floor_abs   (line_floor_abs),
         .line_floor_valid (line_floor_valid),
+        .raster_stop      (raster_stop),
         .set_busy         (set_busy)
     );
 
@@ -452,6 +454,7 @@ module nevara_wrp #(
         .clk              (clk_core_g),
         .rst              (core_rst),
         .core_flush       (core_flush),
+        .raster_stop      (raster_stop),
         .cfg_enable       (cfg_enable),
         .cfg_perf_words   (cfg_perf_words),
         .bq_push          (bq_push),

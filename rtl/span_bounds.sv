@@ -44,6 +44,7 @@ module span_bounds (
   input  logic               bq_full,
   output logic [15:0]        line_floor_abs,
   output logic               line_floor_valid,
+  output logic               raster_stop,
   input  logic [1:0]         set_busy
 );
 
@@ -92,6 +93,20 @@ module span_bounds (
   logic        res_any_pos;
   logic        res_any_neg;
 
+  // RASTER STOP
+  // A raster that publishes no new line for 2^16 cycles is taken as stopped, and its frame is
+  // abandoned. Spans queued across a long stop would keep row indices that the camera can run
+  // 2^15 rows past, where the wrap-safe compares change sign.
+  logic [15:0] stop_count;
+  always_ff @(posedge clk) begin
+    if (rst || core_flush || !disp_pos_valid || disp_pos_new) begin
+      stop_count <= '0;
+    end else if (!(&stop_count)) begin
+      stop_count <= stop_count + 16'd1;
+    end
+  end
+  assign raster_stop = (&stop_count) && !disp_pos_new;
+
   // CONTROL TERMS
   logic        trigger;
   logic        can_bind;
@@ -108,8 +123,8 @@ module span_bounds (
   logic        frame_end;
   logic        region_end;
   assign trigger = disp_pos_new && disp_pos_valid && (disp_pos_line == cfg_total_lines - 11'd1);
-  assign can_bind = cfg_enable && cam_frame_valid && !core_flush;
-  assign abandon = (state != F_IDLE) && (!cfg_enable || core_flush);
+  assign can_bind = cfg_enable && cam_frame_valid && !core_flush && !raster_stop;
+  assign abandon = (state != F_IDLE) && (!cfg_enable || core_flush || raster_stop);
   assign bind_now = (state == F_IDLE) && can_bind && (trigger || bind_pending);
   assign last_span = cfg_active_width[10:6] - 5'd1;
   assign last_line = cfg_active_lines - 11'd1;
