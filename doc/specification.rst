@@ -266,6 +266,50 @@ Physical plan
 
 The block is one flat L with a notch at its northeast corner. The twelve slices stand in two arms, three pairs along the south edge and three in the west, and the hub sits at the inner corner of the L, where the core and test clocks enter. Figures in this section come from run 05 (commit ``b4f9fff``), the first layout of the frozen RTL, unless a table or sentence names another run.
 
+Size
+~~~~
+
+The plan's first estimate of about 50,000 cells was made before the RTL existed. Synthesis of the full RTL at ``LANES`` = 2 gives about 102,000 cells (101,852 in run 08's synthesis, of which 23,806 are registers), and the limits now plan 100,000 cells, with the size check allowing 1.5 times that count. ``LANES`` = 1 would halve the lanes but also the peak rate, which the requirements do not allow. The registers by unit, from run 08's synthesised netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - What they hold
+   * - lanes (two)
+     - 5,996
+     - coordinate pipelines, tap fetch and the bilinear blend of each lane
+   * - pose_rx
+     - 3,491
+     - two homography sets, two depth slots and the configuration registers
+   * - ring slices (twelve)
+     - 3,192
+     - write data, address and read registers at each SRAM
+   * - span_sched
+     - 2,928
+     - the 32-entry bounds queue, the head and the in-flight list
+   * - disp_fifo
+     - 2,161
+     - the display FIFO's words and span tags
+   * - cam_ingest
+     - 1,607
+     - the camera FIFO and the word packer
+   * - span_bounds
+     - 1,172
+     - frame sequence, floors and the depth-region search
+   * - read_xbar
+     - 1,080
+     - the read crossbar's output registers
+   * - span_setup
+     - 1,013
+     - the shared setup of span coordinates
+   * - lane_ctrl, ring_ctrl, disp_out and the rest
+     - 1,166
+     - control, raster and synchronisers
+
+ASAP7's flops and scan flops drive only an inverted output, and the netlist holds 23,636 inverters, 23% of its cells, close to one for each register.
+
 Outline
 ~~~~~~~
 
@@ -442,7 +486,7 @@ The rails connect straight to the M5 straps, and each layer from M5 up connects 
 
 The SRAM supplies are M4 stripes across the whole macro. The M5 straps of the core grid cross them and connect to them. The notch obstructions cut every strap at the notch edge.
 
-Run 05 had M5 straps every 10.8 um and M7 straps every 43.2 um, and its static drop was 6.46% on VDD. In that analysis each SRAM draws 9.16 mW (its Liberty power and the 6 mW that the limits add), so the twelve draw 110 of the 156 mW over less than a third of the L. Their current reached M7 along the M6 straps, up to 21.6 um sideways, and each channel between the two SRAMs of a pair, where the write and read registers draw the most current per area, had one M5 strap of each rail. We tried other grids on run 05's routed database with the router's static analyzer, fed at the same points with the instance powers of the sign-off run. It read 43.7 mV for the grid as built, against 45.2 mV from the sign-off command, so the trials below compare well but are not sign-off figures.
+Run 05 had M5 straps every 10.8 um and M7 straps every 43.2 um, and its static drop was 6.46% on VDD. In that analysis each SRAM draws 9.16 mW (its Liberty power and the 6 mW that the limits add, a stricter basis than the 6 mW per SRAM that the requirements assume, so every drop figure in this section is on the safe side of it), so the twelve draw 110 of the 156 mW over less than a third of the L. Their current reached M7 along the M6 straps, up to 21.6 um sideways, and each channel between the two SRAMs of a pair, where the write and read registers draw the most current per area, had one M5 strap of each rail. We tried other grids on run 05's routed database with the router's static analyzer, fed at the same points with the instance powers of the sign-off run. It read 43.7 mV for the grid as built, against 45.2 mV from the sign-off command, so the trials below compare well but are not sign-off figures.
 
 .. list-table:: Grid trials on run 05, worst VDD drop
    :header-rows: 1
@@ -560,3 +604,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``01f149f``, the last change to ``rtl/``, which gave the DFT clock muxes their LVT output stage to meet the core tree's insertion target. On this RTL, with the testbench of commit ``77b523a``, every run passes, the sign-off coverage check reaches 98.1% of lines and 97.6% of branches, and the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic. The outline derived from its netlist is fixed in the flow (see Outline). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+One change has been made since the freeze. Commit ``dcaf59c`` abandons the display frame when the raster publishes no new line for 2^16 core cycles (section Raster stop under Scheduler), because a long stop could otherwise let the camera run 2^15 rows past the row indices that queued spans keep. It adds a 16-bit counter to ``span_bounds`` and a queue flush to ``span_sched``. The outline stays as frozen.
