@@ -206,7 +206,6 @@ module nevara_wrp #(
     logic                bq_full;
     logic [15:0]         line_floor_abs;
     logic                line_floor_valid;
-    logic                raster_stop;
     logic [1:0]          set_busy;
 
     // HEAD SPAN
@@ -429,6 +428,7 @@ module nevara_wrp #(
         .cam_frame_valid  (cam_frame_valid),
         .bound_ready      (bound_ready),
         .bound_base       (bound_base),
+        .arrived_abs      (arrived_abs),
         .frame_bind       (frame_bind),
         .flag_bound       (flag_bound),
         .bq_push          (bq_push),
@@ -442,7 +442,6 @@ module nevara_wrp #(
         .bq_full          (bq_full),
         .line_floor_abs   (line_floor_abs),
         .line_floor_valid (line_floor_valid),
-        .raster_stop      (raster_stop),
         .set_busy         (set_busy)
     );
 
@@ -454,7 +453,6 @@ module nevara_wrp #(
         .clk              (clk_core_g),
         .rst              (core_rst),
         .core_flush       (core_flush),
-        .raster_stop      (raster_stop),
         .cfg_enable       (cfg_enable),
         .cfg_perf_words   (cfg_perf_words),
         .bq_push          (bq_push),

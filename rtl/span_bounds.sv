@@ -29,6 +29,7 @@ module span_bounds (
   input  logic               cam_frame_valid,
   input  logic               bound_ready,
   input  logic [15:0]        bound_base,
+  input  logic [15:0]        arrived_abs,
   output logic               frame_bind,
   output logic               flag_bound,
 
@@ -44,7 +45,6 @@ module span_bounds (
   input  logic               bq_full,
   output logic [15:0]        line_floor_abs,
   output logic               line_floor_valid,
-  output logic               raster_stop,
   input  logic [1:0]         set_busy
 );
 
@@ -93,20 +93,6 @@ module span_bounds (
   logic        res_any_pos;
   logic        res_any_neg;
 
-  // RASTER STOP
-  // A raster that publishes no new line for 2^16 cycles is taken as stopped, and its frame is
-  // abandoned. Spans queued across a long stop would keep row indices that the camera can run
-  // 2^15 rows past, where the wrap-safe compares change sign.
-  logic [15:0] stop_count;
-  always_ff @(posedge clk) begin
-    if (rst || core_flush || !disp_pos_valid || disp_pos_new) begin
-      stop_count <= '0;
-    end else if (!(&stop_count)) begin
-      stop_count <= stop_count + 16'd1;
-    end
-  end
-  assign raster_stop = (&stop_count) && !disp_pos_new;
-
   // CONTROL TERMS
   logic        trigger;
   logic        can_bind;
@@ -123,8 +109,8 @@ module span_bounds (
   logic        frame_end;
   logic        region_end;
   assign trigger = disp_pos_new && disp_pos_valid && (disp_pos_line == cfg_total_lines - 11'd1);
-  assign can_bind = cfg_enable && cam_frame_valid && !core_flush && !raster_stop;
-  assign abandon = (state != F_IDLE) && (!cfg_enable || core_flush || raster_stop);
+  assign can_bind = cfg_enable && cam_frame_valid && !core_flush;
+  assign abandon = (state != F_IDLE) && (!cfg_enable || core_flush);
   assign bind_now = (state == F_IDLE) && can_bind && (trigger || bind_pending);
   assign last_span = cfg_active_width[10:6] - 5'd1;
   assign last_line = cfg_active_lines - 11'd1;
@@ -309,6 +295,21 @@ module span_bounds (
     end
   end
 
+  // STALE FRAME
+  // Once the camera has run 2^14 rows past the bound frame's first row, that frame's rows are long
+  // overwritten, and the rest of its spans go out as fill with no floor. Only a frame whose queued
+  // and released spans hold no rows can fall that far behind, because such spans hold the camera
+  // within 32 rows of them. Row indices in use then stay within 2^15 of the arrived count, where
+  // the wrap-safe compares hold.
+  logic frame_stale;
+  always_ff @(posedge clk) begin
+    if (rst || state == F_IDLE || state == F_BIND || state == F_WAIT) begin
+      frame_stale <= 1'b0;
+    end else begin
+      frame_stale <= 16'(arrived_abs - base_q) >= 16'h4000;
+    end
+  end
+
   // QUEUE ENTRY
   logic [15:0] weight_mid;
   assign weight_mid = 16'(({1'b0, job_wa} + {1'b0, job_wb}) >> 1);
@@ -316,11 +317,11 @@ module span_bounds (
     if ((state == F_SPAN) && job_done) begin
       bq_tag <= {frame_tag, line_y, span_s};
       bq_base <= base_q;
-      bq_first <= res_any_neg ? 11'd0 : clamp_first;
-      bq_last <= res_any_neg ? 11'd0 : clamp_last;
+      bq_first <= (res_any_neg || frame_stale) ? 11'd0 : clamp_first;
+      bq_last <= (res_any_neg || frame_stale) ? 11'd0 : clamp_last;
       bq_wc <= weight_mid;
       bq_set <= set_sel;
-      bq_fill <= res_any_neg;
+      bq_fill <= res_any_neg || frame_stale;
     end
   end
 
@@ -341,7 +342,7 @@ module span_bounds (
       line_floor_valid <= 1'b0;
       line_floor_abs <= '0;
     end else begin
-      line_floor_valid <= (fa_valid || fb_valid) && bound_ready;
+      line_floor_valid <= (fa_valid || fb_valid) && bound_ready && !frame_stale;
       line_floor_abs <= bound_base + {5'd0, floor_row};
     end
   end

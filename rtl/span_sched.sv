@@ -3,7 +3,6 @@ module span_sched (
   input  logic         clk,
   input  logic         rst,
   input  logic         core_flush,
-  input  logic         raster_stop,       // empties the queue and the head, not the spans in flight
   input  logic         cfg_enable,
   input  logic [15:0]  cfg_perf_words,
 
@@ -123,20 +122,18 @@ module span_sched (
   assign arrived_ok = older(h_last_abs, arrived_abs)
                     || (bad_en_q && !older(arrived_abs, bad_abs_q));
   // While disabled every head is dropped, without LATE, so nothing more reaches the display.
-  logic queue_flush;
-  assign queue_flush = core_flush || raster_stop;
-  assign release_now = (h_state == H_READY) && !queue_flush && !late_q && cfg_enable
+  assign release_now = (h_state == H_READY) && !core_flush && !late_q && cfg_enable
                      && lanes_ready && !fl_full && (h_fill || arrived_ok);
-  assign late_now = (h_state == H_READY) && !queue_flush && late_q;
-  assign drop_now = late_now || ((h_state == H_READY) && !queue_flush && !cfg_enable);
+  assign late_now = (h_state == H_READY) && !core_flush && late_q;
+  assign drop_now = late_now || ((h_state == H_READY) && !core_flush && !cfg_enable);
   assign pop = release_now || drop_now;
-  assign load = (h_state == H_EMPTY) && !queue_flush && (q_count != 6'd0);
-  assign clamp_now = (h_state == H_CHECK) && !queue_flush && (c_wide || c_ret);
+  assign load = (h_state == H_EMPTY) && !core_flush && (q_count != 6'd0);
+  assign clamp_now = (h_state == H_CHECK) && !core_flush && (c_wide || c_ret);
 
   // QUEUE
   logic push;
   logic [5:0] q_count_next;
-  assign push = bq_push && !bq_full && !queue_flush;
+  assign push = bq_push && !bq_full && !core_flush;
   always_comb begin
     q_count_next = q_count;
     if (push) begin
@@ -148,7 +145,7 @@ module span_sched (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || queue_flush) begin
+    if (rst || core_flush) begin
       q_valid <= '0;
       q_rd <= '0;
       q_wr <= '0;
@@ -182,7 +179,7 @@ module span_sched (
 
   // HEAD STATE
   always_ff @(posedge clk) begin
-    if (rst || queue_flush) begin
+    if (rst || core_flush) begin
       h_state <= H_EMPTY;
     end else begin
       case (h_state)
@@ -353,7 +350,7 @@ module span_sched (
   // The lanes see a head only once it is checked and clamped, and until its
   // release pulse, so its fields never change under one tag. A head that is
   // about to be dropped is not shown.
-  assign head_valid = (h_state == H_READY && !late_q && cfg_enable && !raster_stop) || head_release;
+  assign head_valid = (h_state == H_READY && !late_q && cfg_enable) || head_release;
   assign head_tag = h_tag;
   assign head_base = h_base;
   assign head_first = h_first_rel;
@@ -392,12 +389,12 @@ module span_sched (
   logic latency_armed;
   logic [3:0] latency_count;
   logic first_word;
-  assign wait_last = (h_state == H_READY) && !queue_flush && !late_q && cfg_enable && lanes_ready
+  assign wait_last = (h_state == H_READY) && !core_flush && !late_q && cfg_enable && lanes_ready
                   && !fl_full && !h_fill && !arrived_ok;
   assign first_word = fifo_wr_valid && fifo_wr_first;
 
   always_ff @(posedge clk) begin
-    if (rst || queue_flush) begin
+    if (rst || core_flush) begin
       wait_last_q <= 1'b0;
       latency_armed <= 1'b0;
       latency_count <= '0;
@@ -419,10 +416,10 @@ module span_sched (
   // A checked head is never passed by the retirement pointer: the escape stops
   // one row below its first row, and a binding comes only after every head of
   // the previous frame has been dropped as late.
-  head_rows_held : assert property (@(posedge clk) disable iff (rst || queue_flush)
+  head_rows_held : assert property (@(posedge clk) disable iff (rst || core_flush)
     !(h_state == H_READY && c_ret && !late_q));
 
-  release_latency : assert property (@(posedge clk) disable iff (rst || queue_flush)
+  release_latency : assert property (@(posedge clk) disable iff (rst || core_flush)
     !(latency_armed && latency_count == 4'd13 && !first_word && fifo_credit_ok));
 
 endmodule
