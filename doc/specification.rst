@@ -193,6 +193,15 @@ Retirement
 
 The retirement pointer is the oldest row still held. It advances past a row of the bound camera frame when that row is older than the ``first`` row of every span in flight and older than either the least ``first`` of the head, the queued spans and the line floors that span bounding has published, or the head's ``last`` row minus 31. The head's rows therefore always fit. Rows of a camera frame that no display frame is bound to are retired on demand, when a new row needs their slot. These rules were model-checked (see the model-check note).
 
+Raster stop and stale frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The display may stop its raster for any time, by holding ``disp_tready`` at 0 in active time or by stopping its pixel clock, and the camera goes on. Spans that are queued, at the head or in flight and need camera rows hold the retirement pointer at their first row, so ingest stops at most 32 rows past it and ``cam_tready`` holds the camera. When the raster moves again, those spans are shown where they belong and the frame goes on unchanged.
+
+A frame whose spans around the stop are all fill spans (the warp looks outside the camera image there) holds no row, so the pointer follows the arrived count and the camera runs on. The frame's later lines would then be bounded against the first row of a camera frame that the ring left long ago, and after 2^15 rows the wrap-safe compares with that index change sign. Span bounding therefore compares the arrived count with the bound frame's first row, and from 2^14 rows on it pushes every further span of the frame as a fill span and publishes no line floor for it. The display shows fill for the rest of that frame, and the next frame is bound at its start to the newest camera frame, as usual. No flag is raised for these fill spans, because the rows they would have read were overwritten in any case.
+
+Every other row index in use stays close to the arrived count. A span that holds rows keeps the camera within 32 rows of its first row, and a binding moves the pointer to the arrived count minus 31. The indices that the scheduler compares therefore lie within 2^14 plus one camera frame (at most 2,047 rows) and a few rows of the arrived count, inside the 2^15 that the compares allow. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
+
 Latency
 ~~~~~~~
 
@@ -605,4 +614,4 @@ RTL freeze
 
 The RTL is frozen at commit ``01f149f``, the last change to ``rtl/``, which gave the DFT clock muxes their LVT output stage to meet the core tree's insertion target. On this RTL, with the testbench of commit ``77b523a``, every run passes, the sign-off coverage check reaches 98.1% of lines and 97.6% of branches, and the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic. The outline derived from its netlist is fixed in the flow (see Outline). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-One change has been made since the freeze. Commit ``dcaf59c`` abandons the display frame when the raster publishes no new line for 2^16 core cycles (section Raster stop under Scheduler), because a long stop could otherwise let the camera run 2^15 rows past the row indices that queued spans keep. It adds a 16-bit counter to ``span_bounds`` and a queue flush to ``span_sched``. The outline stays as frozen.
+One change has been made since the freeze. Commit ``8703717`` fills the rest of a display frame once the camera has run 2^14 rows past the frame's first row (section Scheduler), because a frame whose spans hold no rows, with the raster stopped or slow, could otherwise be bounded against row indices 2^15 rows old, where the wrap-safe compares change sign. It adds a 16-bit compare to ``span_bounds``. An earlier form of the change (commit ``dcaf59c``, a count of cycles without a raster line) was withdrawn after review (see the design review). The outline stays as frozen.
