@@ -296,17 +296,16 @@ module span_bounds (
   end
 
   // STALE FRAME
-  // Once the camera has run 2^14 rows past the bound frame's first row, that frame's rows are long
-  // overwritten, and the rest of its spans go out as fill with no floor. Only a frame whose queued
-  // and released spans hold no rows can fall that far behind, because such spans hold the camera
-  // within 32 rows of them. Row indices in use then stay within 2^15 of the arrived count, where
-  // the wrap-safe compares hold.
+  // Once the camera has run 2^14 rows past the bound frame's first row, the frame's rows are long
+  // overwritten, and its remaining spans go out as fill with no floor, so that none of its row
+  // indices is compared after the 2^15 wrap. The flag holds until the next binding, because the
+  // distance itself wraps after 2^16 rows.
   logic frame_stale;
   always_ff @(posedge clk) begin
     if (rst || state == F_IDLE || state == F_BIND || state == F_WAIT) begin
       frame_stale <= 1'b0;
     end else begin
-      frame_stale <= 16'(arrived_abs - base_q) >= 16'h4000;
+      frame_stale <= frame_stale || (16'(arrived_abs - base_q) >= 16'h4000);
     end
   end
 
