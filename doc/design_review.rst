@@ -116,3 +116,47 @@ Second reading
      - A pixel reset cleared the display FIFO in mid-span but the lanes and scheduler went on, so later spans were displaced by the lost words.
      - A pixel reset flushes the queue, lanes and FIFO credits in the core domain, and bounding restarts at the next display frame.
      - ``pix_reset`` (reset in mid-span)
+
+Row-index wrap after the RTL freeze
+-----------------------------------
+
+The model-check note left one hazard open: with the raster stopped, a frame whose spans hold no rows lets the camera run on, and after 2^15 rows the wrap-safe compares with that frame's row indices change sign. The first fix (commit ``dcaf59c``) abandoned the display frame after 2^16 core cycles without a raster line. It was reviewed the same way as the plan, by a reader who had no part in it and worked cases through the RTL and a unit simulation of ``pose_rx`` and ``span_bounds`` with a paced pose source. The review broke it (W-1 to W-3), and we replaced it with the stale-frame rule of commit ``8703717`` (specification, section Raster stop and stale frames). A second reading of that commit found W-4 to W-6. W-6 is older than the change, and it stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W-1
+     - high
+     - The abandon marked only the depth slots valid in that cycle as consumed. With six region rows and a raster held for 70,000 cycles at line 20, the rest of the frame's depth packets filled the slots and were never consumed, and every later frame bounded no span.
+     - The raster-stop abandon was withdrawn. A stale frame is bounded to its end with fill spans, so its depth packets are consumed in order.
+     - unit simulation during the review; ``raster_stop``
+   * - W-2
+     - medium
+     - A raster slowed to about 50 us a line never fired the 2^16-cycle count, while a frame of fill spans let the camera write 36,000 rows. A later span of that frame straddling the sign change was released onto rows about 21 camera frames newer, with no flag.
+     - The rule tests the distance in rows from the bound frame's first row, which is what the compares need.
+     - ``raster_stop`` (counter preset across the sign change)
+   * - W-3
+     - medium
+     - A 60 us hold of ``disp_tready``, which the interface allows, turned the rest of a frame into fill although the queued spans still held their rows.
+     - With the distance rule a stop drops nothing while spans hold rows, because those spans hold the camera.
+     - ``raster_stop``, ``backpressure``
+   * - W-4
+     - medium
+     - The stale test was taken afresh every cycle, and the distance wraps after 2^16 rows. After a stop of more than 63 ms the flag cleared, and the frame was bounded against its old row index again.
+     - The flag holds until the next binding (commit ``d21b971``).
+     - unit simulation during the review (70,000 rows); ``raster_stop``
+   * - W-5
+     - low
+     - Once ingest is 32 rows into a newer camera frame, rows are written without retirement, so spans already queued against the bound frame can fall more than 2^15 rows behind during a stop of about 30 ms. They have been clamped or marked bad by then, and are dropped as late.
+     - None in the RTL. The specification states the case. A check of the head's own distance in the scheduler would close it.
+     - reasoning only
+   * - W-6
+     - high
+     - A pixel reset in the middle of a frame with three or more region rows leaves the frame's remaining depth packets unconsumed, as in W-1, because the abandon on the core side flush is the same. Six of seven flush points locked span bounding and the pose port. A second pixel reset or toggling ``ENABLE`` while the source keeps sending does not recover, and a core reset does.
+     - Open. The interface note gives the recovery: stop the pose stream before asserting ``rst_pix_n``, clear and set ``ENABLE``, and restart the stream with the next frame's homography. The fix would walk the abandoned frame's remaining region rows and consume their depth packets.
+     - unit simulation during the review; ``pix_reset`` uses two region rows and re-enables, so it cannot show it

@@ -200,7 +200,7 @@ The display may stop its raster for any time, by holding ``disp_tready`` at 0 in
 
 A frame whose spans around the stop are all fill spans (the warp looks outside the camera image there) holds no row, so the pointer follows the arrived count and the camera runs on. The frame's later lines would then be bounded against the first row of a camera frame that the ring left long ago, and after 2^15 rows the wrap-safe compares with that index change sign. Span bounding therefore compares the arrived count with the bound frame's first row, and from 2^14 rows on it pushes every further span of the frame as a fill span and publishes no line floor for it. The display shows fill for the rest of that frame, and the next frame is bound at its start to the newest camera frame, as usual. No flag is raised for these fill spans, because the rows they would have read were overwritten in any case.
 
-Every other row index in use stays close to the arrived count. A span that holds rows keeps the camera within 32 rows of its first row, and a binding moves the pointer to the arrived count minus 31. The indices that the scheduler compares therefore lie within 2^14 plus one camera frame (at most 2,047 rows) and a few rows of the arrived count, inside the 2^15 that the compares allow. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
+Every other row index in use stays close to the arrived count as long as the bound camera frame is still being written, because a span that holds rows keeps the camera within 32 rows of its first row, and a binding moves the pointer to the arrived count minus 31. Once ingest is 32 rows into a newer camera frame, its rows are written without retirement, and spans already queued against the bound frame can then fall further behind. Their rows are overwritten by then, so each of them has been clamped or marked bad, and after 2^15 rows such a head reads as not arrived and is dropped as late. No wrong pixel without a flag has been found on that path, but we have not simulated it in the full testbench. The flag that turns spans into fill holds until the next binding, because the distance itself wraps after 2^16 rows. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
 
 Latency
 ~~~~~~~
