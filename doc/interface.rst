@@ -320,6 +320,8 @@ Every active word position belongs to a span (64 pixels, 32 words). Display pixe
 
 Frame binding happens at word time 0 of line ``TOTAL_LINES`` - 1, one line before line 0. The display frame is bound to the newest camera frame whose ``cam_tuser`` beat had entered the core domain by then. When ``ENABLE`` is 0, or before any camera frame has started, every active word is fill. A display frame bound while no camera frame has started still counts in the frame numbering (it uses its homography set) and shows fill. A ``cam_tuser`` beat enters the core domain a few camera and core cycles after it is accepted, through the camera FIFO, so a start of frame close to a binding point may or may not count for that binding.
 
+The raster may stop for any time, with ``disp_tready`` held at 0 in active time or with the pixel clock stopped. Spans that need camera rows then hold those rows, and ``cam_tready`` stops the camera once the ring is full, so the frame continues unchanged when the raster moves again. Where the spans around the stop need no camera rows (the warp looks outside the image there), the camera runs on. Once it is 2^14 rows past the first row of the camera frame the display frame was bound to (15.7 ms at the fastest camera rate), the rest of that display frame is fill without a flag, and the next display frame is bound and shown as usual.
+
 Rate switch
 -----------
 
@@ -340,7 +342,7 @@ Each reset is synchronised into its own domain, asserted and released on its own
    * - camera
      - the row in progress is completed as bad, the frame counts as aborted (``CAM_ABORT``), and beats are dropped until the next ``cam_tuser``. ``cam_tready`` is 0 during the reset.
    * - pixel
-     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at the first line of vertical blank, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``RATE_B`` write.
+     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at the first line of vertical blank, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``RATE_B`` write. A pixel reset in the middle of a frame whose depth range has three or more region rows leaves that frame's remaining ``DEPTH`` packets unconsumed, and span bounding and ``pose_tready`` then wait for ever (a known weakness). To avoid it, stop the pose stream before asserting ``rst_pix_n``, clear and set ``ENABLE`` after the reset, and restart the stream with the next frame's ``HOMOGRAPHY``. A core reset also recovers.
 
 Where requests meet
 -------------------
