@@ -56,7 +56,8 @@ module span_bounds (
     F_FLOOR,
     F_DEPTH,
     F_SPAN,
-    F_PUSH
+    F_PUSH,
+    F_DRAIN
   } frame_state_t;
 
   frame_state_t state;
@@ -67,6 +68,8 @@ module span_bounds (
   logic [10:0] line_y;
   logic [4:0]  span_s;
   logic        floor_zero;        // the floor being computed is line 0's
+  logic [6:0]  drain_row;         // next region row of an abandoned frame
+  logic        drain_rows_done;
   logic        bind_pending;
   logic [3:0]  pending_tag;
   logic        fa_valid;
@@ -97,6 +100,10 @@ module span_bounds (
   logic        trigger;
   logic        can_bind;
   logic        abandon;
+  logic        drain_entry;
+  logic        drain_exit;
+  logic [1:0]  drain_hit;
+  logic [1:0]  drain_match;
   logic        bind_now;
   logic [4:0]  last_span;
   logic [10:0] last_line;
@@ -110,7 +117,17 @@ module span_bounds (
   logic        region_end;
   assign trigger = disp_pos_new && disp_pos_valid && (disp_pos_line == cfg_total_lines - 11'd1);
   assign can_bind = cfg_enable && cam_frame_valid && !core_flush;
-  assign abandon = (state != F_IDLE) && (!cfg_enable || core_flush);
+  // A pixel reset abandons the frame, but the pose source goes on with that frame's DEPTH packets,
+  // so the frame's remaining region rows are still taken in order and dropped. A disable restarts
+  // the packet order instead, and drops the slots at once.
+  assign abandon = ((state != F_IDLE) && (state != F_DRAIN) && (!cfg_enable || core_flush))
+                || ((state == F_DRAIN) && !cfg_enable);
+  assign drain_entry = (state != F_IDLE) && (state != F_DRAIN) && cfg_enable && core_flush;
+  assign drain_hit[0] = depth_valid[0] && !consumed[0] && (depth_row[0] == drain_row);
+  assign drain_hit[1] = depth_valid[1] && !consumed[1] && (depth_row[1] == drain_row);
+  assign drain_match[0] = (state == F_DRAIN) && drain_hit[0] && !(drain_hit[1] && slot_older);
+  assign drain_match[1] = (state == F_DRAIN) && drain_hit[1] && !(drain_hit[0] && !slot_older);
+  assign drain_exit = (state == F_DRAIN) && cfg_enable && drain_rows_done && hom_valid[set_sel];
   assign bind_now = (state == F_IDLE) && can_bind && (trigger || bind_pending);
   assign last_span = cfg_active_width[10:6] - 5'd1;
   assign last_line = cfg_active_lines - 11'd1;
@@ -153,6 +170,8 @@ module span_bounds (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= F_IDLE;
+      drain_row <= '0;
+      drain_rows_done <= 1'b0;
       frame_tag <= '0;
       set_sel <= 1'b0;
       set_next <= 1'b0;
@@ -176,7 +195,9 @@ module span_bounds (
         pending_tag <= disp_pos_frame + 4'd1;
       end
       if (abandon) begin
-        state <= F_IDLE;
+        state <= drain_entry ? F_DRAIN : F_IDLE;
+        drain_row <= region_row;
+        drain_rows_done <= 1'b0;
         bind_pending <= 1'b0;
         fa_valid <= 1'b0;
         fb_valid <= 1'b0;
@@ -229,6 +250,18 @@ module span_bounds (
           F_SPAN: begin
             if (job_done) begin
               state <= F_PUSH;
+            end
+          end
+          F_DRAIN: begin
+            if (|drain_match) begin
+              if (drain_row == last_line[10:4]) begin
+                drain_rows_done <= 1'b1;
+              end else begin
+                drain_row <= drain_row + 7'd1;
+              end
+            end
+            if (drain_exit) begin
+              state <= F_IDLE;
             end
           end
           default: begin
@@ -400,7 +433,8 @@ module span_bounds (
       for (int k = 0; k < 2; k++) begin
         if (!depth_valid[k]) begin
           consumed[k] <= 1'b0;
-        end else if (abandon || (region_end && slot_used == 1'(k))) begin
+        end else if ((abandon && !drain_entry) || (region_end && !abandon && slot_used == 1'(k))
+                     || drain_match[k]) begin
           consumed[k] <= 1'b1;
         end
       end
