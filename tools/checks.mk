@@ -56,3 +56,28 @@ rate-switch: $(RATE_SWITCH_NETLIST) $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv t
 	grep -E '^(rate_switch|ERROR|FATAL)|error' $(RATE_SWITCH_DIR)/sim.log | head -60; \
 	if [ $$status -ne 0 ]; then echo "simulator exit status $$status, 124 is the time limit"; exit 1; fi
 	grep -q '^rate_switch: PASS' $(RATE_SWITCH_DIR)/sim.log
+
+# POSE DRAIN
+# pose_rx and span_bounds alone, with a paced pose source of six region rows: a pixel reset at
+# several lines of a frame, a second one, and raster stops shorter and longer than 2^14 rows.
+POSE_DRAIN_DIR ?= $(CHECKS_DIR)/pose_drain
+POSE_DRAIN_RTL := rtl/sync_2ff.sv rtl/pose_rx.sv rtl/span_bounds.sv
+POSE_DRAIN_CASES := none: \
+    flush2:+flush,+fline=2 flush20:+flush,+fline=20 flush35:+flush,+fline=35 \
+    flush66:+flush,+fline=66 flush93:+flush,+fline=93 reflush:+flush,+fline=20,+reflush=120000 \
+    stop10:+stoprows=10 stop20000:+stoprows=20000 stop70000:+stoprows=70000
+
+.PHONY: pose-drain
+pose-drain: $(POSE_DRAIN_RTL) tests/pose_drain/pose_drain_tb.sv
+	mkdir -p $(POSE_DRAIN_DIR)
+	@status=0; \
+	for case in $(POSE_DRAIN_CASES); do \
+	    name=$${case%%:*}; args=$$(echo $${case#*:} | tr ',' ' '); \
+	    mkdir -p $(POSE_DRAIN_DIR)/$$name; \
+	    ( cd $(POSE_DRAIN_DIR)/$$name && $(SIM_RUN) --top pose_drain_tb $(addprefix $(CURDIR)/,$(POSE_DRAIN_RTL)) \
+	        $(CURDIR)/tests/pose_drain/pose_drain_tb.sv $$args > sim.log 2>&1 ) || status=1; \
+	    line=$$(grep -E '^pose_drain: (PASS|FAIL)' $(POSE_DRAIN_DIR)/$$name/sim.log | head -1); \
+	    echo "$$name: $${line:-no verdict}"; \
+	    case "$$line" in "pose_drain: PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
