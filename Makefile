@@ -121,7 +121,7 @@ early: $(PLACE_ODB)
 # The README's test command: model self-checks, the function checks, the flow through placement
 # with the floorplan check, equivalence of the placed netlist and the early constraint check.
 .PHONY: check
-check: model-test function place-report check-floorplan pulse-width equivalence-place early
+check: model-test pose-drain function place-report check-floorplan pulse-width equivalence-place early
 
 # CLOCK TREE AND ROUTING
 CTS_DIR ?= $(BUILD)/cts

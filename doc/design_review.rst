@@ -120,7 +120,7 @@ Second reading
 Row-index wrap after the RTL freeze
 -----------------------------------
 
-The model-check note left one hazard open: with the raster stopped, a frame whose spans hold no rows lets the camera run on, and after 2^15 rows the wrap-safe compares with that frame's row indices change sign. The first fix (commit ``dcaf59c``) abandoned the display frame after 2^16 core cycles without a raster line. It was reviewed the same way as the plan, by a reader who had no part in it and worked cases through the RTL and a unit simulation of ``pose_rx`` and ``span_bounds`` with a paced pose source. The review broke it (W-1 to W-3), and we replaced it with the stale-frame rule of commit ``8703717`` (specification, section Raster stop and stale frames). A second reading of that commit found W-4 to W-6. W-6 is older than the change, and it stays open.
+The model-check note left one hazard open: with the raster stopped, a frame whose spans hold no rows lets the camera run on, and after 2^15 rows the wrap-safe compares with that frame's row indices change sign. The first fix (commit ``dcaf59c``) abandoned the display frame after 2^16 core cycles without a raster line. It was reviewed the same way as the plan, by a reader who had no part in it and worked cases through the RTL and a unit simulation of ``pose_rx`` and ``span_bounds`` with a paced pose source. The review broke it (W-1 to W-3), and we replaced it with the stale-frame rule of commit ``8703717`` (specification, section Raster stop and stale frames). A second reading of that commit found W-4 to W-6. W-6 is older than the change. It was fixed in the same round (commit ``19724e7``).
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ The model-check note left one hazard open: with the raster stopped, a frame whos
      - medium
      - The stale test was taken afresh every cycle, and the distance wraps after 2^16 rows. After a stop of more than 63 ms the flag cleared, and the frame was bounded against its old row index again.
      - The flag holds until the next binding (commit ``d21b971``).
-     - unit simulation during the review (70,000 rows); ``raster_stop``
+     - ``pose-drain`` (stop of 70,000 rows); ``raster_stop``
    * - W-5
      - low
      - Once ingest is 32 rows into a newer camera frame, rows are written without retirement, so spans already queued against the bound frame can fall more than 2^15 rows behind during a stop of about 30 ms. They have been clamped or marked bad by then, and are dropped as late.
@@ -158,5 +158,5 @@ The model-check note left one hazard open: with the raster stopped, a frame whos
    * - W-6
      - high
      - A pixel reset in the middle of a frame with three or more region rows leaves the frame's remaining depth packets unconsumed, as in W-1, because the abandon on the core side flush is the same. Six of seven flush points locked span bounding and the pose port. A second pixel reset or toggling ``ENABLE`` while the source keeps sending does not recover, and a core reset does.
-     - Open. The interface note gives the recovery: stop the pose stream before asserting ``rst_pix_n``, clear and set ``ENABLE``, and restart the stream with the next frame's homography. The fix would walk the abandoned frame's remaining region rows and consume their depth packets.
-     - unit simulation during the review; ``pix_reset`` uses two region rows and re-enables, so it cannot show it
+     - After a pixel reset in mid-frame, span bounding enters a drain state that takes the abandoned frame's remaining region rows by row number as their packets arrive, and the frame's homography if it was late, and binds again only after them. A disable still drops the slots at once, because it restarts the packet order.
+     - ``pose-drain`` (pixel resets at five lines and a second reset, six region rows); ``pix_reset`` uses two region rows and re-enables, so it cannot show it

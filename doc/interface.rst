@@ -342,7 +342,7 @@ Each reset is synchronised into its own domain, asserted and released on its own
    * - camera
      - the row in progress is completed as bad, the frame counts as aborted (``CAM_ABORT``), and beats are dropped until the next ``cam_tuser``. ``cam_tready`` is 0 during the reset.
    * - pixel
-     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at the first line of vertical blank, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``RATE_B`` write. A pixel reset in the middle of a frame whose depth range has three or more region rows leaves that frame's remaining ``DEPTH`` packets unconsumed, and span bounding and ``pose_tready`` then wait for ever (a known weakness). To avoid it, stop the pose stream before asserting ``rst_pix_n``, clear and set ``ENABLE`` after the reset, and restart the stream with the next frame's ``HOMOGRAPHY``. A core reset also recovers.
+     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at the first line of vertical blank, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``RATE_B`` write. A pixel reset in the middle of a frame does not disturb the pose stream: the core takes the rest of that frame's ``DEPTH`` packets (and its ``HOMOGRAPHY``, if it was late) as they come and drops them, and binds the next display frame only after them.
 
 Where requests meet
 -------------------
