@@ -480,7 +480,49 @@ We build one tree per domain, from the output of its DFT clock mux. The pixel do
 
 The trees use SLVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``) with a ``BUFx12f`` at each root. The plan asked for LVT, but with LVT the core tree missed its insertion target by 19 ps at SS in run 03, and a trial tree on that placement came 36 ps earlier with SLVT buffers and 21 ps later with larger LVT ones. The output stage of each DFT clock mux is an LVT ``NAND2x2`` for the same reason. The input stages stay RVT ``NAND2xp5``, because the pixel mux's root buffer drives one of them and its pulse width is balanced for that load. Clock wires are kept to M5 and M6 with a rule of double width and double spacing. After the trees are built the clock nets are repaired, because ``test_clk`` runs about 260 um from the notch corner to the camera's DFT mux on the west edge. The few registers that ``clk_pix_a`` and ``clk_pix_b`` clock directly get one ``BUFx4`` each, so that each port still drives the pixel mux directly.
 
-The twelve SRAM clock pins are taken off the core net while the tree is built, because the tree builder would otherwise balance them on a macro tree of their own. After it, each pin gets a ``BUFx12f`` of its own, hung on an early branch two levels above the registers: the tree stage traces each SRAM input back through buffers to the register that launches it, and takes the branch that clocks most of those registers (the input net of the buffers that drive their leaf buffers). Runs up to 07 took the branch above the leaf buffer nearest the SRAM, which in run 07 left one SRAM 7.1 ps ahead of its launching registers at SS, because most of them hung on another branch. The SRAM then leads the channel registers that launch its inputs by about 30 ps, which covers most of its hold time, and its 25 fF clock pin slows no branch of the tree. The clock report accepts a lead of 15 to 45 ps. The hold time and the pin load come from the SRAM's typical-only view, so the 30 ps lead, the leads measured in run 05 and the SRAM sinks' part of the core figures below are estimates.
+The twelve SRAM clock pins are taken off the core net while the tree is built, because the tree builder would otherwise balance them on a macro tree of their own. After it, each pin gets a ``BUFx12f`` of its own, hung on an early branch two levels above the registers: the tree stage traces each SRAM input back through buffers to the register that launches it, and takes the branch that clocks most of those registers (the input net of the buffers that drive their leaf buffers). Runs up to 07 took the branch above the leaf buffer nearest the SRAM, which in run 07 left one SRAM 7.1 ps ahead of its launching registers at SS, because most of them hung on another branch. The SRAM then leads the channel registers that launch its inputs, and its 25 fF clock pin slows no branch of the tree. The buffer stands at the SRAM's clock pin, so the branch driver drives the wire to it.
+
+The lead is the late clock arrival at the launching registers, averaged, less that at the SRAM's clock pin. Its window follows from three checks. The SRAM's input hold at FF needs
+
+``lead >= t_hold + u_hold + g - d_min``
+
+where ``t_hold`` is the SRAM's hold time, ``u_hold`` the hold uncertainty, ``d_min`` the shortest launch-side data delay (clock-to-Q plus the wires and cells into the SRAM pin) and ``g`` the amount by which the earliest launching register's early clock arrival lies below the mean late arrival, after the common-path credit. Clocking the SRAM earlier costs its own input paths setup time at SS, and it brings the read data earlier, which costs the read paths hold at FF. The read paths gain setup time from it, so their setup at SS bounds the lead only from below, and far below zero. Each bound on the upper end is the lead measured in run 08 plus the slack of the check that it costs.
+
+.. list-table:: SRAM clock lead window, from run 08 routed with extracted parasitics (func_120, ps)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - ``t_hold`` / setup / access
+     - 50 / 50 / 218
+     - SRAM view (typical only)
+   * - ``u_hold``
+     - 8
+     - constraints
+   * - ``d_min`` at FF
+     - 56.7 to 71.1
+     - worst hold path of each SRAM, a flop's QN and its inverter
+   * - ``g`` at FF
+     - 7.0 to 16.1
+     - the same paths
+   * - lower end
+     - 18
+     - 50 + 8 + 16.1 - 56.7 = 17.4, rounded up
+   * - input setup at SS
+     - lead at most 350.8
+     - 33.8 + 317.0 (group 4, odd slice)
+   * - read hold at FF
+     - lead at most 212.0
+     - 20.1 + 191.9 (group 3, odd slice)
+   * - read setup at SS
+     - lead at least -108.8
+     - 33.8 - 142.6 (group 4, odd slice)
+   * - upper end
+     - 210
+     - read hold at FF, rounded down
+
+The lower end takes the largest ``g`` with the shortest ``d_min``, although they come from different SRAMs, so that it holds for any slice. The clock report accepts a lead of 18 to 210 ps. The hold and setup times, the access time and the pin load come from the SRAM's typical-only view, so the window and the SRAM sinks' part of the core figures below are estimates.
 
 .. list-table:: Clock trees in run 08, routed, with extracted parasitics (ps)
    :header-rows: 1
@@ -514,7 +556,7 @@ The twelve SRAM clock pins are taken off the core net while the tree is built, b
      - 134.0 / 3.2
      - 350 / 80
 
-Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. Ten SRAM clock pins lead their launching flops by 16.7 to 25.1 ps at FF and 26.8 to 34.6 ps at SS. Group 1's two SRAMs lead by 19.7 and 23.0 ps at SS but by only 12.9 and 12.2 ps at FF, below the window. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below 15 ps at FF only. Taking the branch one level higher would add about one buffer delay (an estimate of about 30 ps at SS, not a measured figure) and put their SS lead above 45 ps. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
+Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. At SS every SRAM leads its launching flops by 19.7 to 34.6 ps. At FF nine lead by 18.6 to 25.1 ps, group 5's even slice by 16.7 ps and group 1's two by only 12.9 and 12.2 ps, so three fall below the window's lower end of 18 ps. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below the window at FF only. Taking the branch one level higher would add about one buffer delay (an estimate of about 30 ps at SS, not a measured figure), which the window derived above allows. A buffer beside the branch driver, driving the long wire itself, was tried on run 08's placement and made every lead worse at the tree stage (-36.3 to +23.5 ps at FF, placement parasitics), so it was not kept. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
 
 Scan
 ~~~~

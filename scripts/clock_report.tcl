@@ -6,7 +6,7 @@ set corner $::env(CORNER)
 set skew_limit 80.0
 set insertion_limit 350.0
 set pixel_insertion_limit 400.0
-set ram_lead_window {15.0 45.0}        ;# the early SRAM branch aims at about 30 ps
+set ram_lead_window {18.0 210.0}       ;# derived in the specification, section Clock trees
 
 # DESIGN
 # One corner a session, as sign-off times it.
