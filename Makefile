@@ -138,7 +138,8 @@ ROUTE_ODB := $(ROUTE_DIR)/$(TOP).route.odb
 FINAL_ODB := $(FINAL_DIR)/$(TOP).odb
 ROUTE_ENV := $(LAYOUT_ENV) CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR)
 
-CTS_INPUTS := $(PLACE_DIR)/inputs.sha $(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/cts.tcl
+CTS_INPUTS := $(PLACE_DIR)/inputs.sha $(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/cts.tcl \
+	flow/cts_repair.tcl
 GROUTE_INPUTS := $(CTS_DIR)/inputs.sha flow/settings.tcl flow/setup.tcl flow/groute.tcl
 ROUTE_INPUTS := $(ROUTE_DIR)/groute.sha flow/settings.tcl flow/droute.tcl
 FINAL_INPUTS := $(ROUTE_DIR)/route.sha flow/settings.tcl flow/finish.tcl flow/merge_gds.py
@@ -191,6 +192,8 @@ $(CTS_ODB): $(CTS_DIR)/inputs.sha
 	$(ROUTE_ENV) $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	    || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
 	grep -E '^CTS ' $(CTS_DIR)/cts.log
+	$(ROUTE_ENV) $(PNR_RUN) flow/cts_repair.tcl > $(CTS_DIR)/cts_repair.log 2>&1 \
+	    || { tail -30 $(CTS_DIR)/cts_repair.log; exit 1; }
 
 $(CTS_DIR)/summary.txt: $(CTS_ODB)
 	$(call stage_timing,$(CTS_DIR),cts,)

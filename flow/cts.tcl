@@ -180,39 +180,12 @@ foreach iterm $ram_clock_terms {
     $ram_name $branch_name $ram_clock_buffer $branch_count [llength $leaves]]
 }
 
-# POST-TREE REPAIR
-# The constraints are read again with the tree in place, so the port budgets count from the mean
-# arrival at the registers.
-set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_latency -digits 1
-
-repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts_hold_margin
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
 
 # OUTPUT
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-set figures [open $out_dir/cts.txt w]
+set figures [open $out_dir/tree.txt w]
 puts $figures "instances [llength [$block getInsts]]"
 puts $figures "tree_seconds $tree_seconds"
-puts $figures "wns [format %.2f [worst_slack -max]]"
-puts $figures "tns [format %.2f [total_negative_slack -max]]"
-puts $figures "hold_wns [format %.2f [worst_slack -min]]"
-puts $figures "run_seconds [expr {[clock seconds] - $stage_start}]"
 close $figures
 
-write_db $out_dir/$design_name.cts.odb
-write_def $out_dir/$design_name.cts.def
-write_verilog -remove_cells [list $tap_master] $out_dir/$design_name.cts.v
+write_db $out_dir/$design_name.tree.odb
