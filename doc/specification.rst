@@ -464,6 +464,14 @@ Run 05 had M5 straps every 10.8 um and M7 straps every 43.2 um, and its static d
 
 We took M5 every 5.4 um and M7 every 10.8 um, which changes only vertical layers, since the crowding at the notch corner is horizontal. The trial read 12.7 mV on VSS for that grid.
 
+Decap cells (``DECAPx10`` down to ``DECAPx1``, of the threshold that the fill would take) go in after global routing and before detailed routing, because decap placed after the wires can break M1 spacing to them. They fill every free gap of at least one ``DECAPx1`` (four sites) in three kinds of region, where the current is drawn:
+
+- the channel between the two SRAMs of each pair, over the height that both share
+- a square of 21.6 um centred on each clock root buffer, on the first branch level below it, and on the output stage of each clock mux
+- the lanes, a box that leaves out the outer tenth of the lane cells' positions on each side
+
+The fill after routing takes the remaining gaps.
+
 Tap cells stand every 25 um along each row, with endcaps at the row ends. Rows narrower than 10 um get none, a limit set below the width of the channel rows so that those rows get taps. Run 05 has 10,151 tap and endcap cells.
 
 Feed points

@@ -89,7 +89,20 @@ set groute_adjustment {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
 set route_setup_margin 5
 set route_hold_margin 3
 
+# DECAP
+# Decap of every threshold, as for the fill, in the regions that the global route stage fills
+set decap_masters {}
+foreach vt $vt_list {
+  foreach size {10 6 4 2 1} {
+    lappend decap_masters DECAPx${size}_ASAP7_75t_$vt
+  }
+}
+set decap_root_pattern {^(clkbuf_[01]_|u_(core|cam|pix)_clk_(dft_)?mux\.u_nand_out$|u_pix_clk_mux\.u_buf_root$)}
+set decap_root_half_width 10.8
+set decap_lane_pattern {g_lane*}
+set decap_lane_share_out 0.1            ;# the lane box leaves out the outer tenth of the lane cells each way
+
 # FINISH
-# Plain fill of every threshold, since rows take the implant of their cells. No decap goes in after
-# routing, because its metal can break spacing to wires.
+# Plain fill of every threshold, since rows take the implant of their cells. Decap goes in before
+# detailed routing only (see DECAP).
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
