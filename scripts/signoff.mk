@@ -87,13 +87,14 @@ feed-points:
 # The sign-off command and the project's own checks both run before the rule gives its verdict.
 # Only SIGNOFF PASS counts: an open item fails the rule as well.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY ?= $(CHECKS_DIR)/signoff.txt
 
 .PHONY: signoff
 signoff: final views
-	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) $(dir $(SIGNOFF_OUT))
 	@rm -f $(SIGNOFF_SUMMARY)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log; \
 	verdict=$$(tail -1 $(SIGNOFF_OUT).log); \
 	case "$$verdict" in \
 	    "SIGNOFF PASS"*) echo "PASS sign-off command: $$verdict" ;; \
