@@ -123,11 +123,12 @@ module span_bounds (
   assign abandon = ((state != F_IDLE) && (state != F_DRAIN) && (!cfg_enable || core_flush))
                 || ((state == F_DRAIN) && !cfg_enable);
   assign drain_entry = (state != F_IDLE) && (state != F_DRAIN) && cfg_enable && core_flush;
-  assign drain_hit[0] = depth_valid[0] && !consumed[0] && (depth_row[0] == drain_row);
-  assign drain_hit[1] = depth_valid[1] && !consumed[1] && (depth_row[1] == drain_row);
+  assign drain_hit[0] = !drain_rows_done && depth_valid[0] && !consumed[0] && (depth_row[0] == drain_row);
+  assign drain_hit[1] = !drain_rows_done && depth_valid[1] && !consumed[1] && (depth_row[1] == drain_row);
   assign drain_match[0] = (state == F_DRAIN) && drain_hit[0] && !(drain_hit[1] && slot_older);
   assign drain_match[1] = (state == F_DRAIN) && drain_hit[1] && !(drain_hit[0] && !slot_older);
-  assign drain_exit = (state == F_DRAIN) && cfg_enable && drain_rows_done && hom_valid[set_sel];
+  assign drain_exit = (state == F_DRAIN) && cfg_enable && drain_rows_done
+                    && hom_valid[set_sel] && !hom_done[set_sel];
   assign bind_now = (state == F_IDLE) && can_bind && (trigger || bind_pending);
   assign last_span = cfg_active_width[10:6] - 5'd1;
   assign last_line = cfg_active_lines - 11'd1;
