@@ -58,17 +58,27 @@ rate-switch: $(RATE_SWITCH_NETLIST) $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv t
 	grep -q '^rate_switch: PASS' $(RATE_SWITCH_DIR)/sim.log
 
 # POSE DRAIN
-# pose_rx and span_bounds alone, with a paced pose source of six region rows: a pixel reset at
-# several lines of a frame, a second one, and raster stops shorter and longer than 2^14 rows.
+# pose_rx and span_bounds alone with a paced pose source. The first bench has six region rows: a
+# pixel reset at several lines of a frame, a second one, and raster stops shorter and longer than
+# 2^14 rows. The second takes one, two, three and six region rows through resets at chosen states,
+# late or reordered packets, a stalled source, and a second reset or a disable during the drain.
 POSE_DRAIN_DIR ?= $(CHECKS_DIR)/pose_drain
 POSE_DRAIN_RTL := rtl/sync_2ff.sv rtl/pose_rx.sv rtl/span_bounds.sv
 POSE_DRAIN_CASES := none: \
     flush2:+flush,+fline=2 flush20:+flush,+fline=20 flush35:+flush,+fline=35 \
     flush66:+flush,+fline=66 flush93:+flush,+fline=93 reflush:+flush,+fline=20,+reflush=120000 \
     stop10:+stoprows=10 stop20000:+stoprows=20000 stop70000:+stoprows=70000
+DRAIN_CASES := none: wait_hlate:+hlate=2,+hdelay=3000,+flushcond=1,+flushbind=3 \
+    bind:+flushcond=3,+flushbind=3 frameend:+flushcond=2,+flushbind=3 \
+    regionend:+flushcond=4,+flushbind=3 line5:+flushcond=5,+fline=5,+flushbind=3 \
+    lastline:+flushcond=5,+fline=LAST,+flushbind=3 stall:+flushcond=5,+fline=5,+flushbind=3,+stall=60000 \
+    stall_reflush:+flushcond=5,+fline=5,+flushbind=3,+stall=60000,+reflush=2000 \
+    stall_disable:+flushcond=5,+fline=5,+flushbind=3,+stall=3000,+disable_in_drain=1 \
+    dfirst_wait:+dfirst=2,+hdelay=3000,+flushcond=1,+flushbind=3
+DRAIN_ROWS := 1 2 3 6
 
 .PHONY: pose-drain
-pose-drain: $(POSE_DRAIN_RTL) tests/pose_drain/pose_drain_tb.sv
+pose-drain: $(POSE_DRAIN_RTL) tests/pose_drain/pose_drain_tb.sv tests/pose_drain/drain_cases_tb.sv
 	mkdir -p $(POSE_DRAIN_DIR)
 	@status=0; \
 	for case in $(POSE_DRAIN_CASES); do \
@@ -79,5 +89,17 @@ pose-drain: $(POSE_DRAIN_RTL) tests/pose_drain/pose_drain_tb.sv
 	    line=$$(grep -E '^pose_drain: (PASS|FAIL)' $(POSE_DRAIN_DIR)/$$name/sim.log | head -1); \
 	    echo "$$name: $${line:-no verdict}"; \
 	    case "$$line" in "pose_drain: PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for rows in $(DRAIN_ROWS); do \
+	    for case in $(DRAIN_CASES); do \
+	        name=rows$${rows}_$${case%%:*}; \
+	        args=$$(echo $${case#*:} | tr ',' ' ' | sed "s/LAST/$$((16 * rows - 1))/"); \
+	        mkdir -p $(POSE_DRAIN_DIR)/$$name; \
+	        ( cd $(POSE_DRAIN_DIR)/$$name && $(SIM_RUN) --top drain_cases_tb $(addprefix $(CURDIR)/,$(POSE_DRAIN_RTL)) \
+	            $(CURDIR)/tests/pose_drain/drain_cases_tb.sv +rows=$$rows $$args > sim.log 2>&1 ) || status=1; \
+	        line=$$(grep -E '^drain_cases: (PASS|FAIL)' $(POSE_DRAIN_DIR)/$$name/sim.log | tail -1); \
+	        echo "$$name: $${line:-no verdict}"; \
+	        case "$$line" in "drain_cases: PASS"*) ;; *) status=1 ;; esac; \
+	    done; \
 	done; \
 	exit $$status
