@@ -120,7 +120,7 @@ Second reading
 Row-index wrap after the RTL freeze
 -----------------------------------
 
-The model-check note left one hazard open: with the raster stopped, a frame whose spans hold no rows lets the camera run on, and after 2^15 rows the wrap-safe compares with that frame's row indices change sign. The first fix (commit ``dcaf59c``) abandoned the display frame after 2^16 core cycles without a raster line. It was reviewed the same way as the plan, by a reader who had no part in it and worked cases through the RTL and a unit simulation of ``pose_rx`` and ``span_bounds`` with a paced pose source. The review broke it (W-1 to W-3), and we replaced it with the stale-frame rule of commit ``8703717`` (specification, section Raster stop and stale frames). A second reading of that commit found W-4 to W-6. W-6 is older than the change. It was fixed in the same round (commit ``19724e7``).
+The model-check note left one hazard open: with the raster stopped, a frame whose spans hold no rows lets the camera run on, and after 2^15 rows the wrap-safe compares with that frame's row indices change sign. The first fix (commit ``dcaf59c``) abandoned the display frame after 2^16 core cycles without a raster line. It was reviewed the same way as the plan, by a reader who had no part in it and worked cases through the RTL and a unit simulation of ``pose_rx`` and ``span_bounds`` with a paced pose source. The review broke it (W-1 to W-3), and we replaced it with the stale-frame rule of commit ``8703717`` (specification, section Raster stop and stale frames). A second reading of that commit found W-4 to W-6. W-6 is older than the change. It was fixed in the same round (commit ``19724e7``), and a third reading of that fix found D-1 to D-3, fixed in commit ``91b1a7a``.
 
 .. list-table::
    :header-rows: 1
@@ -159,4 +159,19 @@ The model-check note left one hazard open: with the raster stopped, a frame whos
      - high
      - A pixel reset in the middle of a frame with three or more region rows leaves the frame's remaining depth packets unconsumed, as in W-1, because the abandon on the core side flush is the same. Six of seven flush points locked span bounding and the pose port. A second pixel reset or toggling ``ENABLE`` while the source keeps sending does not recover, and a core reset does.
      - After a pixel reset in mid-frame, span bounding enters a drain state that takes the abandoned frame's remaining region rows by row number as their packets arrive, and the frame's homography if it was late, and binds again only after them. A disable still drops the slots at once, because it restarts the packet order.
-     - ``pose-drain`` (pixel resets at five lines and a second reset, six region rows); ``pix_reset`` uses two region rows and re-enables, so it cannot show it
+     - ``pose-drain`` (pixel resets at five lines and a second reset with six region rows, and the 44 drain cases); ``pix_reset`` uses two region rows and re-enables, so it cannot show it
+   * - D-1
+     - high
+     - With one region row (``ACTIVE_LINES`` = 16) and the source one packet ahead, the drain took the abandoned frame's row 0 and, one cycle later, the next frame's row 0 as well. Every later binding paired a homography with the next frame's depth packet, so all 4,608 later span jobs had wrong bounds and blend.
+     - A match is taken only while rows of the abandoned frame remain.
+     - ``pose-drain``, one-row cases (seven of them fail without the fix)
+   * - D-2
+     - medium
+     - A homography late behind its frame's depth packets, with a pixel reset in F_WAIT and one or two region rows: the drain left on the set's stale homography of two frames earlier. The late one then landed in the set, was never marked used, and span bounding and the pose port waited for ever.
+     - The drain leaves only when the set holds a homography not yet used, the test that F_WAIT makes.
+     - ``pose-drain``, ``dfirst_wait`` cases
+   * - D-3
+     - low
+     - The first drain bench had six region rows only, and its second reset landed in a normal frame, not in a drain, so it passed on the faulty drain.
+     - The drain cases run one, two, three and six region rows through resets at each state, late and reordered packets, a stalled source, and a second reset or a disable during the drain, and check that each binding uses the packets of one source frame.
+     - ``pose-drain``

@@ -235,7 +235,7 @@ Besides the sign-off command, which judges the bench, coverage, mutants, gate-le
    * - ``reset-x``
      - starts every flop and memory at X in the RTL and in the synthesised netlist, applies the three resets, and requires every control output to be known after reset
    * - ``pose-drain``
-     - runs ``pose_rx`` and ``span_bounds`` alone with a paced pose source of six region rows, a modelled raster (a line every 400 core cycles, 96 active lines of 100) and a modelled bounds queue, in ten cases: no reset, a pixel reset at lines 2, 20, 35, 66 and 93, a second pixel reset in a later frame, and raster stops in which the arrived count moves on by 10, 20,000 and 70,000 rows. It requires every frame bound after the last reset or stop to bound all 384 spans, and after a stop of 2^14 rows or more only fill spans and no line floor for the rest of the frame. Four of the five single resets and the second reset fail on the ``span_bounds`` before the drain state. It is also part of ``make check``
+     - runs ``pose_rx`` and ``span_bounds`` alone with a paced pose source of six region rows, a modelled raster (a line every 400 core cycles, 96 active lines of 100) and a modelled bounds queue, in ten cases: no reset, a pixel reset at lines 2, 20, 35, 66 and 93, a second pixel reset in a later frame, and raster stops in which the arrived count moves on by 10, 20,000 and 70,000 rows. It requires every frame bound after the last reset or stop to bound all 384 spans, and after a stop of 2^14 rows or more only fill spans and no line floor for the rest of the frame. Four of the five single resets and the second reset fail on the ``span_bounds`` before the drain state. A second bench runs one, two, three and six region rows through eleven cases each (a pixel reset at binding, in the wait for a late homography, at a region end, at a frame end, at line 5 and at the last line, a stalled source with a second reset or a disable during the drain, and depth packets ahead of their homography) and checks that every binding uses the homography and depth packets of one source frame. Nine of its 44 cases fail on the first form of the drain. Both are also part of ``make check``
    * - ``clock-report``
      - skew and insertion of every domain at both corners in every mode against 80 ps and 350 ps (400 ps for the pixel tree), and the lead of each SRAM clock pin over its launching flops against a window of 15 to 45 ps
    * - ``check-floorplan``
