@@ -179,6 +179,8 @@ Frame binding
 
 Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held: if its oldest row still in the ring lies below the retirement pointer, the pointer moves back to it. A binding never moves the pointer forward, since the previous frame's spans may still need their rows. The oldest row held is taken as the arrived count minus 31, because the row being written may already have replaced the one 32 below it. Spans that need rows below the oldest row held are clamped and raise ``CLAMP``.
 
+A pixel reset abandons the frame being bounded. The pose source goes on with that frame's packets, so span bounding then takes the frame's remaining region rows in order as their ``DEPTH`` packets arrive, and its ``HOMOGRAPHY`` if that was late, and drops them. Only then can the next frame be bound. A disable drops the depth slots at once instead, because it also restarts the packet order.
+
 The display publishes its line and frame tag to the core as one word, held stable by a request and acknowledge handshake, so the core never sees the tag of one line with the number of another.
 
 Release
