@@ -68,5 +68,22 @@ scan-chains: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py
 	    || { cat $(SCAN_DIR)/chains.txt; exit 1; }
 	cat $(SCAN_DIR)/chains.txt
 
+# DELAY FILES
+# One SDF a corner from the final database and its SPEF, for the rate-switch simulation with
+# delays. Like the other checks it reads the layout that is there and never builds one.
+SDF_LAYOUT ?= $(BUILD)/final/$(TOP).odb
+SDF_SPEF ?= $(BUILD)/route/$(TOP).spef
+SDF_MODE ?= func_120
+SDF_DIR ?= $(CHECKS_DIR)/sdf
+
+$(SDF_DIR)/$(TOP)_%.sdf: scripts/write_sdf.tcl
+	@test -f $(SDF_LAYOUT) -a -f $(SDF_SPEF) || { echo "FAIL no $(SDF_LAYOUT) or $(SDF_SPEF)"; exit 1; }
+	mkdir -p $(SDF_DIR)
+	FLOW_HOME=$(FLOW_HOME) CORNER=$* MODE_SDC=constraints/$(SDF_MODE).sdc SDF_LAYOUT=$(SDF_LAYOUT) \
+	SDF_SPEF=$(SDF_SPEF) SDF_FILE=$@.new \
+	$(PNR_RUN) scripts/write_sdf.tcl > $(SDF_DIR)/write_$*.log 2>&1 \
+	    || { tail -20 $(SDF_DIR)/write_$*.log; exit 1; }
+	mv $@.new $@
+
 .PHONY: checks
 checks: pulse-width reset-x scan-shift

@@ -129,64 +129,53 @@ module rate_switch_tb;
   end
 
   // PIXEL CLOCK PHASES
-  bit      pulse_check = 1'b0;
-  realtime last_rise = -1.0;
-  realtime last_fall = -1.0;
-  realtime shortest_high = 1.0e9;
-  realtime shortest_low = 1.0e9;
-  realtime longest_high = 0.0;
-  realtime longest_low = 0.0;
-  int      short_phases = 0;
-  int      unknown_clock = 0;
+  // Phases are measured at the mux's root buffer and at the clk_pix_out port, whose pin net and
+  // port buffer add their own rise and fall asymmetry.
+  bit pulse_check = 1'b0;
 
-  always @(posedge clk_pix_out) begin
-    if (pulse_check && last_fall >= 0.0) begin
-      if ($realtime - last_fall < shortest_low) shortest_low = $realtime - last_fall;
-      if ($realtime - last_fall > longest_low) longest_low = $realtime - last_fall;
-      if ($realtime - last_fall < PULSE_MIN - 1.0e-6) begin
-        short_phases++;
-        $display("rate_switch: clk_pix_out low for %0.4f ns at %0.3f ns", $realtime - last_fall, $realtime);
-      end
-    end
-    last_rise = $realtime;
-  end
+  pulse_watch #(.PULSE_MIN(PULSE_MIN)) root_watch (
+    .clock  (dut.\u_pix_clk_mux.u_buf_root .Y),
+    .enable (pulse_check)
+  );
 
-  always @(negedge clk_pix_out) begin
-    if (pulse_check && last_rise >= 0.0) begin
-      if ($realtime - last_rise < shortest_high) shortest_high = $realtime - last_rise;
-      if ($realtime - last_rise > longest_high) longest_high = $realtime - last_rise;
-      if ($realtime - last_rise < PULSE_MIN - 1.0e-6) begin
-        short_phases++;
-        $display("rate_switch: clk_pix_out high for %0.4f ns at %0.3f ns", $realtime - last_rise, $realtime);
-      end
-    end
-    last_fall = $realtime;
-  end
+  pulse_watch #(.PULSE_MIN(PULSE_MIN)) port_watch (
+    .clock  (clk_pix_out),
+    .enable (pulse_check)
+  );
 
-  always @(clk_pix_out) begin
-    if (pulse_check && $isunknown(clk_pix_out)) unknown_clock++;
-  end
+  realtime shortest_root = 1.0e9;
+  realtime shortest_port = 1.0e9;
 
   function automatic void reset_phase_record();
-    shortest_high = 1.0e9;
-    shortest_low = 1.0e9;
-    longest_high = 0.0;
-    longest_low = 0.0;
-    short_phases = 0;
-    unknown_clock = 0;
+    root_watch.clear();
+    port_watch.clear();
   endfunction
 
   // A switch must stop the clock low, so no high phase may outlast that of clk_pix_b.
   function automatic void check_phases(string what);
-    check(short_phases == 0 && unknown_clock == 0 && longest_high < PIX_B_PERIOD / 2.0 + 0.01,
+    check(root_watch.short_phases == 0 && root_watch.unknown_clock == 0 &&
+          root_watch.longest_high < PIX_B_PERIOD / 2.0 + 0.01,
+          $sformatf("%s: %0d short and %0d unknown phases at the mux root, high %0.4f to %0.4f ns, low %0.4f to %0.4f ns",
+                    what, root_watch.short_phases, root_watch.unknown_clock, root_watch.shortest_high,
+                    root_watch.longest_high, root_watch.shortest_low, root_watch.longest_low));
+    check(port_watch.short_phases == 0 && port_watch.unknown_clock == 0 &&
+          port_watch.longest_high < PIX_B_PERIOD / 2.0 + 0.01,
           $sformatf("%s: %0d short and %0d unknown clk_pix_out phases, high %0.4f to %0.4f ns, low %0.4f to %0.4f ns",
-                    what, short_phases, unknown_clock, shortest_high, longest_high, shortest_low, longest_low));
+                    what, port_watch.short_phases, port_watch.unknown_clock, port_watch.shortest_high,
+                    port_watch.longest_high, port_watch.shortest_low, port_watch.longest_low));
+    if (root_watch.shortest_high < shortest_root) shortest_root = root_watch.shortest_high;
+    if (root_watch.shortest_low < shortest_root) shortest_root = root_watch.shortest_low;
+    if (port_watch.shortest_high < shortest_port) shortest_port = port_watch.shortest_high;
+    if (port_watch.shortest_low < shortest_port) shortest_port = port_watch.shortest_low;
   endfunction
 
   // DISPLAY STREAM
   // Words are taken on the falling edge of clk_pix_out, half a cycle after they leave. With
   // disp_tready held at 1 the stream moves one word time a cycle, so each active line must start
   // exactly LINE_TIMES after the previous one, counted in clk_pix_out cycles from disp_tuser.
+  // Each line is numbered by the raster position of its first word, and every frame must show
+  // lines 0 to ACTIVE_LINES - 1 once each, in order. No camera data is sent, so every word is
+  // compared with the fill colour, and a repeated line is told apart only by its position.
   int      frame = -1;                     // frames from the first disp_tuser
   int      position = 0;                   // word time of the stream in its frame
   int      lines = 0;
@@ -200,6 +189,7 @@ module rate_switch_tb;
   string   frame_report [int];
   int      frame_fill [int];
   int      frame_other [int];
+  int      line_numbers [$];
 
   function automatic void frame_error(string what);
     if (frame_errors == 0) frame_note = what;
@@ -208,9 +198,15 @@ module rate_switch_tb;
 
   function automatic void close_frame();
     string report;
+    for (int line = 0; line < ACTIVE_LINES; line++)
+      if (line >= line_numbers.size() || line_numbers[line] != line)
+        frame_error($sformatf("line %0d of %0d seen is numbered %0d by its position", line, line_numbers.size(),
+                              line < line_numbers.size() ? line_numbers[line] : -1));
+    if (line_numbers.size() != ACTIVE_LINES)
+      frame_error($sformatf("%0d lines seen, %0d expected", line_numbers.size(), ACTIVE_LINES));
     frame_good[frame] = frame_errors == 0 && lines == ACTIVE_LINES && position == FRAME_TIMES;
     report = $sformatf("%0d lines in %0d word times", lines, position);
-    if (frame_errors > 0) report = {report, $sformatf(", %0d marker errors, first: %s", frame_errors, frame_note)};
+    if (frame_errors > 0) report = {report, $sformatf(", %0d errors, first: %s", frame_errors, frame_note)};
     frame_report[frame] = report;
     frame_fill[frame] = fill_words;
     frame_other[frame] = other_words;
@@ -231,6 +227,7 @@ module rate_switch_tb;
       frame_errors = 0;
       fill_words = 0;
       other_words = 0;
+      line_numbers.delete();
     end
 
     if (frame >= 0 && disp_tvalid === 1'b1) begin
@@ -240,8 +237,13 @@ module rate_switch_tb;
         frame_error($sformatf("word at word time %0d after the last active line", position));
       if (disp_tuser === 1'b1 && position != 0)
         frame_error($sformatf("disp_tuser at word time %0d", position));
+      if (words == 0)
+        line_numbers.push_back(position % LINE_TIMES == 0 ? position / LINE_TIMES : -1);
       if (disp_tdata === FILL_WORD) fill_words++;
-      else other_words++;
+      else begin
+        other_words++;
+        frame_error($sformatf("line %0d word %0d is %h, fill %h expected", lines, words, disp_tdata, FILL_WORD));
+      end
       words++;
       if (disp_tlast === 1'b1) begin
         if (words != LINE_WORDS) frame_error($sformatf("line %0d has %0d words", lines, words));
@@ -498,11 +500,70 @@ module rate_switch_tb;
     end
     check(other_total == 0 && fill_total == (back_frame + 2) * ACTIVE_LINES * LINE_WORDS,
           $sformatf("%0d words of the fill colour and %0d others in frames 0 to %0d", fill_total, other_total, back_frame + 1));
+    $display("rate_switch: FIGURE shortest phase %0.4f ns at the mux root, %0.4f ns at clk_pix_out",
+             shortest_root, shortest_port);
     release `RATE_SELECT_QN;
     finish_run();
   end
 
   `undef RATE_SELECT_QN
   `undef PIXEL_ROOT
+
+endmodule
+
+
+// Shortest and longest phases of one clock while enabled, and every phase under PULSE_MIN.
+module pulse_watch #(
+  parameter real PULSE_MIN = 2.08
+) (
+  input logic clock,
+  input logic enable
+);
+
+  realtime last_rise = -1.0;
+  realtime last_fall = -1.0;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+  realtime longest_high = 0.0;
+  realtime longest_low = 0.0;
+  int      short_phases = 0;
+  int      unknown_clock = 0;
+
+  function automatic void clear();
+    shortest_high = 1.0e9;
+    shortest_low = 1.0e9;
+    longest_high = 0.0;
+    longest_low = 0.0;
+    short_phases = 0;
+    unknown_clock = 0;
+  endfunction
+
+  always @(posedge clock) begin
+    if (enable && last_fall >= 0.0) begin
+      if ($realtime - last_fall < shortest_low) shortest_low = $realtime - last_fall;
+      if ($realtime - last_fall > longest_low) longest_low = $realtime - last_fall;
+      if ($realtime - last_fall < PULSE_MIN - 1.0e-6) begin
+        short_phases++;
+        $display("rate_switch: %m low for %0.4f ns at %0.3f ns", $realtime - last_fall, $realtime);
+      end
+    end
+    last_rise = $realtime;
+  end
+
+  always @(negedge clock) begin
+    if (enable && last_rise >= 0.0) begin
+      if ($realtime - last_rise < shortest_high) shortest_high = $realtime - last_rise;
+      if ($realtime - last_rise > longest_high) longest_high = $realtime - last_rise;
+      if ($realtime - last_rise < PULSE_MIN - 1.0e-6) begin
+        short_phases++;
+        $display("rate_switch: %m high for %0.4f ns at %0.3f ns", $realtime - last_rise, $realtime);
+      end
+    end
+    last_fall = $realtime;
+  end
+
+  always @(clock) begin
+    if (enable && $isunknown(clock)) unknown_clock++;
+  end
 
 endmodule
