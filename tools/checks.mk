@@ -103,3 +103,35 @@ pose-drain: $(POSE_DRAIN_RTL) tests/pose_drain/pose_drain_tb.sv tests/pose_drain
 	    done; \
 	done; \
 	exit $$status
+
+# RATE SWITCH WITH DELAYS
+# The same testbench with the routed delays of one corner, from an SDF written by the router: the
+# late values at SS and the early ones at FF. The kit's models state 10 ps precision, which would
+# round every delay, so the run overrides it with 10 fs, which also keeps the testbench's clock
+# edges within 10 fs of their grid. Timing checks are off, because the enable
+# synchronisers of the mux are sampled asynchronously by design and a violation there would only
+# turn the model's output to X.
+RATE_SWITCH_SDF_CORNERS ?= ss ff
+RATE_SWITCH_SDF_DIR ?= $(CHECKS_DIR)/rate_switch_sdf
+
+.PHONY: rate-switch-sdf
+rate-switch-sdf: $(RATE_SWITCH_NETLIST) $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv tests/rate_switch/rate_switch_tb.sv \
+    $(foreach corner,$(RATE_SWITCH_SDF_CORNERS),$(SDF_DIR)/$(TOP)_$(corner).sdf)
+	mkdir -p $(RATE_SWITCH_SDF_DIR)
+	@status=0; \
+	for corner in $(RATE_SWITCH_SDF_CORNERS); do \
+	    mtm=$$(case $$corner in ff) echo min ;; *) echo max ;; esac); \
+	    log=$(RATE_SWITCH_SDF_DIR)/$$corner.log; \
+	    start=$$(date +%s); \
+	    rc=0; \
+	    timeout $(RATE_SWITCH_LIMIT_S) $(SIM_RUN) --timescale-override 1ns/10fs -notimingchecks \
+	        -sdf_mtm $$mtm -sdf $$mtm:rate_switch_tb.dut=$(SDF_DIR)/$(TOP)_$$corner.sdf \
+	        --top rate_switch_tb $(RATE_SWITCH_NETLIST) -f $(CELL_MODEL_LIST) sim/fakeram7_256x256.sv \
+	        tests/rate_switch/rate_switch_tb.sv > $$log 2>&1 || rc=$$?; \
+	    if [ $$rc -ne 0 ]; then status=1; echo "$$corner: simulator exit status $$rc, 124 is the time limit"; fi; \
+	    grep '^\[sdf\] ' $$log | grep -F '(0 not found, 0 CELLTYPE mismatch)' | grep -q -F 'parse errors 0;' || { status=1; echo "$$corner: SDF not read in full"; grep '^\[sdf\]' $$log; }; \
+	    grep -q '^rate_switch: PASS' $$log || status=1; \
+	    grep -E '^rate_switch: (PASS|FAIL|FIGURE|fail)' $$log | sed "s/^/$$corner $$mtm: /"; \
+	    echo "$$corner: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
