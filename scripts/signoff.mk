@@ -44,6 +44,40 @@ mode-trees:
 	cat $(MODE_TREE_DIR)/mode_trees.txt; \
 	exit $$status
 
+# RESULTS BY MODE AND CORNER
+# Setup, hold and the pixel clock's pulse width of the routed database in every mode at SS, TT and
+# FF, one session each, with the derates of the mode SDC as sign-off reads them, and the check that
+# one set of trees serves every mode. A figure that is missing or negative fails the rule.
+RESULT_MODES ?= func_120 func_90 scan_shift
+RESULT_CORNERS ?= ss tt ff
+RESULT_LAYOUT ?= $(FINAL_DIR)/$(TOP).odb
+RESULT_SPEF ?= $(ROUTE_DIR)/$(TOP).spef
+RESULT_DIR ?= $(CHECKS_DIR)/mode_results
+
+.PHONY: result-modes
+result-modes:
+	@test -f $(RESULT_LAYOUT) -a -f $(RESULT_SPEF) || { echo "FAIL no $(RESULT_LAYOUT) or $(RESULT_SPEF)"; exit 1; }
+	@mkdir -p $(RESULT_DIR)
+	@rm -f $(RESULT_DIR)/*.log $(RESULT_DIR)/*.rpt $(RESULT_DIR)/mode_results.txt
+	@status=0; \
+	for mode in $(RESULT_MODES); do \
+	    for corner in $(RESULT_CORNERS); do \
+	        log=$(RESULT_DIR)/$${mode}_$$corner.log; \
+	        FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
+	        RESULT_DIR=$(RESULT_DIR) RESULT_LAYOUT=$(RESULT_LAYOUT) RESULT_SPEF=$(RESULT_SPEF) \
+	        $(PNR_RUN) scripts/mode_results.tcl > $$log 2>&1 || { status=1; tail -3 $$log; }; \
+	    done; \
+	done; \
+	$(MAKE) --no-print-directory mode-trees > $(RESULT_DIR)/mode_trees.log 2>&1; \
+	trees=$$(grep -h -E '^(PASS|FAIL)' $(MODE_TREE_DIR)/mode_trees.txt 2>/dev/null | tail -1); \
+	grep -q '^PASS' $(MODE_TREE_DIR)/mode_trees.txt 2>/dev/null && ! grep -q '^FAIL' $(RESULT_DIR)/mode_trees.log \
+	    || trees="FAIL $${trees:-no verdict, see $(RESULT_DIR)/mode_trees.log}"; \
+	python3 scripts/mode_results.py --modes $(RESULT_MODES) --corners $(RESULT_CORNERS) --trees "$$trees" \
+	    $(foreach mode,$(RESULT_MODES),$(foreach corner,$(RESULT_CORNERS),$(RESULT_DIR)/$(mode)_$(corner).log)) \
+	    > $(RESULT_DIR)/mode_results.txt || status=1; \
+	cat $(RESULT_DIR)/mode_results.txt; \
+	exit $$status
+
 # OWN CHECKS
 # Every check runs in a make of its own, whatever the earlier ones gave, and the rule fails at the
 # end if any of them failed. The pulse width is taken on the routed layout with its SPEF.
