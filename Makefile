@@ -232,15 +232,20 @@ $(FINAL_ODB): $(FINAL_DIR)/inputs.sha
 
 # Hand-off views: Liberty for every mode at each corner and every mode's constraints as read, each in
 # a session of its own from copies of the constraints without set_driving_cell, then the abstract,
-# the netlist, the SPEF and the GDS.
+# the netlist, the SPEF and the GDS. The driver lines are kept apart for the written constraints.
 VIEW_MODES ?= func_120 func_90 scan_shift
+VIEW_CORNERS ?= ss tt ff
 $(VIEWS_DIR)/views.txt: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
 	rm -rf $(VIEWS_DIR)/sdc
 	mkdir -p $(VIEWS_DIR)/sdc
 	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); done
+	cat $(SDC_FILES) | grep '^set_driving_cell' | sort -u > $(VIEWS_DIR)/sdc/drivers.sdc
+	test -s $(VIEWS_DIR)/sdc/drivers.sdc
+	rm -f $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc
 	for mode in $(VIEW_MODES); do \
-	    for corner in $(STAGE_CORNERS); do \
-	        $(ROUTE_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	    for corner in $(VIEW_CORNERS); do \
+	        $(ROUTE_ENV) MODE=$$mode CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
+	        $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
 	            || { tail -30 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	done
