@@ -119,9 +119,10 @@ early: $(PLACE_ODB)
 
 # LANDING CHECK
 # The README's test command: model self-checks, the function checks, the flow through placement
-# with the floorplan check, equivalence of the placed netlist and the early constraint check.
+# with the floorplan check, equivalence of the placed netlist and the early constraint check. The
+# pin-order script is tried on its own small cases first.
 .PHONY: check
-check: model-test pose-drain function place-report check-floorplan pulse-width equivalence-place early
+check: model-test pose-drain pin-order-test function place-report check-floorplan pulse-width equivalence-place early
 
 # CLOCK TREE AND ROUTING
 CTS_DIR ?= $(BUILD)/cts

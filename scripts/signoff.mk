@@ -117,6 +117,37 @@ FEED_DEF ?= $(FINAL_DIR)/$(TOP).def
 feed-points:
 	python3 scripts/power_sources.py --def $(FEED_DEF) --pitch $(FEED_PITCH) --out signoff/power_sources.toml
 
+# PIN ORDER
+# The table in the integration notes is generated from a layout and committed; this rule writes it
+# again from the layout that is there, and git then shows whether a pin moved.
+PIN_ORDER_DEF ?= $(FINAL_DIR)/$(TOP).def
+PIN_ORDER_DIR ?= $(CHECKS_DIR)/pin_order
+PIN_ORDER_SOURCE ?= the final DEF
+
+.PHONY: pin-order pin-order-doc
+pin-order:
+	mkdir -p $(PIN_ORDER_DIR)
+	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --csv $(PIN_ORDER_DIR)/pin_order.csv \
+	    --rst $(PIN_ORDER_DIR)/pin_order.rst --source "$(PIN_ORDER_SOURCE)"
+
+pin-order-doc:
+	mkdir -p $(PIN_ORDER_DIR)
+	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --csv $(PIN_ORDER_DIR)/pin_order.csv \
+	    --rst doc/pin_order.rst --source "$(PIN_ORDER_SOURCE)" --command "make pin-order-doc"
+
+# The script must pass a small notched outline and fail on a DEF without pins and on a pin off
+# every edge.
+.PHONY: pin-order-test
+pin-order-test:
+	mkdir -p $(PIN_ORDER_DIR)/test
+	python3 scripts/pin_order.py tests/cases/pin_order_good.def --csv $(PIN_ORDER_DIR)/test/good.csv \
+	    --rst $(PIN_ORDER_DIR)/test/good.rst
+	for case in no_pins off_edge; do \
+	    if python3 scripts/pin_order.py tests/cases/pin_order_$$case.def --csv $(PIN_ORDER_DIR)/test/$$case.csv \
+	        --rst $(PIN_ORDER_DIR)/test/$$case.rst; then echo "FAIL pin order passed $$case"; exit 1; fi; \
+	done
+	@echo "PASS pin order test: one outline read, two bad inputs refused"
+
 # SIGN-OFF
 # The sign-off command and the project's own checks both run before the rule gives its verdict.
 # Only SIGNOFF PASS counts: an open item fails the rule as well.
