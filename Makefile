@@ -278,3 +278,4 @@ clock-report:
 	fi
 
 include scripts/signoff.mk
+include scripts/handoff.mk
