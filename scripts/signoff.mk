@@ -81,7 +81,8 @@ result-modes:
 # OWN CHECKS
 # Every check runs in a make of its own, whatever the earlier ones gave, and the rule fails at the
 # end if any of them failed. The pulse width is taken on the routed layout with its SPEF.
-OWN_CHECKS ?= scan-shift reset-x pose-drain clock-report check-floorplan pulse-width vt-share mode-trees rate-switch
+OWN_CHECKS ?= scan-shift reset-x pose-drain clock-report check-floorplan pulse-width vt-share mode-trees rate-switch \
+	rate-switch-sdf result-modes
 OWN_CHECKS_DIR ?= $(CHECKS_DIR)/own_checks
 OWN_PULSE_DEF ?= $(ROUTE_DIR)/$(TOP).route.def
 OWN_PULSE_SPEF ?= $(ROUTE_DIR)/$(TOP).spef
@@ -149,7 +150,8 @@ pin-order-test:
 	@echo "PASS pin order test: one outline read, two bad inputs refused"
 
 # SIGN-OFF
-# The sign-off command and the project's own checks both run before the rule gives its verdict.
+# The sign-off command, the project's own checks and the hand-off folder all run before the rule
+# gives its verdict.
 # Only SIGNOFF PASS counts: an open item fails the rule as well.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
@@ -168,5 +170,8 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks \
 	    && echo "PASS own checks, summary in $(OWN_CHECKS_DIR)/summary.txt" >> $(SIGNOFF_SUMMARY) \
 	    || echo "FAIL own checks, summary in $(OWN_CHECKS_DIR)/summary.txt" >> $(SIGNOFF_SUMMARY)
+	$(MAKE) --no-print-directory handoff SIGNOFF_OUT=$(SIGNOFF_OUT) > $(CHECKS_DIR)/handoff.log 2>&1 \
+	    && echo "PASS hand-off folder $(HANDOFF_DIR), log in $(CHECKS_DIR)/handoff.log" >> $(SIGNOFF_SUMMARY) \
+	    || echo "FAIL hand-off folder, log in $(CHECKS_DIR)/handoff.log" >> $(SIGNOFF_SUMMARY)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
