@@ -1,15 +1,46 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places two copies of ``nevara_wrp``, one per eye. The ports, packets and registers are given in the interface note, and the internal rules in the specification.
+These notes are for the SoC team that places two copies of ``nevara_wrp``, one per eye. The block is flat, about 135,000 placed cells and twelve 256x256 SRAMs in an L-shaped outline of 419.04 x 308.88 um with a notch of 209.52 x 155.52 um at the northeast corner. The ports, packets and registers are given in the interface note, and the internal rules in the specification.
 
-Clocks and resets
------------------
+Clocks
+------
 
-- All five clocks are asynchronous to each other. ``clk_pix_a`` (240 MHz) and ``clk_pix_b`` (180 MHz) must both run whenever the display is used, because the glitch-free mux switches between them and synchronises its reset on each.
-- Every clock must run while its reset is asserted. ``rst_pix_n`` must be held low for at least 8 cycles of ``clk_pix_b`` (44 ns).
-- The resets are asynchronous inputs. Each is synchronised inside and released on its own clock, so a reset takes effect two cycles of its clock after the pin falls and ends two cycles after it rises.
-- ``clk_pix_out`` is the forwarded pixel clock. Display outputs and ``disp_tready`` are timed against it, with 1.9 ns of budget at 120 Hz and 2.5 ns at 90 Hz on each side.
+All five input clocks are asynchronous to each other. The pixel domain runs on ``clk_pix``, which the glitch-free mux takes from ``clk_pix_a`` or ``clk_pix_b``, and the block forwards it on ``clk_pix_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Source in the SoC
+     - Drives
+   * - clk_core
+     - 1.125 GHz
+     - SoC PLL
+     - scheduler, ring, lanes, write sides of the FIFOs
+   * - clk_cam
+     - 400 MHz
+     - ISP
+     - camera FIFO write side
+   * - clk_pix_a
+     - 240 MHz
+     - display PLL
+     - pixel mux, 120 Hz
+   * - clk_pix_b
+     - 180 MHz
+     - display PLL
+     - pixel mux, 90 Hz
+   * - test_clk
+     - 100 MHz
+     - test controller
+     - every flop in scan shift
+   * - clk_pix_out (out)
+     - as the selected pixel clock
+     - pixel mux root
+     - display engine
+
+``clk_pix_a`` and ``clk_pix_b`` must both run whenever the display is used, because the mux switches between them and synchronises its reset on each. Display outputs and ``disp_tready`` are timed against ``clk_pix_out``, with 1.9 ns of budget at 120 Hz and 2.5 ns at 90 Hz on each side.
 
 Camera lead
 -----------
@@ -24,10 +55,52 @@ Pose stream
 - A late homography or depth packet makes span bounding wait, and the spans it then produces are shown as fill where they are late. Lines are never shifted.
 - Status is read through ``pose_irq`` only. Software enables one flag at a time in ``IRQ_MASK`` to find which one is set, and clears it through ``FLAG_CLEAR``.
 
-Rate switch
------------
+Pixel clock mux and rate switch
+-------------------------------
 
-Write ``CONTROL.RATE_B`` at any time. The switch happens in the next vertical blank, the mux stops the old clock low before it starts the new one, and the raster goes on at the new rate. The display engine sees a longer blank in that frame and no short pulse on ``clk_pix_out``.
+The mux has one enable for each input. Each enable changes on the falling edge of its own clock, and only once the other enable is seen off, so every pulse at the mux output is a whole phase of one input. The mux's root buffer drives the pixel tree and the port buffer of ``clk_pix_out``.
+
+Software writes ``CONTROL.RATE_B`` at any time. The switch happens in the next vertical blank, the mux stops the old clock low before it starts the new one, and the raster goes on at the new rate. The display engine sees a longer blank in that frame and no short pulse on ``clk_pix_out``. The constraints require at least 2,080 ps for each phase at the mux root, which leaves 3.33 ps of the 120 Hz half period for rise and fall asymmetry.
+
+We check the switch in two ways on run 08's routed layout:
+
+- ``make result-modes`` (commit ``15425a2``) rebuilds each phase from the timed arrivals of both edges, with the sign-off derates. Its narrowest phase is 2,080.42 ps at the mux root and 2,080.65 ps at ``clk_pix_out``, both at FF in ``func_120``.
+- ``make rate-switch`` and ``make rate-switch-sdf`` (commit ``8cbf161``) simulate the final netlist, first without delays and then with the routed delays of SS and FF. The testbench switches the rate in a vertical blank by a configuration packet and in the middle of a line by forcing the select, and checks every phase and every line of each frame (see the verification note). With delays, the shortest phase seen is 2.0827 ns at the mux root and 2.0824 ns at ``clk_pix_out`` at SS, and 2.0817 ns and 2.0819 ns at FF.
+
+Resets
+------
+
+The three resets are asynchronous inputs, each synchronised inside and released on its own clock. A reset takes effect two cycles of its clock after the pin falls and ends two cycles after it rises. The SoC must keep these rules:
+
+- Every clock runs while its reset is asserted, including both pixel clocks while ``rst_pix_n`` is low.
+- ``rst_pix_n`` is held low for at least 8 cycles of ``clk_pix_b`` (44 ns). The mux keeps its b side off for seven ``clk_pix_b`` cycles after the reset and starts to force its a side on five ``clk_pix_a`` cycles after it, and both margins rest on this length.
+- The specification sets no order between the three resets. A crossing FIFO is reset when either of its domains is reset, because each reset is also synchronised into the other side. The rate-switch testbench asserts all three for 24 cycles of ``clk_pix_b`` with every clock running, then releases ``rst_pix_n``, ``rst_cam_n`` and ``rst_core_n`` in that order.
+- After the pixel reset the mux runs on ``clk_pix_a`` (120 Hz) until ``RATE_B`` is written again.
+
+The outcome of each reset alone is given in the interface note, section Resets.
+
+Constraints by mode
+-------------------
+
+The block is signed off in three modes, each from its own top file, which sources the shared files of ``constraints/``. The hand-off gives each mode as one standalone SDC, written from the constraints as read on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Top file
+     - What it holds
+   * - func_120
+     - ``func_120.sdc``
+     - the four port clocks, ``clk_pix`` on the mux root from ``clk_pix_a``, ``clk_pix_out`` on its port, 3% setup uncertainty and 8 ps hold uncertainty, ``test_mode`` and ``scan_en`` at 0, port drivers and loads, 5% derates (10% on the SRAM), port budgets, reset and scan port bounds, crossing bounds, the minimum pulse width at the mux root
+   * - func_90
+     - ``func_90.sdc``
+     - the same with ``clk_pix`` from ``clk_pix_b``, 2.5 ns display budgets and the 90 Hz uncertainty
+   * - scan_shift
+     - ``scan_shift.sdc``
+     - ``test_clk`` alone, ``test_mode`` and ``scan_en`` at 1, the mission clock ports at 0, every port at 30% of the ``test_clk`` period
+
+The shared files are ``clocks_func.sdc``, ``clocks_scan.sdc``, ``environment.sdc`` (drivers, loads and derates), ``ports_func.sdc``, ``resets.sdc``, ``scan_func.sdc`` and ``crossings_func.sdc``. Every exception has its reason in a comment above it there, and the standalone files carry no comments. Port budgets count from the mean clock arrival at the registers of the port's clock. In the standalone SDC this appears as ``-reference_pin`` on a register clock pin that the slow corner chose. The display ports count from ``clk_pix_out`` itself.
 
 Test
 ----
@@ -36,32 +109,69 @@ Test
 - During shift the four mission clock ports must be held at 0, because the pixel mux and its reset synchronisers run on ``clk_pix_a`` and ``clk_pix_b`` directly and are not in the chains.
 - ASAP7 scan flops have only an inverted output, so a chain may invert its data. The chain lengths and polarities are written to ``build/place/scan_chains.rpt`` by each layout run.
 
-Power
------
+Feed points and IR drop
+-----------------------
 
-The block's supply pins are its M9 straps, 1.6 um wide, with a VDD and a VSS strap every 21.6 um. The top must feed every M9 strap of each rail at least every 43.2 um along it, at the strap's crossings with the M8 straps of the same net, which is where the block's own static drop was analysed (see the specification, section Feed points). The list of points is in the sign-off configuration's feed-point part, and ``make feed-points`` writes it again from a layout. The block's IR-drop target is 3% per rail, assuming 6 mW for each SRAM. The sign-off analysis adds those 6 mW to the SRAM's own Liberty power, so it takes about 9.2 mW for each SRAM, and its drop figures are on the safe side of that assumption. In the SoC the drops of the top grid and of the block add, so the top must share out the IR budget between the levels.
+The block's supply pins are its M9 straps, 1.6 um wide, with a VDD and a VSS strap every 21.6 um. The top must feed every M9 strap of each rail at least every 43.2 um along it, at the strap's crossings with the M8 straps of the same net, which is where the block's own static drop was analysed (see the specification, section Feed points). The list of points is in the sign-off configuration's feed-point part, and ``make feed-points`` writes it again from a layout.
+
+The IR-drop target is 3% per rail. The specification assumes 6 mW for each SRAM. The sign-off analysis adds those 6 mW to the SRAM's own Liberty power, so it takes 9.16 mW for each SRAM analysed, which is stricter than the assumption. With the feed points on the crossings, the IR check of the sign-off command on run 08 (configuration of commit ``d9f5e91``) read 1.96% on VDD and 1.56% on VSS. These figures rest on the SRAM's typical-only view and are estimates. In the SoC the drops of the top grid and of the block add, so the top must share out the IR budget between the levels.
+
+Pin order
+---------
+
+Camera pins are on the west edge, pose pins on the south edge, and the display, pixel clock, core clock and test pins on the two edges of the notch. Pins are 0.024 um wide and 0.288 um deep on M4 (vertical edges) and M5 (horizontal edges), at a pitch of 0.864 um, and stand 0.3 um inside the outline. The specification, section Pins, gives the reasons for the order. The supply pins are the M9 straps over the whole block.
+
+``scripts/pin_order.py`` reads the routed DEF and writes the table below as CSV and as reStructuredText. It fails on a DEF without a PINS section and on a pin that lies on no edge of the outline. Distances along an edge count from its south or west end. The table was generated from run 08's final DEF with ``make pin-order-doc``.
+
+.. include:: pin_order.rst
+
+Notch and keep-outs
+-------------------
+
+The notch is reserved for the neighbouring block. In the layout a hard placement blockage and routing obstructions on M1 to M9 and the pad layer cover it, so no cell, wire or strap of this block enters it. The abstract LEF is written without those obstructions, so that its own obstructions follow the drawn shapes and leave the notch free for the top. The pins on the notch edges stand 0.3 um inside the L. Signal routing stays on M2 to M7, and M8 and M9 carry only the grid.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views``, each from the final database:
+``make handoff`` builds the layout if it is missing or stale, writes the views, times every mode at every corner, and gathers the result into ``build/handoff``. It needs ``SIGNOFF_OUT``, the output folder of a sign-off run that includes the IR check (``build/signoff/full`` by default), and stops at once if that folder has no IR report.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+   * - routed database (filled)
+     - ``nevara_wrp.def``, ``nevara_wrp.odb``
    * - layout
      - ``nevara_wrp.gds``
-   * - abstract (the notch left free)
+   * - abstract, notch left free
      - ``nevara_wrp.lef``
    * - timing model, per mode and corner
-     - ``nevara_wrp_MODE_CORNER.lib`` (func_120, func_90, scan_shift at ss and ff)
+     - ``nevara_wrp_MODE_CORNER.lib`` (func_120, func_90, scan_shift at ss, tt and ff)
    * - constraints, per mode
-     - ``nevara_wrp_MODE.sdc``
-   * - netlist
+     - ``nevara_wrp_MODE.sdc``, with ``sdc_check_MODE.log``
+   * - netlist without taps and fill
      - ``nevara_wrp.v``
    * - parasitics
      - ``nevara_wrp.spef``
+   * - pin order
+     - ``pin_order.csv``, ``pin_order.rst``
+   * - timing per mode and corner
+     - ``timing/summary.txt`` and ``timing/timing_MODE_CORNER.rpt``
+   * - IR drop per rail
+     - ``ir_VDD.rpt``, ``ir_VSS.rpt``, ``ir_summary.txt``
+   * - manifest
+     - ``manifest.txt``
 
-Each timing model is written in a session of its own with one corner loaded, from constraints without ``set_driving_cell``, so that the fast model carries no slow clock-to-output and no port driver delay.
+Each timing model is written in a session of its own with one corner loaded, from constraints without ``set_driving_cell``, so that the fast model carries no slow clock-to-output and no port driver delay. Each SDC is written once per mode from the SS session, with the driver lines put back, and is then read alone by the static timer with only the netlist and the SS Liberty. It must read without a warning and contain no ``source`` line. The timing reports hold the setup and hold summary and the five worst paths of each group. The IR reports are copies of the sign-off command's, never made by the hand-off rule. The manifest names the commit, whether the tree was clean, the layout run and whether each stage's recorded inputs still match the tree, then the name, size and SHA-256 of every file.
+
+There is one SPEF. The flow extracts with the one RC rule set that the ASAP7 platform gives, and the sign-off command also uses a single set for this kit, so SS, TT and FF share the same parasitics and differ only in the cell libraries.
+
+Known limitations
+-----------------
+
+- The SRAM has only a typical view. Its timing in every corner, its power and the IR figures above are estimates, and the constraints give it 10% derates in place of slow and fast views.
+- The block has no SIGNOFF PASS yet (see the README). The whole sign-off run on run 08 failed on IR drop alone, with feed points that did not stand on the crossings.
+- Group 1's two SRAMs lead their launching registers by only 12.2 and 12.9 ps at FF, below the clock report's window of 15 to 45 ps. Hold at their inputs passes in the sign-off slack check.
+- The rate-switch simulation sends no camera data, so every word is the fill colour. A repeated line is caught by its raster position, not by its content. The RTL testbench's ``rate_switch`` run compares the warped frames exactly, on the RTL only.
+- The reference model's open points (see the model-checking note, section Open points) are not checked by any property: the wrap of the row index while the raster stands still with spans queued, spurious clamps where a later line needs rows below the published least row, and the pipeline model with camera aborts. Commit ``dcaf59c`` changes the RTL for the first of these, and run 08's layout predates it.

@@ -247,9 +247,15 @@ Besides the sign-off command, which judges the bench, coverage, mutants, gate-le
    * - ``mode-trees``
      - loads the routed database with each mode's constraints at SS, traces every register and SRAM clock pin back to its source, and requires the two display rates to use identical tree cells and ``test_clk`` to reach each domain through the same cells as its mission clock
    * - ``rate-switch``
-     - runs the final netlist with zero delay at the mission clock periods and boots a 64 by 16 raster in 80 by 18 through configuration packets, then writes ``RATE_B`` in the middle of a line and later forces the rate select register in the middle of a line, once each way; it requires a written switch to change ``clk_pix_out`` only in the vertical blank, no phase under 2.08 ns or stopped high, the new period afterwards, and every frame with all its lines, words and word times
+     - runs the final netlist with zero delay at the mission clock periods and boots a 64 by 16 raster in 80 by 18 through configuration packets, then writes ``RATE_B`` in the middle of a line and later forces the rate select register in the middle of a line, once each way; it requires a written switch to change ``clk_pix_out`` only in the vertical blank, no phase under 2.08 ns or stopped high, the new period afterwards, and every frame with all its lines, words and word times. Each phase is measured at the mux's root buffer and at ``clk_pix_out``, each line is numbered by the raster position of its first word and every frame must show lines 0 to 15 once each in order, and every word is compared with the fill colour
+   * - ``rate-switch-sdf``
+     - the same testbench on the final netlist with the router's SDF of SS (late values) and of FF (early values), at 10 fs resolution with timing checks off; it also requires the simulator to have matched every cell of the SDF
+   * - ``result-modes``
+     - setup and hold WNS and TNS and the narrowest pixel clock phase at the mux root and at ``clk_pix_out``, in every mode at SS, TT and FF, one session each on the final database with the route SPEF, after checking that the constraints as read carry the sign-off derates, and then ``mode-trees``; a figure that is missing, unreadable or negative fails it
 
-``make signoff`` builds the block to GDS and views, runs the whole sign-off command and then the project checks, and fails unless the command ends with SIGNOFF PASS and every project check passes.
+``make signoff`` builds the block to GDS and views, runs the whole sign-off command, the project checks and ``make handoff``, and fails unless the command ends with SIGNOFF PASS and every project check and the hand-off pass.
+
+The new checks of the rate-switch testbench were seen to fail: a 0.4 ns low pulse injected at the mux (``+inject_short_pulse``) failed both phase checks, and a copy of the testbench that records extra line numbers in one frame failed the line check. ``result-modes`` failed on a copy of its logs with a hold figure set negative and a pulse figure taken out, and ``pin-order-test`` runs the pin-order script on a DEF without pins and on a pin off every edge, both of which it must refuse.
 
 What the bench does not check
 -----------------------------
@@ -258,7 +264,7 @@ What the bench does not check
 - Pixels of frames judged on the raster only are not compared: the DR-1 frames, whose clamping depends on timing, ambiguous bindings and camera frames whose first rows the ring has overwritten.
 - A set and a clear of one flag in the same cycle is arranged by sweeping the clear across the set, since the set cycle is not visible at the ports. The check is that the flag is never lost, and that the sweep saw both outcomes.
 - ``FILL`` stays constant in every run. The lanes use the core's value and the display its own copy, so a ``FILL`` change in mid-frame is not judged.
-- Scan shift, the four-state reset check and the netlist rate switch are separate scripts (see Project checks). The rate-switch run has no camera or pose traffic, so only fill words reach the display and the span path is not exercised there. Each switch is tried at one clock phase. The ``rst_pix_n`` form of a mid-line switch is not simulated on the netlist. With zero delay it sees only the logic of the mux, and the 240 MHz high phase of 2.083 ns passes the 2.08 ns rule by 3 ps; duty-cycle distortion through the cells is left to ``pulse-width``.
+- Scan shift, the four-state reset check and the netlist rate switch are separate scripts (see Project checks). The rate-switch run has no camera or pose traffic, so only fill words reach the display and the span path is not exercised there. Each switch is tried at one clock phase. The ``rst_pix_n`` form of a mid-line switch is not simulated on the netlist. With zero delay it sees only the logic of the mux, and the 240 MHz high phase of 2.083 ns passes the 2.08 ns rule by 3 ps. The SDF runs add the routed cell and wire delays but not the timing checks, so a synchroniser that samples a changing enable never goes metastable there. Because every word is fill, a repeated line is caught by its raster position and not by its content.
 - A forced select stays forced to the end of the rate-switch run, because the register's hold path takes in the forced value and a release would not restore the old rate.
 - Capture mode is checked only through the pose port and the core and camera resets. The pixel domain on ``test_clk`` is not followed.
 - The ``PERF`` count allows one event either way per frame, because the word count runs on across frames (4,096 words at ``PERF_WORDS`` 6 gave 682 and 683).
