@@ -262,6 +262,8 @@ All clocks are asynchronous to each other. Each domain's clock passes a DFT cloc
 
 The pixel mux is the classic two-enable structure. Each enable is synchronised on the falling edge of its own clock and turns on only after the other one is off, so every output pulse is a whole phase of one input. Its output stages are instantiated NAND2 cells ending in one fixed buffer (``u_buf_root``) that drives the pixel tree root and, behind it, the ``clk_pix_out`` port buffer. The SDC sets ``set_min_pulse_width 2080`` on that buffer's output in both functional modes. At 120 Hz the half period is 2,083.33 ps, so the 3.33 ps of margin covers the rise and fall asymmetry of the port driver model, the pin net and the mux at both corners.
 
+In run 08 the shortest phase is 2,080.42 ps, the high phase at the root buffer at FF, and at SS the low phase at ``clk_pix_out`` is the shorter, at 2,081.19 ps. The two corners pull in opposite directions. At FF the output NAND (``u_nand_out``, ``NAND2x1``) rises 3.7 ps slower than it falls, and the input NAND gives back 1.1 ps. At SS the NAND asymmetry is larger (5.7 and 2.9 ps), but the RVT root buffer falls 3.1 ps slower than it rises and the port buffer 1.5 ps, which turns the SS shortfall into the low phase. We timed every size and threshold of the two NANDs and the two buffers on run 08's routed database, one cell at a time and in all 135 combinations of thresholds with the nearest sizes (an unrouted probe with the routed parasitics). No single change gained margin, because one that moves both corners' asymmetry alike gains at most 0.4 ps at FF before the SS low phase takes over. The best combination (the clock on the output NAND's B pin, and SLVT root and port buffers) read 2,081.97 ps, 1.55 ps better, but it moves the pixel tree 16 ps and ``clk_pix_out`` 31 ps earlier at SS, which the display outputs' budgets would have to absorb, and its gain is of the order of the step between neighbouring points of the cell tables. We kept the cells as they are.
+
 Crossings
 ~~~~~~~~~
 
