@@ -87,7 +87,10 @@ set cts_hold_margin 5
 set route_thread_count 8
 set groute_adjustment {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
 set route_setup_margin 5
-set route_hold_margin 3
+# Detailed routing took 4.3 ps of hold from a shift-mode output path at FF in the first layout of
+# the drain RTL (+5.6 after global route, +1.35 routed), and sign-off read such paths 3 ps worse
+# than the flow in run 08, so repair after global route keeps 10 ps.
+set route_hold_margin 10
 
 # DECAP
 # Decap of every threshold, as for the fill, in the regions that the global route stage fills
