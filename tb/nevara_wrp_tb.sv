@@ -193,6 +193,7 @@ module nevara_wrp_tb;
       "packets":       run_packets();
       "backpressure":  run_backpressure();
       "latency":       run_latency();
+      "raster_stop":   run_raster_stop();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

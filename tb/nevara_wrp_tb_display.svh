@@ -296,8 +296,20 @@ task automatic check_span(int line, int span);
     end
     else begin
       frame_other[slot]++;
-      fail($sformatf("display frame %0d line %0d span %0d: fill expected (%s), word 0 is %08h",
-                     disp_frame, line, span, frame_note[slot], span_buffer[0]));
+      differ = -1;
+      if (frame_pose[slot] >= 0 && frame_record[slot] >= 0) begin
+        m_cam_rows = frame_cam_rows[slot];
+        m_spans = pix_active_width / 64;
+        m_fill = frame_fill[slot];
+        m_pattern = frame_pattern[slot];
+        m_record = frame_record[slot];
+        model_span(geometry_slot(frame_pose[slot], pix_active_lines), span, line);
+        differ = 0;
+        for (int k = 0; k < 32; k++) if (span_buffer[k] !== model_words[k]) differ++;
+      end
+      fail($sformatf("display frame %0d line %0d span %0d: fill expected (%s), word 0 is %08h%s",
+                     disp_frame, line, span, frame_note[slot], span_buffer[0],
+                     differ < 0 ? "" : $sformatf(", %0d of 32 words differ from camera frame %0d", differ, frame_camera[slot])));
     end
     return;
   end

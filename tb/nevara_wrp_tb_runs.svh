@@ -1270,3 +1270,121 @@ task automatic run_latency();
   else if (latency_worst_cycles > 30)
     fail($sformatf("%0d core cycles from a row's last camera beat to the span's first FIFO word", latency_worst_cycles));
 endtask
+
+// RUN 13: RASTER STOP
+// Lines 0 to 15 lie behind the camera (D <= 0 at every point of both planes), so all their spans
+// are fill spans and they have no line floor. From line 16 on, every span reads rows 1 and 2
+// (v = 1.5), at columns u = 100 + 2 x / (y - 15.5).
+localparam int POSE_HORIZON = 13;
+
+task automatic build_horizon();
+  real         slope;
+  logic [31:0] value [9];
+  slope = 1.0 / 64.0;
+  value[0] = fixed_point(2.0 * slope, 24);
+  value[1] = fixed_point(100.0 * slope, 24);
+  value[2] = fixed_point(-100.0 * slope * 15.5, 12);
+  value[3] = 32'h0;
+  value[4] = fixed_point(1.5 * slope, 24);
+  value[5] = fixed_point(-1.5 * slope * 15.5, 12);
+  value[6] = 32'h0;
+  value[7] = fixed_point(slope, 36);
+  value[8] = fixed_point(-slope * 15.5, 30);
+  for (int k = 0; k < 9; k++) begin
+    pose_far[POSE_HORIZON][k] = value[k];
+    pose_near[POSE_HORIZON][k] = value[k];
+  end
+  for (int r = 0; r < MAX_REGIONS; r++) pose_depth[POSE_HORIZON][r] = 32'h0;
+  forget_geometry(POSE_HORIZON);
+endtask
+
+// The row counters are preset by the raster_stop_tb wrapper, which alone reaches inside the block.
+// The bench gives it the rows of the first span that needs rows and waits for its answer.
+localparam int HORIZON_LINE = 16;
+localparam int STOP_LINE = 2;
+localparam real STOP_NS = 66000.0;
+localparam real PRESET_AFTER_NS = 62000.0;
+
+bit          preset_request = 0;
+bit          preset_done = 0;
+bit          preset_ok = 0;
+int          preset_first_row = 0;
+int          preset_last_row = 0;
+logic [15:0] preset_delta = '0;
+
+task automatic run_raster_stop();
+  int  first;
+  int  stopped;
+  int  spans;
+  real stop_start;
+
+  watchdog_ns = 800000.0;
+  total_width = 640;
+  boot_cam_rows = 8;
+  boot(CASE_SCALE, 9'h0, 0);
+  scenario = "raster stop";
+  build_horizon();
+  pose_default = POSE_HORIZON;
+
+  // Nothing holds a row while the fill lines are bounded, so rows 1 and 2 must not arrive before
+  // line 16 is bounded, or its spans would be clamped. Only row 0, which carries the start of
+  // frame, goes before the binding, and eight rows a frame leave the camera time until line 14.
+  cam_pre_cap = 0;
+  cam_lead = 0;
+  camera_rows = 8;
+
+  // pose check
+  m_cam_rows = core_cam_rows;
+  m_spans = pix_active_width / 64;
+  for (int y = 0; y < pix_active_lines; y++) begin
+    for (int s = 0; s < m_spans; s++) begin
+      span_bounds(POSE_HORIZON, s, y);
+      if (bound_fill != (y < HORIZON_LINE)) fail($sformatf("horizon pose: line %0d span %0d is %sa fill span", y, s, bound_fill ? "" : "not "));
+    end
+  end
+  span_bounds(POSE_HORIZON, 0, HORIZON_LINE);
+  preset_first_row = bound_first;
+  preset_last_row = bound_last;
+  $display("horizon pose: lines 0 to %0d fill, line %0d needs rows %0d to %0d", HORIZON_LINE - 1, HORIZON_LINE,
+           preset_first_row, preset_last_row);
+
+  start_traffic(0);
+  wait_bound(first);
+  stopped = first + 1;
+  stall_frame = stopped;
+  stall_lines = '{STOP_LINE};
+  stall_word = 40;
+  stall_ns = STOP_NS;
+  stalls_done = 0;
+  log_until(first);
+  expect_exact(first, first, "horizon pose, fill spans down to line 15");
+
+  // stop
+  if (PRESET_AFTER_NS < 65536.0 * core_period + 2000.0)
+    fail($sformatf("the preset at %0.1f us would come before the 2^16-cycle threshold at this clk_core period", PRESET_AFTER_NS / 1000.0));
+  while (stalls_done == 0) @(negedge clk_pix_out);
+  stop_start = $realtime;
+  $display("raster stopped at display frame %0d line %0d word %0d for %0.1f us", disp_frame, ras_line, ras_word, STOP_NS / 1000.0);
+  #(PRESET_AFTER_NS);
+  preset_request = 1;
+  while (!preset_done && $realtime < stop_start + STOP_NS - 1000.0) @(negedge clk_core);
+  if (!preset_done) fail("row counters were not preset: this run needs the raster_stop_tb wrapper");
+  else if (!preset_ok) fail("row counter preset refused or not taken, see the wrapper's lines above");
+  else pass_check($sformatf("row counters preset by 0x%04h while the raster stood still", preset_delta));
+  if (ras_line != STOP_LINE || disp_frame != stopped) fail($sformatf("raster moved during the stop, now at frame %0d line %0d", disp_frame, ras_line));
+  frame_mode[stopped & 15] = MODE_FILL;
+  frame_note[stopped & 15] = "rest of the frame after the raster stop";
+
+  // restart
+  while ($realtime < stop_start + STOP_NS) @(negedge clk_pix_out);
+  $display("raster runs again at %0.3f us", $realtime / 1000.0);
+  log_until(stopped);
+  spans = pix_active_lines * m_spans;
+  if (frame_log_exact[stopped] + frame_log_fill[stopped] != spans)
+    fail($sformatf("display frame %0d shows %0d exact and %0d fill spans of %0d", stopped, frame_log_exact[stopped], frame_log_fill[stopped], spans));
+  else pass_check($sformatf("display frame %0d keeps its %0d lines: %0d spans before the stop, %0d fill after it", stopped,
+                            pix_active_lines, frame_log_exact[stopped], frame_log_fill[stopped]));
+  log_until(stopped + 2);
+  expect_exact(stopped + 1, stopped + 2, "next frames bound to the newest camera frame");
+  expect_flag(FLAG_CLAMP, 0, "no span clamped around the raster stop");
+endtask
