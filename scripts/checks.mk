@@ -87,3 +87,24 @@ $(SDF_DIR)/$(TOP)_%.sdf: scripts/write_sdf.tcl
 
 .PHONY: checks
 checks: pulse-width reset-x scan-shift
+
+# RASTER STOP
+# The raster_stop run of the testbench presets the row counters inside the block through a wrapper
+# top, which the sign-off bench does not allow, so it is built here on its own, with Verilator as the
+# sign-off bench is. It runs from the project's root, where the bench finds its case files.
+RASTER_STOP_DIR ?= $(CHECKS_DIR)/raster_stop
+RASTER_STOP_THREADS ?= 4
+
+.PHONY: raster-stop
+raster-stop: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) tests/raster_stop/raster_stop_tb.sv sim/asap7_cells.sv sim/fakeram7_256x256.sv
+	rm -rf $(RASTER_STOP_DIR)
+	mkdir -p $(RASTER_STOP_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j $(RASTER_STOP_THREADS) \
+	    --Mdir $(RASTER_STOP_DIR)/obj --prefix Vbench --top-module raster_stop_tb -o bench \
+	    --x-initial unique --x-assign unique -Itb -Isim $(RTL_FILES) sim/asap7_cells.sv sim/fakeram7_256x256.sv \
+	    tb/nevara_wrp_tb.sv tests/raster_stop/raster_stop_tb.sv > $(RASTER_STOP_DIR)/build.log 2>&1 \
+	    || { tail -30 $(RASTER_STOP_DIR)/build.log; exit 1; }
+	$(RASTER_STOP_DIR)/obj/bench +test=raster_stop > $(RASTER_STOP_DIR)/sim.log 2>&1 || true
+	grep -E '^(preset|check \[raster stop\]|BENCH|summary)' $(RASTER_STOP_DIR)/sim.log | head -20
+	grep -q '^BENCH PASS' $(RASTER_STOP_DIR)/sim.log

@@ -81,7 +81,7 @@ result-modes:
 # OWN CHECKS
 # Every check runs in a make of its own, whatever the earlier ones gave, and the rule fails at the
 # end if any of them failed. The pulse width is taken on the routed layout with its SPEF.
-OWN_CHECKS ?= scan-shift reset-x pose-drain clock-report check-floorplan pulse-width vt-share mode-trees rate-switch \
+OWN_CHECKS ?= scan-shift reset-x pose-drain raster-stop clock-report check-floorplan pulse-width vt-share mode-trees rate-switch \
 	rate-switch-sdf result-modes
 OWN_CHECKS_DIR ?= $(CHECKS_DIR)/own_checks
 OWN_PULSE_DEF ?= $(ROUTE_DIR)/$(TOP).route.def
