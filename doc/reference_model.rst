@@ -15,7 +15,7 @@ For every span of every active line the model does what span bounding and the la
 
 Every sum is checked against its stated width (34 bits for a blended coefficient, 48 bits for ``N_u``, ``N_v`` and ``D``), and the model stops with an error rather than wrap. The line floor is computed as well, although it does not change any pixel. Note that ``r`` reaches both ends of ``[2^23, 2^24]``: ``r = 2^24`` at ``m = 2^23`` and ``r = 2^23`` at ``m = 2^24 - 1``.
 
-The expected frame assumes that every span arrives in time, that no row is bad and that the display frame is bound to camera frame ``f``. A set of bad rows can be passed to the model for runs that need one. The clamp to the rows that the ring still holds depends on timing and is not modelled.
+The expected frame assumes that every span arrives in time, that no row is bad and that the display frame is bound to camera frame ``f``. A set of bad rows can be passed to the model for runs that need one. The clamp to the rows that the ring still holds depends on timing and is not modelled. The stale-frame rule of the specification (section Raster stop and stale frames) is outside the model as well, since the model has no raster or camera timing. The testbench gives the fill of a stale frame itself.
 
 The camera image is the pattern that the testbench drives, for camera frame ``f``, row ``r`` and column ``c``:
 

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The testbench ``nevara_wrp_tb`` drives Nevara-WRP through its ports only and judges every word that leaves on ``disp_tdata``. It was written from the Nevara-WRP interface note and the Nevara-WRP specification, without reference to the RTL. It runs in Verilator (``--binary --timing``) as twelve runs, each selected by a plusarg, and each ends with ``BENCH PASS`` or with ``BENCH FAIL`` lines that name the scenario and the check.
+The testbench ``nevara_wrp_tb`` drives Nevara-WRP through its ports only and judges every word that leaves on ``disp_tdata``. It was written from the Nevara-WRP interface note and the Nevara-WRP specification, without reference to the RTL. It runs in Verilator (``--binary --timing``) as twelve runs, each selected by a plusarg, and each ends with ``BENCH PASS`` or with ``BENCH FAIL`` lines that name the scenario and the check. A thirteenth run, ``raster_stop``, needs a wrapper top that presets row counters inside the block, and is run apart from the twelve (see Raster stop run).
 
 Testbench
 ---------
@@ -11,7 +11,7 @@ The top module ``tb/nevara_wrp_tb.sv`` holds the clocks, the instance ``dut`` an
 - ``nevara_wrp_tb_model.svh``: the case file reader and the bench's own copy of the arithmetic.
 - ``nevara_wrp_tb_display.svh``: the raster that the bench follows, frame binding, span checks, clock pulse checks and ``PERF`` timing.
 - ``nevara_wrp_tb_stream.svh``: the pose packet driver, the pose stream and the camera driver with its pacing.
-- ``nevara_wrp_tb_runs.svh``: the twelve runs.
+- ``nevara_wrp_tb_runs.svh``: the runs.
 
 The clocks run at the mission periods (``clk_core`` 0.888889 ns, ``clk_cam`` 2.5 ns, ``clk_pix_a`` 4.166667 ns, ``clk_pix_b`` 5.555556 ns), with edges placed on an absolute time grid so that picosecond rounding does not accumulate. ``+period_ns`` sets ``clk_core``. ``scan_en`` stays at 0. ``test_clk`` and ``test_mode`` stay at 0 except in the capture check at the end of the ``core_reset`` run, where ``test_clk`` runs at 100 MHz (10 ns) with ``test_mode`` at 1.
 
@@ -130,6 +130,27 @@ Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``)
      - each line's last row arrives with 40 to 60 words already in the display FIFO, ``PERF_WORDS`` 1. In the second frame the last row of one line from line 16 on, whose next line needs no new row, ends six words into that line
      - first frame exact, in the second frame span 0 of that line fill and every other span exact, at least 20 such cases, ``FIGURE release_latency_cycles``
      - 1.9 s
+   * - ``+test=raster_stop`` (top ``raster_stop_tb``)
+     - lines of 640 pixels, ``CAM_ROWS`` 8, a pose with fill lines 0 to 15 and rows 1 and 2 from line 16, ``disp_tready`` held at 0 for 66 us at word 40 of line 2 of the second frame, row counters preset by 2^15 + 1 at 62 us (see Raster stop run)
+     - first frame exact, preset taken on a quiescent block, the rest of the stopped frame fill with all 128 spans at their places, the next two frames exact, ``CLAMP`` 0
+     - 2.4 s (run alone, 306 us simulated)
+
+Raster stop run
+---------------
+
+The run ``+test=raster_stop`` checks the stale-frame rule of the specification, section Raster stop and stale frames. It is built with ``tests/raster_stop/raster_stop_tb.sv`` added to the bench files and ``raster_stop_tb`` as the top. That module instantiates ``nevara_wrp_tb`` unchanged and does the one thing the bench itself never does, which is to write state inside ``dut``. The sign-off bench check takes at most twelve runs and a bench that stays at the ports, so ``raster_stop`` is not among its plusargs, and the sign-off coverage, mutant and gate-level checks do not count it. ``make raster-stop`` builds it with Verilator and runs it, and ``make own-checks`` includes it. Run under ``nevara_wrp_tb`` alone it fails, because no preset answers its request.
+
+The run uses ``warp_scale``'s raster with lines of 640 pixels, ``CAM_ROWS`` 8 and a projective pose whose denominator changes sign between lines 15 and 16. Lines 0 to 15 are fill spans on both planes and have no line floor, and from line 16 on every span reads rows 1 and 2. The camera sends only row 0 before a binding and the other rows two lines before line 16, because nothing holds a row while the fill lines are bounded, and an earlier row 1 would be retired and line 16 clamped.
+
+- The first bound frame must be exact.
+- In the second, ``disp_tready`` is held at 0 at word 40 of line 2 for 66 us. Span bounding is then about ten lines ahead, still in the fill lines, so nothing holds the retirement pointer.
+- At 62 us into the stop the wrapper presets the row counters (see below) and checks that the preset took.
+- The rest of the stopped frame must be fill, with all 128 spans shown at their places and the raster checks of every word time.
+- The next two frames, bound to camera frames that start after the stop, must be exact, and ``CLAMP`` must stay 0.
+
+Reaching 2^15 rows of camera at 96 words a row would take about 31 ms of simulated time, far beyond a run. The wrapper instead sets the counters to the state that many more rows would leave. Once the block is quiescent (no word in the ring write register, no camera beat or start of frame pending, the retirement pointer level with the arrived count, the bound frame still the one being written) it adds the same amount ``DELTA`` to ``arrived_abs``, ``old_abs`` and ``wf_base`` in ``ring_ctrl`` and to ``retire_ptr`` in ``span_sched``, with hierarchical assignments at a falling edge of ``clk_core``. The bound frame's base and end and every queued index stay as they were. Four cycles later it reads the five registers back, and the run fails if any differs from the intended value or if the block was not quiescent. ``DELTA`` is 2^15 plus an offset chosen so that the first span that needs rows after the stop straddles the sign change: its ``first`` row lies more than 2^15 rows behind the pointer, so it is not clamped, while its ``last`` row lies less than 2^15 rows behind the arrived count, so it counts as arrived. With one row of the bound frame in at the preset and line 16 needing rows 1 and 2, the offset is 1 (``DELTA`` 0x8001). The ring then holds rows whose indices no longer match their slots, which matters only to spans that should not read it, since the next frame is bound to a camera frame that starts after the preset.
+
+With ``DELTA`` above 2^14 the stale-frame rule turns the rest of the frame into fill spans. On the RTL before any rule for the wrap (``rtl/`` of commit ``dcaf59c^``) the run fails as intended: the spans of line 16 are released without a clamp onto rows that are not theirs, and the display shows words where fill is due (all 32 words of each differ from the frame's own rows), with ``CLAMP`` still 0. On the current RTL it passes. A fill-mode failure message now also counts the words that differ from the bound camera frame, so that such a read can be told apart from a frame shown in full.
 
 Design review coverage
 ----------------------
@@ -271,3 +292,6 @@ What the bench does not check
 - In the 289-row frame of ``ring_full`` the rows of one beat take about as long as a display frame less the guards, so only a few picture rows are in at the binding and the first 22 lines show fill. Only the shown spans (40 in the run) are compared.
 - The late span of the ``latency`` run is placed six words into its line. In trial runs at 16 words the span behind it was still being written when due and showed fill as well, and at 18 words or more the two spans after those came late too, four in all. The interface note allows both, so the run keeps the six-word case, which showed one fill span.
 - An error in the reciprocal of span bounding shows only where a span's first or last row lies close to a row boundary. The ``backpressure`` run places one line there for one denominator, and other denominators are not swept.
+- The ``raster_stop`` run is outside the sign-off bench check, so coverage, mutants and the gate-level runs do not count it.
+- In ``raster_stop`` the camera is paced by the raster, so it sends no rows during the stop, and the counter preset stands in for the rows a free camera would write. The case of a released span that reads rows and waits for display room through a stop, where ``cam_tready`` must stay at 0, is not simulated. Nor are a preset just under 2^14 rows, a stop in vertical blank (a stopped pixel clock) and other stop lines or poses. The first form of the rule (commit ``dcaf59c``, a count of 2^16 core cycles without a raster line) also passed this run, which the 66 us stop was chosen for.
+- With only fill lines being bounded, nothing holds the rows of the bound frame (the spurious clamps under the model-check note's open points), so the ``raster_stop`` pose needs a camera that sends its rows late. In trial runs with the usual lead of 4 rows the spans of line 16 did not match, on the current RTL as well, which is the behaviour that open point describes.
