@@ -400,15 +400,19 @@ ring is full in each unless stated.
 - Start of frame in mid-row and at a row boundary, the same check.
 - A span more than 30 rows tall at the head: clamped to 31 rows, flag set.
 
+Row-index wrap
+--------------
+
+While the raster is stopped, a frame whose spans hold no rows lets the camera run on, and after
+2^15 rows the wrap-safe compares with that frame's row indices change sign. The RTL now bounds the
+rest of such a frame with fill spans once the camera is 2^14 rows past its first row
+(specification, section Raster stop and stale frames). The models keep the camera within 8 rows of
+the retirement pointer and their index modulus never aliases, so they neither need nor check that
+rule. It is checked by the testbench run ``raster_stop`` and the unit benches of ``make pose-drain``.
+
 Open points
 -----------
 
-- Wrap of the row index: while the raster is stopped with spans queued (a
-  pixel reset held for long), ingest keeps writing rows of newer frames, which
-  are free. After 2^15 rows the wrap-safe compares between the retirement
-  pointer, the bound frame's end and the queued spans change sign. The model
-  holds the camera inside its window and does not check this. The RTL needs a
-  rule for it, for example flushing the bounds queue when the raster stops.
 - Spurious clamps: the published least row covers only the next unbounded
   line. When a later line needs rows below it (a near region under a far one),
   those rows can be retired although the ring still holds them, and the
