@@ -31,7 +31,9 @@ puts "CTS [llength $ram_clock_terms] SRAM clock pins taken off [$ram_clock_net g
 
 # SMALL CLOCKS
 # Registers fed straight from a clock port get one buffer of their own, so the port still drives
-# the pixel mux directly and the tree builder cannot leave them unbuffered.
+# the pixel mux directly and the tree builder cannot leave them unbuffered. The buffer stands beside
+# the port, because a port net reaching the registers' centre (64 um in one layout, 10.8 fF) slowed
+# the mux's input edges unequally and cost the pulse width 6 ps at SS.
 proc pin_location {iterm} {
   global dbu
   lassign [$iterm getAvgXY] found x y
@@ -45,23 +47,20 @@ proc pin_location {iterm} {
 
 foreach port {clk_pix_a clk_pix_b} {
   set load_pins {}
-  set sum_x 0.0
-  set sum_y 0.0
   foreach pin [get_pins -of_objects [get_nets $port]] {
     if {[get_property $pin is_register_clock]} {
       lappend load_pins $pin
-      lassign [pin_location [sta::sta_to_db_pin $pin]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
     }
   }
   set count [llength $load_pins]
   if {$count == 0 || $count > $small_clock_sinks} {
     error "$port has $count registers, expected 1 to $small_clock_sinks"
   }
+  set port_box [[$block findBTerm $port] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
   insert_buffer -buffer_cell $small_clock_buffer -load_pins $load_pins \
-    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-    -buffer_name ${port}_buf -net_name ${port}_regs
+    -location [list $port_x $port_y] -buffer_name ${port}_buf -net_name ${port}_regs
   puts "CTS $port: $count registers behind one $small_clock_buffer"
 }
 

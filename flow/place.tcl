@@ -18,6 +18,26 @@ global_placement -timing_driven -routability_driven \
   -pad_left $place_pad_global -pad_right $place_pad_global
 set global_seconds [expr {[clock seconds] - $stage_start}]
 
+# PIXEL MUX REGISTERS
+# The registers that clk_pix_a and clk_pix_b clock directly are the pixel mux's own. They are moved
+# two rows below the mux before legalisation, because the placer drew them 64 um south in one
+# layout, and that port net (10.8 fF) slowed the mux's input edges unequally, 9 ps of pulse width
+# at SS.
+set mux_box [[$block findInst u_pix_clk_mux.u_nand_a] getBBox]
+set mux_x [$mux_box xMin]
+set mux_y [expr {[$mux_box yMin] - 2 * [$mux_box dy]}]
+set mux_registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pix_clk_mux[./]} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setLocation $mux_x $mux_y
+    incr mux_registers
+  }
+}
+if {$mux_registers == 0} {
+  error "no register of the pixel mux found"
+}
+puts "PLACE $mux_registers pixel mux registers moved beside the mux"
+
 # SCAN CHAINS
 stitch_scan_chains $out_dir/scan_chains.rpt
 
