@@ -62,10 +62,10 @@ The mux has one enable for each input. Each enable changes on the falling edge o
 
 Software writes ``CONTROL.RATE_B`` at any time. The switch happens in the next vertical blank, the mux stops the old clock low before it starts the new one, and the raster goes on at the new rate. The display engine sees a longer blank in that frame and no short pulse on ``clk_pix_out``. The constraints require at least 2,080 ps for each phase at the mux root, which leaves 3.33 ps of the 120 Hz half period for rise and fall asymmetry.
 
-We check the switch in two ways on run 08's routed layout:
+We check the switch in two ways on run 10's routed layout (commit ``f82f046``):
 
-- ``make result-modes`` (commit ``15425a2``) rebuilds each phase from the timed arrivals of both edges, with the sign-off derates. Its narrowest phase is 2,080.42 ps at the mux root and 2,080.65 ps at ``clk_pix_out``, both at FF in ``func_120``.
-- ``make rate-switch`` and ``make rate-switch-sdf`` (commit ``8cbf161``) simulate the final netlist, first without delays and then with the routed delays of SS and FF. The testbench switches the rate in a vertical blank by a configuration packet and in the middle of a line by forcing the select, and checks every phase and every line of each frame (see the verification note). With delays, the shortest phase seen is 2.0827 ns at the mux root and 2.0824 ns at ``clk_pix_out`` at SS, and 2.0817 ns and 2.0819 ns at FF.
+- ``make result-modes`` rebuilds each phase from the timed arrivals of both edges, with the sign-off derates. Its narrowest phase is 2,080.64 ps at the mux root and 2,080.87 ps at ``clk_pix_out``, both at FF in ``func_120``, and 2,082.27 and 2,080.79 ps at SS.
+- ``make rate-switch`` and ``make rate-switch-sdf`` simulate the final netlist, first without delays and then with the routed delays of SS and FF from an SDF. The testbench switches the rate in a vertical blank by a configuration packet and in the middle of a line by forcing the select, and checks every phase and every line of each frame (see the verification note). Without delays no phase is shorter than 2.0830 ns. With the FF delays the shortest phase is 2.0819 ns at the mux root and 2.0821 ns at ``clk_pix_out``. With the SS delays it is 2.0779 ns at the mux root, below 2.08 ns, because the SDF gives the mux's output NAND one rising delay for every input slew, the largest (28.2 ps), where static timing gives a clock edge 17.9 to 22.5 ps. This check is listed as open in the README.
 
 Resets
 ------
@@ -114,14 +114,14 @@ Feed points and IR drop
 
 The block's supply pins are its M9 straps, 1.6 um wide, with a VDD and a VSS strap every 21.6 um. The top must feed every M9 strap of each rail at least every 43.2 um along it, at the strap's crossings with the M8 straps of the same net, which is where the block's own static drop was analysed (see the specification, section Feed points). The list of points is in the sign-off configuration's feed-point part, and ``make feed-points`` writes it again from a layout.
 
-The IR-drop target is 3% per rail. The specification assumes 6 mW for each SRAM. The sign-off analysis adds those 6 mW to the SRAM's own Liberty power, so it takes 9.16 mW for each SRAM analysed, which is stricter than the assumption. With the feed points on the crossings, the IR check of the sign-off command on run 08 (configuration of commit ``d9f5e91``) read 1.96% on VDD and 1.56% on VSS. These figures rest on the SRAM's typical-only view and are estimates. In the SoC the drops of the top grid and of the block add, so the top must share out the IR budget between the levels.
+The IR-drop target is 3% per rail. The specification assumes 6 mW for each SRAM. The sign-off analysis adds those 6 mW to the SRAM's own Liberty power, so it takes 9.16 mW for each SRAM analysed, which is stricter than the assumption. The IR figures of the sign-off command for the current layout are in the README. These figures rest on the SRAM's typical-only view and are estimates. In the SoC the drops of the top grid and of the block add, so the top must share out the IR budget between the levels.
 
 Pin order
 ---------
 
 Camera pins are on the west edge, pose pins on the south edge, and the display, pixel clock, core clock and test pins on the two edges of the notch. Pins are 0.024 um wide and 0.288 um deep on M4 (vertical edges) and M5 (horizontal edges), at a pitch of 0.864 um, and stand 0.3 um inside the outline. The specification, section Pins, gives the reasons for the order. The supply pins are the M9 straps over the whole block.
 
-``scripts/pin_order.py`` reads the routed DEF and writes the table below as CSV and as reStructuredText. It fails on a DEF without a PINS section and on a pin that lies on no edge of the outline. Distances along an edge count from its south or west end. The table was generated from run 08's final DEF with ``make pin-order-doc``.
+``scripts/pin_order.py`` reads the routed DEF and writes the table below as CSV and as reStructuredText. It fails on a DEF without a PINS section and on a pin that lies on no edge of the outline. Distances along an edge count from its south or west end. The table was generated from run 10's final DEF with ``make pin-order-doc``. Run 08's gave the same pins.
 
 .. include:: pin_order.rst
 
@@ -170,8 +170,10 @@ There is one SPEF. The flow extracts with the one RC rule set that the ASAP7 pla
 Known limitations
 -----------------
 
-- The SRAM has only a typical view. Its timing in every corner, its power and the IR figures above are estimates, and the constraints give it 10% derates in place of slow and fast views.
-- The block has no SIGNOFF PASS yet (see the README). The whole sign-off run on run 08 failed on IR drop alone, with feed points that did not stand on the crossings.
-- Group 1's two SRAMs lead their launching registers by only 12.2 and 12.9 ps at FF, below the clock report's window of 15 to 45 ps. Hold at their inputs passes in the sign-off slack check.
-- The rate-switch simulation sends no camera data, so every word is the fill colour. A repeated line is caught by its raster position, not by its content. The RTL testbench's ``rate_switch`` run compares the warped frames exactly, on the RTL only.
-- The reference model's open points (see the model-checking note, section Open points) are not checked by any property: the wrap of the row index while the raster stands still with spans queued, spurious clamps where a later line needs rows below the published least row, and the pipeline model with camera aborts. Commit ``dcaf59c`` changes the RTL for the first of these, and run 08's layout predates it.
+- The SRAM has only a typical view. Its timing in every corner, its power and the IR figures are estimates, and the constraints give it 10% derates in place of slow and fast views.
+- The block is not signed off until the README says so. Its status, the sign-off verdict and the run it comes from are given there.
+- The SRAM clock lead over the registers that launch its inputs misses the window that the specification derives (18 to 210 ps) for six SRAMs at FF in run 10 (8.8 to 17.9 ps). Hold at the SRAM inputs is judged by the sign-off slack check.
+- The rate-switch simulation sends no camera data, so every word is the fill colour, and a repeated line is caught by its raster position, not by its content. The RTL testbench's ``rate_switch`` run compares the warped frames exactly, on the RTL only. With the routed SS delays from an SDF the simulation reads a phase of 2.0779 ns, which the README lists with its probable cause. Static timing reads 2,082.27 ps at SS.
+- Spurious clamps: the published least row of a line covers only the next unbounded line, so where a later line needs rows below it (a near region under a far one) those rows can be retired while the ring still holds them, and the span is clamped and flagged (model-check note, section Open points).
+- After a long raster stop during which the camera has run more than 2^14 rows past the bound frame, the rest of that display frame is fill without a flag (specification, section Raster stop and stale frames). Spans already queued against the bound frame when the camera moves into a newer frame can fall more than 2^15 rows behind in a stop of about 30 ms; they have then been clamped or marked bad and are dropped as late.
+- The pipeline model of the ring's rules is not checked with camera aborts (model-check note).
