@@ -668,4 +668,4 @@ RTL freeze
 
 The RTL is frozen at commit ``01f149f``, the last change to ``rtl/``, which gave the DFT clock muxes their LVT output stage to meet the core tree's insertion target. On this RTL, with the testbench of commit ``77b523a``, every run passes, the sign-off coverage check reaches 98.1% of lines and 97.6% of branches, and the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic. The outline derived from its netlist is fixed in the flow (see Outline). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-One change has been made since the freeze. Commit ``8703717`` fills the rest of a display frame once the camera has run 2^14 rows past the frame's first row (section Scheduler), because a frame whose spans hold no rows, with the raster stopped or slow, could otherwise be bounded against row indices 2^15 rows old, where the wrap-safe compares change sign. It adds a 16-bit compare to ``span_bounds``. An earlier form of the change (commit ``dcaf59c``, a count of cycles without a raster line) was withdrawn after review (see the design review). The outline stays as frozen.
+One change has been made since the freeze. Commit ``8703717`` fills the rest of a display frame once the camera has run 2^14 rows past the frame's first row (section Scheduler), because a frame whose spans hold no rows, with the raster stopped or slow, could otherwise be bounded against row indices 2^15 rows old, where the wrap-safe compares change sign. It adds a 16-bit compare to ``span_bounds``. An earlier form of the change (commit ``dcaf59c``, a count of cycles without a raster line) was withdrawn after review (see the design review). Commit ``d21b971`` holds the stale flag until the next binding. The review of these changes found that a pixel reset in mid-frame locked span bounding and the pose port when a frame has three or more region rows, and commits ``19724e7`` and ``91b1a7a`` add the drain of the abandoned frame's pose packets (section Frame binding). The outline stays as frozen.
