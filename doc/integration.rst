@@ -65,7 +65,7 @@ Software writes ``CONTROL.RATE_B`` at any time. The switch happens in the next v
 We check the switch in two ways on run 10's routed layout (commit ``f82f046``):
 
 - ``make result-modes`` rebuilds each phase from the timed arrivals of both edges, with the sign-off derates. Its narrowest phase is 2,080.64 ps at the mux root and 2,080.87 ps at ``clk_pix_out``, both at FF in ``func_120``, and 2,082.27 and 2,080.79 ps at SS.
-- ``make rate-switch`` and ``make rate-switch-sdf`` simulate the final netlist, first without delays and then with the routed delays of SS and FF from an SDF. The testbench switches the rate in a vertical blank by a configuration packet and in the middle of a line by forcing the select, and checks every phase and every line of each frame (see the verification note). Without delays no phase is shorter than 2.0830 ns. With the FF delays the shortest phase is 2.0819 ns at the mux root and 2.0821 ns at ``clk_pix_out``. With the SS delays it is 2.0779 ns at the mux root, below 2.08 ns, because the SDF gives the mux's output NAND one rising delay for every input slew, the largest (28.2 ps), where static timing gives a clock edge 17.9 to 22.5 ps. This check is listed as open in the README.
+- ``make rate-switch`` and ``make rate-switch-sdf`` simulate the final netlist, first without delays and then with the routed delays of SS and FF from an SDF. The testbench switches the rate in a vertical blank by a configuration packet and in the middle of a line by forcing the select, and checks every phase and every line of each frame (see the verification note). Without delays no phase is shorter than 2.0830 ns. With the FF delays the shortest phase is 2.0819 ns at the mux root and 2.0821 ns at ``clk_pix_out``. With the SS delays it is 2.0779 ns at the mux root, below 2.08 ns, because the SDF gives the mux's output NAND one rising delay for every input slew, the largest (28.2 ps, that of an enable edge), where a clock edge takes 21.2 ps. This check is listed as open in the README.
 
 Resets
 ------

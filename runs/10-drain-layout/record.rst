@@ -228,4 +228,4 @@ Result 2: the rate switch on the netlist
    rate_switch: pass case 2: 4 of frames 5 to 8 complete with 16 lines of 32 words in 720 word times
    rate_switch: PASS, 20 checks over 31.5 us
 
-``make rate-switch-sdf`` runs the same testbench with an SDF written from the routed database, the late values at SS and the early ones at FF, with timing checks off. At FF it passes, shortest phase 2.0819 ns at the mux root and 2.0821 ns at ``clk_pix_out``. At SS it fails, shortest phase 2.0779 ns at the mux root and 2.0793 ns at ``clk_pix_out``, on every frame. An SDF carries one delay for each arc and edge, the largest over every input slew that reaches the pin. For the output NAND of the mux (``u_nand_out``, pin A to Y) it gives 28.2 ps for the rising output at SS, where static timing gives a clock edge 17.9 to 22.5 ps. We take the difference to come from the slower edges that the enable side sends through the input NAND, but have not traced it, so the simulation's SS figure likely pairs a clock edge with a delay that no clock edge has. Static timing, which carries each path's own slew, reads 2,082.27 and 2,080.79 ps (Result 1). The check as written fails, and it stays listed (``signoff/pending``, row ``rate_switch_sdf``). The delay-aware figures of record are those of the sign-off timing.
+``make rate-switch-sdf`` runs the same testbench with an SDF written from the routed database, the late values at SS and the early ones at FF, with timing checks off. At FF it passes, shortest phase 2.0819 ns at the mux root and 2.0821 ns at ``clk_pix_out``. At SS it fails, shortest phase 2.0779 ns at the mux root and 2.0793 ns at ``clk_pix_out``, on every frame. An SDF carries one delay for each arc and edge, the largest over every input slew that reaches the pin. For the output NAND of the mux (``u_nand_out``, pin A to Y) it gives 28.2 ps for the rising output at SS. The router's delay calculator at SS shows where that comes from: a clock edge reaches that pin with a slew of 24.1 ps and takes 21.2 ps, while an edge that the enable register sends through the input NAND (``u_nand_a``, pin B, whose net has 103 to 126 ps of slew) reaches it with 50.7 ps and takes about 28 ps. The simulation therefore pairs each clock edge with a delay that only an enable edge has. Static timing, which carries each path's own slew, reads 2,082.27 and 2,080.79 ps (Result 1). The check as written fails, and it stays listed (``signoff/pending``, row ``rate_switch_sdf``). The delay-aware figures of record are those of the sign-off timing.
