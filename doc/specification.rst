@@ -527,7 +527,7 @@ Decap cells (``DECAPx10`` down to ``DECAPx1``, of the threshold that the fill wo
 - a square of 21.6 um centred on each clock root buffer, on the first branch level below it, and on the output stage of each clock mux
 - the lanes, a box that leaves out the outer tenth of the lane cells' positions on each side
 
-The fill after routing takes the remaining gaps.
+The fill after routing takes the remaining gaps. In run 10 the rule placed 53,600 decap cells, 11,599 um2 or 12% of the L core, and the router still finished without a violation.
 
 Tap cells stand every 25 um along each row, with endcaps at the row ends. Rows narrower than 10 um get none, a limit set below the width of the channel rows so that those rows get taps. Run 05 has 10,151 tap and endcap cells.
 
