@@ -29,6 +29,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin
+restore_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

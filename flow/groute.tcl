@@ -30,6 +30,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+restore_port_buffers
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

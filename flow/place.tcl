@@ -59,6 +59,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_slack_margin
+restore_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -58,3 +58,36 @@ proc read_flow_sdc {} {
 proc set_cell_policy {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *DFFASRHQN* DFFLQ* DHL* DLL*}
 }
+
+# PORT BUFFERS
+# Repair can take a port's buffer out, or move logic onto the port's own net, which the sign-off
+# electrical check refuses. After each repair every data, control and scan port whose net no longer
+# meets a single buffer gets one again, beside its pin.
+proc restore_port_buffers {} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set restored {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^(clk_|test_clk$)} $name]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set base [regsub -all {[][]} $name _]
+    insert_buffer -buffer_cell $port_buffer -net [get_full_name [get_nets -of_objects [get_ports $name]]] \
+      -location [list $x $y] -buffer_name ${base}_port -net_name ${base}_behind_port
+    lappend restored $name
+  }
+  puts "PORTS [llength $restored] port buffers restored: $restored"
+}
