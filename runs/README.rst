@@ -96,3 +96,24 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations; DRC and LVS pass
      - 19,027 (sign-off)
      - SIGNOFF FAIL on IR drop alone (4.04% on VDD); group 1's SRAM clock lead 12.2 ps at FF
+   * - `09 <09-feed-points-whole/record.rst>`_
+     - whole sign-off run on run 08's layout
+     - 101,840 (synthesis, size check), 134,550 (routed)
+     - +25.4 (sign-off)
+     - 0
+     - +2.8 (sign-off, scan_shift at FF)
+     - 7 tracks (global route)
+     - 0 router violations; DRC and LVS pass
+     - 19,027 (sign-off)
+     - SIGNOFF PASS with the feed points on the crossings: IR 1.96% on VDD, 1.56% on VSS; RTL of the freeze
+   * - `10 <10-drain-layout/record.rst>`_
+     - detailed route, fill, GDS, views, whole sign-off run, own checks
+     - 102,285 (synthesis), 190,228 (routed, 53,600 of them decap)
+     - +38.5 (sign-off)
+     - 0
+     - +7.4 (sign-off, scan_shift at FF)
+     - 1 track (global route)
+     - 0 router violations; DRC and LVS pass
+     - 19,144 (sign-off)
+     - SIGNOFF FAIL on electrical alone (two input ports without their buffer); own checks fail on the SRAM clock lead at FF and the SDF rate-switch simulation at SS
+

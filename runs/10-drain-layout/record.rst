@@ -229,3 +229,55 @@ Result 2: the rate switch on the netlist
    rate_switch: PASS, 20 checks over 31.5 us
 
 ``make rate-switch-sdf`` runs the same testbench with an SDF written from the routed database, the late values at SS and the early ones at FF, with timing checks off. At FF it passes, shortest phase 2.0819 ns at the mux root and 2.0821 ns at ``clk_pix_out``. At SS it fails, shortest phase 2.0779 ns at the mux root and 2.0793 ns at ``clk_pix_out``, on every frame. An SDF carries one delay for each arc and edge, the largest over every input slew that reaches the pin. For the output NAND of the mux (``u_nand_out``, pin A to Y) it gives 28.2 ps for the rising output at SS. The router's delay calculator at SS shows where that comes from: a clock edge reaches that pin with a slew of 24.1 ps and takes 21.2 ps, while an edge that the enable register sends through the input NAND (``u_nand_a``, pin B, whose net has 103 to 126 ps of slew) reaches it with 50.7 ps and takes about 28 ps. The simulation therefore pairs each clock edge with a delay that only an enable edge has. Static timing, which carries each path's own slew, reads 2,082.27 and 2,080.79 ps (Result 1). The check as written fails, and it stays listed (``signoff/pending``, row ``rate_switch_sdf``). The delay-aware figures of record are those of the sign-off timing.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` at commit ``f82f046``, on the build folder made from empty as described above (the make found every stage up to date and went straight to the command), ran the sign-off command from 17:41 to 20:01, 2 h 20 min, beside run 09's whole run. Verdict: **SIGNOFF FAIL**, 27 checks passed, electrical failed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 400 s
+   PASS  coverage     3 of 3 items passed, 2278 s
+   PASS  bench        19 of 19 items passed, 2330 s
+   PASS  gatesim      24 of 24 items passed, 4417 s
+   PASS  lvs          7 of 7 items passed, 4754 s
+   FAIL  electrical   18 of 19 items passed, 5309 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: pose_tdata[59], pose_tvalid
+   PASS  slack        66 of 66 items passed, 5319 s
+   PASS  mutants      2 of 2 items passed, 5398 s
+   PASS  crossings    14 of 14 items passed, 5423 s
+   PASS  drc          3 of 3 items passed, 5461 s
+   PASS  ir           2 of 2 items passed, 5552 s
+   PASS  clocks       27 of 27 items passed, 7554 s
+   PASS  routing      5 of 5 items passed, 8383 s
+   SIGNOFF FAIL nevara_wrp (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack from the slack check, with its own extraction and 5% OCV (ps; TNS 0 everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - func_120, func_90
+     - +38.5 / +31.6
+     - +171.0 / +17.8
+     - +234.8 / +8.5
+   * - scan_shift
+     - +845.6 / +25.3
+     - +859.4 / +15.7
+     - +868.7 / +7.4
+
+IR drop with decap and the crossing feed points (estimates, the SRAM's power resting on its typical-only view):
+
+.. code-block:: text
+
+   drop/VDD  1.5216 % (at most 3), 10.7 mV at clkbuf_5_24__f__026889_ (89.478, 249.21)
+   drop/VSS  1.4897 % (at most 3), 10.4 mV at load_slew15410 (161.514, 306.18)
+
+Power is 156.1 mW at TT on the ``workload`` run, wire 1,519,805 um, 102,273 cells at synthesis in the size check. Coverage 98.0% of lines and 97.5% of branches, mutants 100% and 100% in control logic. DRC, LVS and routing pass with the decap in place.
+
+The failed item: the nets of ``pose_tdata[59]`` and ``pose_tvalid`` met logic directly. The repair of the placement stage had removed their port buffers and moved rebuilt logic onto the port nets, in a build whose placement differed from run 08's, where every port kept its buffer. Marking the port nets and buffers as not to be touched did not stop that repair. The flow now puts a buffer back between every such port and its logic after each repair, beside the pin (commit ``87ddafd``). In the next build from that commit the placement stage restored eight ports' buffers and the later stages none, and every data, control and scan port of the final netlist meets a single buffer. That layout is run 11. No whole run has been made on it.
