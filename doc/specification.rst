@@ -444,7 +444,7 @@ Pins
 
 Pins are 0.024 um wide and 0.288 um deep, centred on the 0.048 um tracks of their layer, at a pitch of 0.864 um along the edge, more where a pin steps past the grid. A pin that would come within 0.072 um of a supply strap or a via landing pad on its layer moves along one track at a time until it is clear. That is the spacing that M4 and M5 require beside a wire wider than 0.025 um; the first layout with M5 straps every 5.4 um (run 06) placed three pins at the old 0.048 um and the router left three spacing errors beside them. Via landing pads count as well as straps, because four pins beside them shorted to VDD in the first routed layout. Pins on the notch edges stand 0.3 um inside the L, clear of the notch obstruction.
 
-The three DFT clock muxes and the pixel mux are placed beside their pins, fixed and left alone by repair. The pixel mux's port buffer (``u_buf_port``) sits under ``clk_pix_out``, one row below the notch edge, to hold the load of the ``clk_pix_out`` pin net near 6 fF. The rise and fall asymmetry of that net takes a share of the 3.33 ps pulse-width margin at 120 Hz (see Clocks and modes).
+The three DFT clock muxes and the pixel mux are placed beside their pins, fixed and left alone by repair. The 18 registers that ``clk_pix_a`` and ``clk_pix_b`` clock directly are moved beside the pixel mux after global placement, and their clock buffer stands at the port, so that each clock port's net stays a few microns long. Every data, control and scan port meets one buffer beside its pin, and the flow puts that buffer back after each repair, because the repair at placement can remove it. The pixel mux's port buffer (``u_buf_port``) sits under ``clk_pix_out``, one row below the notch edge, to hold the load of the ``clk_pix_out`` pin net near 6 fF. The rise and fall asymmetry of that net takes a share of the 3.33 ps pulse-width margin at 120 Hz (see Clocks and modes).
 
 Power grid
 ~~~~~~~~~~
@@ -621,7 +621,7 @@ The lower end takes the largest ``g`` with the shortest ``d_min``, although they
      - 134.0 / 3.2
      - 350 / 80
 
-Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. At SS every SRAM leads its launching flops by 19.7 to 34.6 ps. At FF nine lead by 18.6 to 25.1 ps, group 5's even slice by 16.7 ps and group 1's two by only 12.9 and 12.2 ps, so three fall below the window's lower end of 18 ps. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below the window at FF only. Taking the branch one level higher would add about one buffer delay (an estimate of about 30 ps at SS, not a measured figure), which the window derived above allows. A buffer beside the branch driver, driving the long wire itself, was tried on run 08's placement and made every lead worse at the tree stage (-36.3 to +23.5 ps at FF, placement parasitics), so it was not kept. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
+Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. At SS every SRAM leads its launching flops by 19.7 to 34.6 ps. At FF nine lead by 18.6 to 25.1 ps, group 5's even slice by 16.7 ps and group 1's two by only 12.9 and 12.2 ps, so three fall below the window's lower end of 18 ps. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below the window at FF only. Two more trials on run 08's placement failed at the tree stage: the branch one level higher left group 1 at 5.2 and 15.7 ps at FF and raised the core tree's skew to 106 ps at SS, and the SRAM pin hung on its branch without a buffer left seven SRAMs below 18 ps and the skew at 168 ps. In run 10 (the current RTL) the leads moved with the placement: six SRAMs lead by 8.8 to 17.9 ps at FF and one by 17.4 ps at SS, and group 3, short in an earlier build of the same RTL, is inside the window. A buffer beside the branch driver, driving the long wire itself, was tried on run 08's placement and made every lead worse at the tree stage (-36.3 to +23.5 ps at FF, placement parasitics), so it was not kept. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
 
 Scan
 ~~~~
