@@ -40,5 +40,5 @@ if {$corner eq $first_corner && $mode eq "func_120"} {
     odb::dbBlockage_destroy $blockage
   }
   write_abstract_lef $out_dir/$design_name.lef
-  write_verilog -remove_cells [list $tap_master {*}$fill_masters] $out_dir/$design_name.v
+  write_verilog -remove_cells [list $tap_master {*}$fill_masters {*}$decap_masters] $out_dir/$design_name.v
 }
