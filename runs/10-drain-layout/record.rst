@@ -281,3 +281,16 @@ IR drop with decap and the crossing feed points (estimates, the SRAM's power res
 Power is 156.1 mW at TT on the ``workload`` run, wire 1,519,805 um, 102,273 cells at synthesis in the size check. Coverage 98.0% of lines and 97.5% of branches, mutants 100% and 100% in control logic. DRC, LVS and routing pass with the decap in place.
 
 The failed item: the nets of ``pose_tdata[59]`` and ``pose_tvalid`` met logic directly. The repair of the placement stage had removed their port buffers and moved rebuilt logic onto the port nets, in a build whose placement differed from run 08's, where every port kept its buffer. Marking the port nets and buffers as not to be touched did not stop that repair. The flow now puts a buffer back between every such port and its logic after each repair, beside the pin (commit ``87ddafd``). In the next build from that commit the placement stage restored eight ports' buffers and the later stages none, and every data, control and scan port of the final netlist meets a single buffer. That layout is run 11. No whole run has been made on it.
+
+The rest of ``make signoff``
+----------------------------
+
+After the command the rule ran the own checks (as listed above, with the same verdicts) and the hand-off folder, and ended with:
+
+.. code-block:: text
+
+   FAIL sign-off command: SIGNOFF FAIL nevara_wrp (not signed off): 27 passed; failed: electrical; ...
+   FAIL own checks, summary in build/checks/own_checks/summary.txt
+   FAIL hand-off folder, log in build/checks/handoff.log
+
+The hand-off step failed because the netlist written with the views still held the decap cells, which have no timing model, and the check that reads each mode's SDC alone with that netlist stopped on their missing modules. The views now leave decap out of that netlist, as the final netlist does (commit ``ad9043e``). ``make handoff SIGNOFF_OUT=build/signoff/full`` on run 10's build with that change wrote all 36 files of ``build/handoff`` in 4 min 51 s, with the manifest naming commit ``f82f046`` and each stage's inputs as matching the tree; every mode's SDC read alone without a warning.
