@@ -116,4 +116,14 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations; DRC and LVS pass
      - 19,144 (sign-off)
      - SIGNOFF FAIL on electrical alone (two input ports without their buffer); own checks fail on the SRAM clock lead at FF and the SDF rate-switch simulation at SS
+   * - `11 <11-port-buffers/record.rst>`_
+     - detailed route, fill, GDS; sign-off slack and electrical checks only
+     - 102,285 (synthesis), 190,561 (routed, 54,093 of them decap)
+     - +19.1 (sign-off)
+     - 0
+     - +6.1 (sign-off, every mode at FF)
+     - 1 track (global route)
+     - 0 router violations; DRC and LVS not run
+     - not read
+     - port buffers restored after each repair: electrical and slack pass; no whole run yet
 

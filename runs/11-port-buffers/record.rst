@@ -42,4 +42,34 @@ The flow's figure after detailed routing comes from one session with both corner
 Sign-off checks on this layout
 ------------------------------
 
-@SE@
+``signoff run signoff/nevara_wrp.toml -j 4 --only slack,electrical`` on this layout (configuration of ``87ddafd``), 41 min, beside other runs:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2469 s
+   PASS  slack        66 of 66 items passed, 2473 s
+   figures: period_ns=0.88889 setup_slack_ns=0.01909 hold_slack_ns=0.006111
+   SIGNOFF PARTIAL nevara_wrp (not signed off): 2 passed; not run: lock, design, bench, ...
+
+.. list-table:: Slack of the slack check, ps (TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - func_120, func_90
+     - +19.1 / +31.3
+     - +177.5 / +17.5
+     - +231.5 / +6.1
+   * - scan_shift
+     - +845.5 / +31.3
+     - +859.8 / +17.5
+     - +869.0 / +6.1
+
+The port-buffer rule that failed run 10 now passes. The other checks of a whole run (IR, DRC, LVS, routing, clocks, the function checks and the rest) have not been run on this layout, so it has no verdict; a whole run is the next step.
+
+Routed layout (``build/route/routed.png``, resized):
+
+.. image:: routed.png
+   :width: 600
