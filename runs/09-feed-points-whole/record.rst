@@ -51,3 +51,8 @@ IR drop, static, with the SRAMs at their Liberty power plus the 6 mW that the li
 Slack of the slack check, with its own extraction and 5% OCV, is as in run 08 (the layout is the same): setup +25.4 ps at SS, +177.0 at TT and +239.1 at FF in func_120 and func_90, hold +23.7, +13.8 and +5.1 ps; scan_shift setup +840.2, +857.1 and +866.9 ps, hold +23.7, +12.8 and +2.8 ps; TNS 0 everywhere. Power 156 mW at TT on the ``workload`` run. Coverage 98.1% of lines and 97.6% of branches, mutants 30 of 30 and 20 of 20 in control logic. The die is 129,433.1 um2, at the goal.
 
 The project's own checks were not run again on this layout. In run 08 they all passed but the clock report, on group 1's SRAM clock leads at FF (12.2 and 12.9 ps); against the window that the specification now derives (18 ps at the low end) group 5's even slice, at 16.7 ps, would miss as well. This run's figures were recorded in a copy of the project and are not the ones in ``runs/signoff.csv``, which holds run 10's.
+
+The layout is run 08's, and so is its picture:
+
+.. image:: ../08-whole-signoff/routed.png
+   :width: 600
