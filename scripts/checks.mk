@@ -105,6 +105,7 @@ raster-stop: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) tests/raster_stop/raster_
 	    --x-initial unique --x-assign unique -Itb -Isim $(RTL_FILES) sim/asap7_cells.sv sim/fakeram7_256x256.sv \
 	    tb/nevara_wrp_tb.sv tests/raster_stop/raster_stop_tb.sv > $(RASTER_STOP_DIR)/build.log 2>&1 \
 	    || { tail -30 $(RASTER_STOP_DIR)/build.log; exit 1; }
-	$(RASTER_STOP_DIR)/obj/bench +test=raster_stop > $(RASTER_STOP_DIR)/sim.log 2>&1 || true
-	grep -E '^(preset|check \[raster stop\]|BENCH|summary)' $(RASTER_STOP_DIR)/sim.log | head -20
+	status=0; $(RASTER_STOP_DIR)/obj/bench +test=raster_stop > $(RASTER_STOP_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(preset|check \[raster stop\]|BENCH|summary)' $(RASTER_STOP_DIR)/sim.log | head -20; \
+	if [ $$status -ne 0 ]; then echo "FAIL raster_stop: bench exit status $$status"; exit 1; fi; \
 	grep -q '^BENCH PASS' $(RASTER_STOP_DIR)/sim.log
