@@ -270,7 +270,7 @@ Besides the sign-off command, which judges the bench, coverage, mutants, gate-le
    * - ``rate-switch``
      - runs the final netlist with zero delay at the mission clock periods and boots a 64 by 16 raster in 80 by 18 through configuration packets, then writes ``RATE_B`` in the middle of a line and later forces the rate select register in the middle of a line, once each way; it requires a written switch to change ``clk_pix_out`` only in the vertical blank, no phase under 2.08 ns or stopped high, the new period afterwards, and every frame with all its lines, words and word times. Each phase is measured at the mux's root buffer and at ``clk_pix_out``, each line is numbered by the raster position of its first word and every frame must show lines 0 to 15 once each in order, and every word is compared with the fill colour
    * - ``rate-switch-sdf``
-     - the same testbench on the final netlist with the router's SDF of SS (late values) and of FF (early values), at 10 fs resolution with timing checks off; it also requires the simulator to have matched every cell of the SDF
+     - the same testbench on the final netlist with the router's SDF of SS (late values) and of FF (early values), at 10 fs resolution with timing checks off. The SDF is written with the enable arcs (pin B) of the mux's two gating NANDs cut: an SDF holds one delay an arc, set by the largest input slew, and the enable edges, which the clock gating checks keep from reaching the output, would otherwise give every clock edge at the output NAND an enable edge's delay. The cut arcs then hold zero delay, so an enable edge that broke the gating check would still show as a pulse. It also requires the simulator to have matched every cell of the SDF
    * - ``result-modes``
      - setup and hold WNS and TNS and the narrowest pixel clock phase at the mux root and at ``clk_pix_out``, in every mode at SS, TT and FF, one session each on the final database with the route SPEF, after checking that the constraints as read carry the sign-off derates, and then ``mode-trees``; a figure that is missing, unreadable or negative fails it
 
