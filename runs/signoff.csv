@@ -4,16 +4,16 @@ nevara_wrp,bench_pixels_per_kcycle_across_spans,800
 nevara_wrp,bench_release_latency_cycles,15
 nevara_wrp,bench_workload_end_ns,192117
 nevara_wrp,bench_workload_start_ns,6011
-nevara_wrp,cell_area_um2,19143.6
+nevara_wrp,cell_area_um2,19112.1
 nevara_wrp,core_area_um2,126307
 nevara_wrp,die_area_um2,129433
 nevara_wrp,excepted_endpoints,3024
 nevara_wrp,exceptions,29
-nevara_wrp,hold_slack_ns,0.007437
+nevara_wrp,hold_slack_ns,0.006111
 nevara_wrp,max_delays_ns,9.55556
 nevara_wrp,period_ns,0.888889
-nevara_wrp,power_mw,156.094
-nevara_wrp,setup_slack_ns,0.038472
+nevara_wrp,power_mw,156.1
+nevara_wrp,setup_slack_ns,0.01909
 nevara_wrp,synth_cells,102273
 nevara_wrp,timed_endpoints,152293
-nevara_wrp,wire_length_um,1.5198e+06
+nevara_wrp,wire_length_um,1.52543e+06
