@@ -62,10 +62,10 @@ The mux has one enable for each input. Each enable changes on the falling edge o
 
 Software writes ``CONTROL.RATE_B`` at any time. The switch happens in the next vertical blank, the mux stops the old clock low before it starts the new one, and the raster goes on at the new rate. The display engine sees a longer blank in that frame and no short pulse on ``clk_pix_out``. The constraints require at least 2,080 ps for each phase at the mux root, which leaves 3.33 ps of the 120 Hz half period for rise and fall asymmetry.
 
-We check the switch in two ways on run 10's routed layout (commit ``f82f046``):
+We check the switch in two ways on run 12's routed layout (commit ``400a5ad``, the layout of the whole sign-off run):
 
-- ``make result-modes`` rebuilds each phase from the timed arrivals of both edges, with the sign-off derates. Its narrowest phase is 2,080.64 ps at the mux root and 2,080.87 ps at ``clk_pix_out``, both at FF in ``func_120``, and 2,082.27 and 2,080.79 ps at SS.
-- ``make rate-switch`` and ``make rate-switch-sdf`` simulate the final netlist, first without delays and then with the routed delays of SS and FF from an SDF. The testbench switches the rate in a vertical blank by a configuration packet and in the middle of a line by forcing the select, and checks every phase and every line of each frame (see the verification note). Without delays no phase is shorter than 2.0830 ns. With the FF delays the shortest phase is 2.0819 ns at the mux root and 2.0821 ns at ``clk_pix_out``. With the SS delays it is 2.0779 ns at the mux root, below 2.08 ns, because the SDF gives the mux's output NAND one rising delay for every input slew, the largest (28.2 ps, that of an enable edge), where a clock edge takes 21.2 ps. This check is listed as open in the README.
+- ``make result-modes`` rebuilds each phase from the timed arrivals of both edges, with the sign-off derates. Its narrowest phase is 2,080.58 ps at the mux root and 2,080.81 ps at ``clk_pix_out``, both at FF in ``func_120``, and 2,082.39 and 2,080.91 ps at SS.
+- ``make rate-switch`` and ``make rate-switch-sdf`` simulate the final netlist, first without delays and then with the routed delays of SS and FF from an SDF. The testbench switches the rate in a vertical blank by a configuration packet and in the middle of a line by forcing the select, and checks every phase and every line of each frame (see the verification note). Without delays no phase is shorter than 2.0830 ns. With the SS delays the shortest phase is 2.0826 ns at the mux root and 2.0811 ns at ``clk_pix_out``, and with the FF delays 2.0819 and 2.0821 ns. The SDF is written with the enable arcs of the mux's gating NANDs cut, since the clock gating checks keep an enable edge from reaching the output, and an SDF would otherwise give every clock edge at the output NAND the delay of an enable edge's slower slew (run 10 read 2.0779 ns at SS that way).
 
 Resets
 ------
@@ -121,7 +121,7 @@ Pin order
 
 Camera pins are on the west edge, pose pins on the south edge, and the display, pixel clock, core clock and test pins on the two edges of the notch. Pins are 0.024 um wide and 0.288 um deep on M4 (vertical edges) and M5 (horizontal edges), at a pitch of 0.864 um, and stand 0.3 um inside the outline. The specification, section Pins, gives the reasons for the order. The supply pins are the M9 straps over the whole block.
 
-``scripts/pin_order.py`` reads the routed DEF and writes the table below as CSV and as reStructuredText. It fails on a DEF without a PINS section and on a pin that lies on no edge of the outline. Distances along an edge count from its south or west end. The table was generated from run 10's final DEF with ``make pin-order-doc``. Run 08's gave the same pins.
+``scripts/pin_order.py`` reads the routed DEF and writes the table below as CSV and as reStructuredText. It fails on a DEF without a PINS section and on a pin that lies on no edge of the outline. Distances along an edge count from its south or west end. The table was generated from run 12's final DEF with ``make pin-order-doc`` (run 10's gave the same table). Run 08's gave the same pins.
 
 .. include:: pin_order.rst
 
@@ -172,8 +172,8 @@ Known limitations
 
 - The SRAM has only a typical view. Its timing in every corner, its power and the IR figures are estimates, and the constraints give it 10% derates in place of slow and fast views.
 - The block is not signed off until the README says so. Its status, the sign-off verdict and the run it comes from are given there.
-- The SRAM clock lead over the registers that launch its inputs misses the window that the specification derives (18 to 210 ps) for six SRAMs at FF in run 10 (8.8 to 17.9 ps). Hold at the SRAM inputs is judged by the sign-off slack check.
-- The rate-switch simulation sends no camera data, so every word is the fill colour, and a repeated line is caught by its raster position, not by its content. The RTL testbench's ``rate_switch`` run compares the warped frames exactly, on the RTL only. With the routed SS delays from an SDF the simulation reads a phase of 2.0779 ns, which the README lists with its probable cause. Static timing reads 2,082.27 ps at SS.
+- The SRAM clock lead over the registers that launch its inputs misses the window that the specification derives (18 to 210 ps) for six SRAMs at FF in run 12 (9.3 to 17.7 ps; all twelve are inside it at SS). Hold at the SRAM inputs is judged by the sign-off slack check.
+- The rate-switch simulation sends no camera data, so every word is the fill colour, and a repeated line is caught by its raster position, not by its content. The RTL testbench's ``rate_switch`` run compares the warped frames exactly, on the RTL only. The simulation with routed delays rests on an SDF that cuts the mux's enable arcs (section Pixel clock mux and rate switch), which the clock gating checks justify; it does not model an enable that breaks those checks with its own delay.
 - Spurious clamps: the published least row of a line covers only the next unbounded line, so where a later line needs rows below it (a near region under a far one) those rows can be retired while the ring still holds them, and the span is clamped and flagged (model-check note, section Open points).
 - After a long raster stop during which the camera has run more than 2^14 rows past the bound frame, the rest of that display frame is fill without a flag (specification, section Raster stop and stale frames). Spans already queued against the bound frame when the camera moves into a newer frame can fall more than 2^15 rows behind in a stop of about 30 ms; they have then been clamped or marked bad and are dropped as late.
 - The pipeline model of the ring's rules is not checked with camera aborts (model-check note).

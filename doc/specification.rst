@@ -262,7 +262,7 @@ All clocks are asynchronous to each other. Each domain's clock passes a DFT cloc
 
 The pixel mux is the classic two-enable structure. Each enable is synchronised on the falling edge of its own clock and turns on only after the other one is off, so every output pulse is a whole phase of one input. Its output stages are instantiated NAND2 cells ending in one fixed buffer (``u_buf_root``) that drives the pixel tree root and, behind it, the ``clk_pix_out`` port buffer. The SDC sets ``set_min_pulse_width 2080`` on that buffer's output in both functional modes. At 120 Hz the half period is 2,083.33 ps, so the 3.33 ps of margin covers the rise and fall asymmetry of the port driver model, the pin net and the mux at both corners.
 
-In run 08 the shortest phase is 2,080.42 ps, the high phase at the root buffer at FF, and at SS the low phase at ``clk_pix_out`` is the shorter, at 2,081.19 ps. The two corners pull in opposite directions. At FF the output NAND (``u_nand_out``, ``NAND2x1``) rises 3.7 ps slower than it falls, and the input NAND gives back 1.1 ps. At SS the NAND asymmetry is larger (5.7 and 2.9 ps), but the RVT root buffer falls 3.1 ps slower than it rises and the port buffer 1.5 ps, which turns the SS shortfall into the low phase. We timed every size and threshold of the two NANDs and the two buffers on run 08's routed database, one cell at a time and in all 135 combinations of thresholds with the nearest sizes (an unrouted probe with the routed parasitics). No single change gained margin, because one that moves both corners' asymmetry alike gains at most 0.4 ps at FF before the SS low phase takes over. The best combination (the clock on the output NAND's B pin, and SLVT root and port buffers) read 2,081.97 ps, 1.55 ps better, but it moves the pixel tree 16 ps and ``clk_pix_out`` 31 ps earlier at SS, which the display outputs' budgets would have to absorb, and its gain is of the order of the step between neighbouring points of the cell tables. We kept the cells as they are.
+In run 08 the shortest phase is 2,080.42 ps, the high phase at the root buffer at FF, and at SS the low phase at ``clk_pix_out`` is the shorter, at 2,081.19 ps. The two corners pull in opposite directions. At FF the output NAND (``u_nand_out``, ``NAND2x1``) rises 3.7 ps slower than it falls, and the input NAND gives back 1.1 ps. At SS the NAND asymmetry is larger (5.7 and 2.9 ps), but the RVT root buffer falls 3.1 ps slower than it rises and the port buffer 1.5 ps, which turns the SS shortfall into the low phase. We timed every size and threshold of the two NANDs and the two buffers on run 08's routed database, one cell at a time and in all 135 combinations of thresholds with the nearest sizes (an unrouted probe with the routed parasitics). No single change gained margin, because one that moves both corners' asymmetry alike gains at most 0.4 ps at FF before the SS low phase takes over. The best combination (the clock on the output NAND's B pin, and SLVT root and port buffers) read 2,081.97 ps, 1.55 ps better, but it moves the pixel tree 16 ps and ``clk_pix_out`` 31 ps earlier at SS, which the display outputs' budgets would have to absorb, and its gain is of the order of the step between neighbouring points of the cell tables. We kept the cells as they are. On run 12's layout, the one that the whole sign-off run passed, ``make result-modes`` reads 2,082.39 ps at the root and 2,080.91 ps at ``clk_pix_out`` at SS, and 2,080.58 and 2,080.81 ps at FF, and the netlist simulation with the routed SDF reads 2.0826 and 2.0811 ns at SS and 2.0819 and 2.0821 ns at FF.
 
 Crossings
 ~~~~~~~~~
@@ -621,7 +621,7 @@ The lower end takes the largest ``g`` with the shortest ``d_min``, although they
      - 134.0 / 3.2
      - 350 / 80
 
-Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. At SS every SRAM leads its launching flops by 19.7 to 34.6 ps. At FF nine lead by 18.6 to 25.1 ps, group 5's even slice by 16.7 ps and group 1's two by only 12.9 and 12.2 ps, so three fall below the window's lower end of 18 ps. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below the window at FF only. Two more trials on run 08's placement failed at the tree stage: the branch one level higher left group 1 at 5.2 and 15.7 ps at FF and raised the core tree's skew to 106 ps at SS, and the SRAM pin hung on its branch without a buffer left seven SRAMs below 18 ps and the skew at 168 ps. In run 10 (the current RTL) the leads moved with the placement: six SRAMs lead by 8.8 to 17.9 ps at FF and one by 17.4 ps at SS, and group 3, short in an earlier build of the same RTL, is inside the window. A buffer beside the branch driver, driving the long wire itself, was tried on run 08's placement and made every lead worse at the tree stage (-36.3 to +23.5 ps at FF, placement parasitics), so it was not kept. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
+Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. At SS every SRAM leads its launching flops by 19.7 to 34.6 ps. At FF nine lead by 18.6 to 25.1 ps, group 5's even slice by 16.7 ps and group 1's two by only 12.9 and 12.2 ps, so three fall below the window's lower end of 18 ps. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below the window at FF only. Two more trials on run 08's placement failed at the tree stage: the branch one level higher left group 1 at 5.2 and 15.7 ps at FF and raised the core tree's skew to 106 ps at SS, and the SRAM pin hung on its branch without a buffer left seven SRAMs below 18 ps and the skew at 168 ps. In run 10 (the current RTL) the leads moved with the placement: six SRAMs lead by 8.8 to 17.9 ps at FF and one by 17.4 ps at SS, and group 3, short in an earlier build of the same RTL, is inside the window. In run 12, the layout of the whole sign-off run, the same six lead by 9.3 to 17.7 ps at FF and every SRAM is inside the window at SS (18.2 to 41.0 ps). A buffer beside the branch driver, driving the long wire itself, was tried on run 08's placement and made every lead worse at the tree stage (-36.3 to +23.5 ps at FF, placement parasitics), so it was not kept. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
 
 Scan
 ~~~~
