@@ -136,3 +136,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations; DRC and LVS pass
      - 19,112 (sign-off)
      - SIGNOFF PASS, 28 passed; own checks fail on the SRAM clock lead at FF alone; the SDF rate-switch simulation passes at SS (2.0826 ns)
+   * - `13 <13-release/record.rst>`_
+     - release run: whole ``make signoff`` with ``--release`` from an empty build folder
+     - 102,285 (synthesis), 190,561 (routed, 54,093 of them decap)
+     - +19.1 (sign-off)
+     - 0
+     - +6.1 (sign-off, every mode at FF)
+     - 1 track (global route)
+     - 0 router violations; DRC and LVS pass
+     - 19,112 (sign-off)
+     - SIGNOFF PASS under the release bars, 29 passed; routed DEF identical to run 12's; own checks fail on the SRAM clock lead at FF alone; release 1.0
