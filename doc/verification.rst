@@ -292,6 +292,7 @@ What the bench does not check
 - In the 289-row frame of ``ring_full`` the rows of one beat take about as long as a display frame less the guards, so only a few picture rows are in at the binding and the first 22 lines show fill. Only the shown spans (40 in the run) are compared.
 - The late span of the ``latency`` run is placed six words into its line. In trial runs at 16 words the span behind it was still being written when due and showed fill as well, and at 18 words or more the two spans after those came late too, four in all. The interface note allows both, so the run keeps the six-word case, which showed one fill span.
 - An error in the reciprocal of span bounding shows only where a span's first or last row lies close to a row boundary. The ``backpressure`` run places one line there for one denominator, and other denominators are not swept.
+- Under the team's four-state simulator every one of the twelve runs ends ``BENCH PASS`` but the simulator exits with status 1, because nine of the RTL's concurrent assertions (two in ``span_sched``, three in ``span_setup``, four in ``lane_ctrl``) fail at the first two core clock edges, 0.444 and 1.333 ns, and never after. The internal core reset is still unknown there: ``reset_sync`` takes three clock edges to pass the pin's low level through its two synchroniser flops and its output register, and ``disable iff (rst || flush)`` does not disable a property while ``rst`` is X. The assertions therefore judge signals before any reset has reached them; the design is not at fault. The sign-off bench runs in Verilator, which has two states and does not see it. Disabling each assertion while the reset is unknown (``rst !== 1'b0``) would cure it; that edits the RTL files, simulation-only code, and was left for after release 1.0, since the files are inputs of the released layout's build.
 - The ``raster_stop`` run is outside the sign-off bench check, so coverage, mutants and the gate-level runs do not count it.
 - In ``raster_stop`` the camera is paced by the raster, so it sends no rows during the stop, and the counter preset stands in for the rows a free camera would write. The case of a released span that reads rows and waits for display room through a stop, where ``cam_tready`` must stay at 0, is not simulated. Nor are a preset just under 2^14 rows, a stop in vertical blank (a stopped pixel clock) and other stop lines or poses. The first form of the rule (commit ``dcaf59c``, a count of 2^16 core cycles without a raster line) also passed this run, which the 66 us stop was chosen for.
 - With only fill lines being bounded, nothing holds the rows of the bound frame (the spurious clamps under the model-check note's open points), so the ``raster_stop`` pose needs a camera that sends its rows late. In trial runs with the usual lead of 4 rows the spans of line 16 did not match, on the current RTL as well, which is the behaviour that open point describes.
