@@ -46,6 +46,18 @@ Slack of the slack check, with its own extraction and 5% OCV (ps; TNS 0 everywhe
      - +859.8 / +17.5
      - +869.0 / +6.1
 
+.. code-block:: text
+
+   setup/func_120/SS       0.01909 ns (at least 0), g_lane[1].u_lane.across_chroma_fv[2]$_DFF_P_/QN to g_lane[1].u_lane.chroma_lower[20]$_DFF_P_/D
+   hold/func_120/FF        0.006111 ns (at least 0), u_disp_fifo.word_mem[60][4]$_DFFE_PP_/QN to u_disp_fifo.word_mem[44][22]$_DFFE_PP_/SI
+   setup/func_90/SS        0.01909 ns (at least 0), (the same path)
+   setup/scan_shift/SS     0.84549 ns (at least 0), rst_cam_n to u_cam_rst.sync_meta_q$_DFF_P_/D
+   hold/scan_shift/FF      0.006111 ns (at least 0), (the same path as func_120)
+   gating_hold/func_120/FF 0.051135 ns (at least 0), u_pix_clk_mux.en_b_q$_DFF_N_/QN to u_pix_clk_mux.u_nand_b/B
+   pulse_width/func_120/SS 0.38445 ns (at least 0), g_group[0].g_parity[1].u_slice.wdata_q[255]$_DFF_P_/CLK
+
+The last line is the worst item of the command's pulse-width check, at a register's clock pin. The project's checks judge the 2,080 ps bound at the pixel mux (``make pulse-width`` and ``make result-modes``, below).
+
 The worst setup path at SS runs inside lane 1's chroma interpolation (``across_chroma_fv[2]`` to ``chroma_lower[20]``); the worst hold at FF is a scan path in the display FIFO (``word_mem[60][4]`` to ``word_mem[44][22]``, pin SI). The clock gating checks at the pixel mux's enables have 51.1 ps of hold at FF and 1.64 ns of setup at SS.
 
 .. code-block:: text
