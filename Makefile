@@ -1,5 +1,35 @@
 include tools/tools.mk
 
+# RELEASE
+# Release 1.1, the default, is a functional ECO on release 1.0's routed database. RELEASE=1.0 points
+# the checks, the sign-off run and the hand-off folder at release 1.0's own sources and layout.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+RELEASE_DESIGN = design.json
+RELEASE_RTL_FILES = $(RTL_FILES)
+RELEASE_TB_DIR = tb
+RELEASE_SYNTH_NETLIST = $(SYNTH_NETLIST)
+RELEASE_ROUTE_DIR = $(ROUTE_DIR)
+RELEASE_FINAL_DIR = $(FINAL_DIR)
+RELEASE_VIEWS_DIR = $(VIEWS_DIR)
+RELEASE_LAYOUT = final views
+RELEASE_VIEWS = views
+else ifeq ($(RELEASE),1.1)
+SIGNOFF_CONFIG ?= signoff/$(TOP)_1_1.toml
+RELEASE_DESIGN = $(ECO_DESIGN)
+RELEASE_RTL_FILES = $(ECO_RTL_FILES)
+RELEASE_TB_DIR = $(ECO_SRC)/tb
+RELEASE_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).synth.v
+RELEASE_ROUTE_DIR = $(ECO_DIR)/route
+RELEASE_FINAL_DIR = $(ECO_DIR)/final
+RELEASE_VIEWS_DIR = $(ECO_DIR)/views
+RELEASE_LAYOUT = eco-layout eco-views
+RELEASE_VIEWS = eco-views
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+
 # LAYOUT SETTINGS
 NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/flow.sdc
@@ -91,6 +121,11 @@ place-report: $(PLACE_DIR)/summary.txt
 picture: $(PLACE_DIR)/placed.png
 layout: place-report picture check-floorplan pulse-width
 
+# The simulator checks read the release's sources and layout.
+RESET_X_RTL ?= $(RELEASE_RTL_FILES)
+RESET_X_NETLIST ?= $(RELEASE_SYNTH_NETLIST)
+RATE_SWITCH_NETLIST ?= $(RELEASE_FINAL_DIR)/$(TOP).v
+
 include scripts/checks.mk
 include tools/checks.mk
 
@@ -111,7 +146,7 @@ SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function early signoff
-function:
+function: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 early: $(PLACE_ODB)
@@ -123,6 +158,30 @@ early: $(PLACE_ODB)
 # pin-order script is tried on its own small cases first.
 .PHONY: check
 check: model-test pose-drain pin-order-test function place-report check-floorplan pulse-width equivalence-place early
+
+# RELEASE 1.1 SOURCES
+# Release 1.1 is release 1.0's sources with the patches of eco/patches applied to a copy, so that
+# the released files stay as they are and make still rebuilds release 1.0's database from them.
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC ?= $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_SOURCE_INPUTS := design.json scripts/eco_src.py $(ECO_PATCHES) \
+	$(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh sim/*.sv tests/cases/*))
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+$(ECO_DIR)/src.sha: FORCE
+	$(call content_stamp,$(ECO_SOURCE_INPUTS))
+
+$(ECO_DESIGN): $(ECO_DIR)/src.sha
+	python3 scripts/eco_src.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_DESIGN)
+
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 # CLOCK TREE AND ROUTING
 CTS_DIR ?= $(BUILD)/cts
@@ -269,8 +328,8 @@ route-picture: $(ROUTE_DIR)/routed.png
 # Clock figures of the latest stage that has been built: routed with its SPEF, else the tree.
 # It builds nothing, so that a report never starts the flow over.
 clock-report:
-	@if [ -f $(ROUTE_DIR)/$(TOP).spef ]; then \
-	    $(call clock_figures,$(ROUTE_DIR),$(ROUTE_ODB),$(ROUTE_DIR)/$(TOP).spef); \
+	@if [ -f $(RELEASE_ROUTE_DIR)/$(TOP).spef ]; then \
+	    $(call clock_figures,$(RELEASE_ROUTE_DIR),$(RELEASE_ROUTE_DIR)/$(TOP).route.odb,$(RELEASE_ROUTE_DIR)/$(TOP).spef); \
 	elif [ -f $(CTS_ODB) ]; then \
 	    $(call clock_figures,$(CTS_DIR),$(CTS_ODB),); \
 	else \

@@ -71,8 +71,8 @@ scan-chains: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_chains.py
 # DELAY FILES
 # One SDF a corner from the final database and its SPEF, for the rate-switch simulation with
 # delays. Like the other checks it reads the layout that is there and never builds one.
-SDF_LAYOUT ?= $(BUILD)/final/$(TOP).odb
-SDF_SPEF ?= $(BUILD)/route/$(TOP).spef
+SDF_LAYOUT ?= $(RELEASE_FINAL_DIR)/$(TOP).odb
+SDF_SPEF ?= $(RELEASE_ROUTE_DIR)/$(TOP).spef
 SDF_MODE ?= func_120
 SDF_DIR ?= $(CHECKS_DIR)/sdf
 
@@ -96,14 +96,14 @@ RASTER_STOP_DIR ?= $(CHECKS_DIR)/raster_stop
 RASTER_STOP_THREADS ?= 4
 
 .PHONY: raster-stop
-raster-stop: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) tests/raster_stop/raster_stop_tb.sv sim/asap7_cells.sv sim/fakeram7_256x256.sv
+raster-stop: $(RELEASE_DESIGN) $(wildcard tb/*.sv tb/*.svh) tests/raster_stop/raster_stop_tb.sv sim/asap7_cells.sv sim/fakeram7_256x256.sv
 	rm -rf $(RASTER_STOP_DIR)
 	mkdir -p $(RASTER_STOP_DIR)
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j $(RASTER_STOP_THREADS) \
 	    --Mdir $(RASTER_STOP_DIR)/obj --prefix Vbench --top-module raster_stop_tb -o bench \
-	    --x-initial unique --x-assign unique -Itb -Isim $(RTL_FILES) sim/asap7_cells.sv sim/fakeram7_256x256.sv \
-	    tb/nevara_wrp_tb.sv tests/raster_stop/raster_stop_tb.sv > $(RASTER_STOP_DIR)/build.log 2>&1 \
+	    --x-initial unique --x-assign unique -I$(RELEASE_TB_DIR) -Isim $(RELEASE_RTL_FILES) sim/asap7_cells.sv sim/fakeram7_256x256.sv \
+	    $(RELEASE_TB_DIR)/nevara_wrp_tb.sv tests/raster_stop/raster_stop_tb.sv > $(RASTER_STOP_DIR)/build.log 2>&1 \
 	    || { tail -30 $(RASTER_STOP_DIR)/build.log; exit 1; }
 	status=0; $(RASTER_STOP_DIR)/obj/bench +test=raster_stop > $(RASTER_STOP_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E '^(preset|check \[raster stop\]|BENCH|summary)' $(RASTER_STOP_DIR)/sim.log | head -20; \

@@ -14,16 +14,16 @@ handoff-ir-source:
 	@python3 scripts/ir_report.py --signoff-out $(SIGNOFF_OUT) --rails $(HANDOFF_RAILS) --top $(TOP) > /dev/null \
 	    || python3 scripts/ir_report.py --signoff-out $(SIGNOFF_OUT) --rails $(HANDOFF_RAILS) --top $(TOP)
 
-handoff: handoff-ir-source views
+handoff: handoff-ir-source $(RELEASE_VIEWS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/timing
 
 	# layout, abstract, netlist and parasitics
-	cp $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
-	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).spef $(HANDOFF_DIR)/
+	cp $(RELEASE_FINAL_DIR)/$(TOP).def $(RELEASE_FINAL_DIR)/$(TOP).odb $(RELEASE_FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
+	cp $(RELEASE_VIEWS_DIR)/$(TOP).lef $(RELEASE_VIEWS_DIR)/$(TOP).v $(RELEASE_ROUTE_DIR)/$(TOP).spef $(HANDOFF_DIR)/
 	for mode in $(VIEW_MODES); do \
-	    cp $(VIEWS_DIR)/$(TOP)_$$mode.sdc $(HANDOFF_DIR)/ || exit 1; \
-	    for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib $(HANDOFF_DIR)/ || exit 1; done; \
+	    cp $(RELEASE_VIEWS_DIR)/$(TOP)_$$mode.sdc $(HANDOFF_DIR)/ || exit 1; \
+	    for corner in $(VIEW_CORNERS); do cp $(RELEASE_VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib $(HANDOFF_DIR)/ || exit 1; done; \
 	done
 
 	# constraints read alone
@@ -38,7 +38,7 @@ handoff: handoff-ir-source views
 	exit $$status
 
 	# pin order, timing and IR
-	python3 scripts/pin_order.py $(FINAL_DIR)/$(TOP).def --csv $(HANDOFF_DIR)/pin_order.csv \
+	python3 scripts/pin_order.py $(RELEASE_FINAL_DIR)/$(TOP).def --csv $(HANDOFF_DIR)/pin_order.csv \
 	    --rst $(HANDOFF_DIR)/pin_order.rst --source "the final DEF" --command "make handoff"
 	$(MAKE) --no-print-directory result-modes
 	cp $(RESULT_DIR)/mode_results.txt $(HANDOFF_DIR)/timing/summary.txt

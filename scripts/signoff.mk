@@ -4,7 +4,7 @@
 # check never starts the flow over.
 
 # SLVT SHARE
-VT_SHARE_DEF ?= $(FINAL_DIR)/$(TOP).def
+VT_SHARE_DEF ?= $(RELEASE_FINAL_DIR)/$(TOP).def
 VT_SHARE_LIMIT ?= 25
 VT_SHARE_DIR ?= $(CHECKS_DIR)/vt_share
 
@@ -23,8 +23,8 @@ vt-share:
 MODE_TREE_FUNCTIONAL ?= func_120 func_90
 MODE_TREE_SHIFT ?= scan_shift
 MODE_TREE_CORNER ?= ss
-MODE_TREE_LAYOUT ?= $(ROUTE_DIR)/$(TOP).route.odb
-MODE_TREE_SPEF ?= $(ROUTE_DIR)/$(TOP).spef
+MODE_TREE_LAYOUT ?= $(RELEASE_ROUTE_DIR)/$(TOP).route.odb
+MODE_TREE_SPEF ?= $(RELEASE_ROUTE_DIR)/$(TOP).spef
 MODE_TREE_DIR ?= $(CHECKS_DIR)/mode_trees
 
 .PHONY: mode-trees
@@ -50,8 +50,8 @@ mode-trees:
 # one set of trees serves every mode. A figure that is missing or negative fails the rule.
 RESULT_MODES ?= func_120 func_90 scan_shift
 RESULT_CORNERS ?= ss tt ff
-RESULT_LAYOUT ?= $(FINAL_DIR)/$(TOP).odb
-RESULT_SPEF ?= $(ROUTE_DIR)/$(TOP).spef
+RESULT_LAYOUT ?= $(RELEASE_FINAL_DIR)/$(TOP).odb
+RESULT_SPEF ?= $(RELEASE_ROUTE_DIR)/$(TOP).spef
 RESULT_DIR ?= $(CHECKS_DIR)/mode_results
 
 .PHONY: result-modes
@@ -84,8 +84,8 @@ result-modes:
 OWN_CHECKS ?= scan-shift reset-x pose-drain raster-stop clock-report check-floorplan pulse-width vt-share mode-trees rate-switch \
 	rate-switch-sdf result-modes
 OWN_CHECKS_DIR ?= $(CHECKS_DIR)/own_checks
-OWN_PULSE_DEF ?= $(ROUTE_DIR)/$(TOP).route.def
-OWN_PULSE_SPEF ?= $(ROUTE_DIR)/$(TOP).spef
+OWN_PULSE_DEF ?= $(RELEASE_ROUTE_DIR)/$(TOP).route.def
+OWN_PULSE_SPEF ?= $(RELEASE_ROUTE_DIR)/$(TOP).spef
 
 # Only the line that calls make runs under make -n, so the verdicts are kept in files of their own
 # and the summary is written by the lines after it.
@@ -112,7 +112,7 @@ own-checks:
 # The sign-off configuration's IR feed points are generated from the final DEF and committed. This
 # rule writes them again from the layout that is there; git then shows whether the grid moved them.
 FEED_PITCH ?= 43.2
-FEED_DEF ?= $(FINAL_DIR)/$(TOP).def
+FEED_DEF ?= $(RELEASE_FINAL_DIR)/$(TOP).def
 
 .PHONY: feed-points
 feed-points:
@@ -121,7 +121,7 @@ feed-points:
 # PIN ORDER
 # The table in the integration notes is generated from a layout and committed; this rule writes it
 # again from the layout that is there, and git then shows whether a pin moved.
-PIN_ORDER_DEF ?= $(FINAL_DIR)/$(TOP).def
+PIN_ORDER_DEF ?= $(RELEASE_FINAL_DIR)/$(TOP).def
 PIN_ORDER_DIR ?= $(CHECKS_DIR)/pin_order
 PIN_ORDER_SOURCE ?= the final DEF
 
@@ -158,7 +158,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY ?= $(CHECKS_DIR)/signoff.txt
 
 .PHONY: signoff
-signoff: final views
+signoff: $(RELEASE_LAYOUT)
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) $(dir $(SIGNOFF_OUT))
 	@rm -f $(SIGNOFF_SUMMARY)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log; \
