@@ -73,7 +73,7 @@ The display can be held at planned word times. A hold of ``disp_tready`` stops t
 Runs
 ----
 
-Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``), ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from the sign-off bench check in ``build/signoff/h_mut``, one Verilator build of the RTL at commit ``efe6b15`` with four runs side by side on a loaded shared machine: 34.0 s for all twelve, 3.78 ms of simulated time. A second bench check in ``build/signoff/h_mut/bench_recheck``, with a full sign-off running beside it, took 41.6 s. Before the checks for the capture mode, the 289-row frame and the display holds were added, the runs took 25.6 s one at a time at commit ``037d9a3``.
+Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``), ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from the sign-off bench check in ``build/signoff/h_mut``, one Verilator build of the RTL at commit ``efe6b15`` with four runs side by side on a loaded shared machine: 34.0 s for all twelve, 3.78 ms of simulated time. A second bench check in ``build/signoff/h_mut/bench_recheck``, with a full sign-off running beside it, took 41.6 s. Before the checks for the capture mode, the 289-row frame and the display holds were added, the runs took 25.6 s one at a time at commit ``037d9a3``. The sign-off bench check of release 1.1's sources (commit ``3a5687c`` with patches 01 and 03 applied), with the ``warp_near_under_far`` frame in ``edges_pose``, took 33.8 s for all twelve and 3.83 ms of simulated time, and 2.2 s for ``edges_pose``.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +91,9 @@ Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``)
      - first two frames exact, ``CLAMP`` 0, then ``CLAMP`` 1, at least 16 spans shown in each DR-1 frame, the next frame exact or fill and the one after exact
      - 3.7 s
    * - ``+test=edges_pose``
-     - ``warp_edges``, then ``warp_pose_a`` and ``warp_pose_b`` on consecutive frames, ``PERF_WORDS`` 6 and only ``PERF`` unmasked
-     - all three frames exact, 682 or 683 ``PERF`` events for the 4,096 words of each of the first two
-     - 1.4 s
+     - ``warp_edges``, then ``warp_pose_a`` and ``warp_pose_b`` on consecutive frames, ``PERF_WORDS`` 6 and only ``PERF`` unmasked, then ``warp_near_under_far`` on the next frame with the camera at its usual lead of 4 rows (see Near region under a far one)
+     - the first three frames exact, 682 or 683 ``PERF`` events for the 4,096 words of each of the first two, the fourth frame exact and equal to its case file in all 4,096 words, ``CLAMP`` 0 at line 16 of the fourth frame and at the end of the run
+     - 1.4 s, 2.2 s with the fourth frame
    * - ``+test=ring_full``
      - ``CAM_ROWS`` 289, so each 40-row camera frame ends at the next start of frame. Camera as fast as the ring takes rows, with exactly 15 rows in at the first binding, then ``warp_roll`` with region row 1 on a near plane ten rows above region row 0, with four holds of 3 us at word 66 of a line, where the lanes wait inside span 0 of the next line and no queued span starts as low. Then a 289-row camera frame whose rows 0 to 257 have one beat, with a pose whose spans each cover 48 rows from row 240
      - first two frames exact, ``CLAMP`` 0 after them. In the 289-row frame every span shown exact, with the 30-row limit raising each first row to 258, at least 16 shown, fill in the lines whose rows arrive after the binding, then ``CLAMP`` 1
@@ -151,6 +151,32 @@ The run uses ``warp_scale``'s raster with lines of 640 pixels, ``CAM_ROWS`` 8 an
 Reaching 2^15 rows of camera at 96 words a row would take about 31 ms of simulated time, far beyond a run. The wrapper instead sets the counters to the state that many more rows would leave. Once the block is quiescent (no word in the ring write register, no camera beat or start of frame pending, the retirement pointer level with the arrived count, the bound frame still the one being written) it adds the same amount ``DELTA`` to ``arrived_abs``, ``old_abs`` and ``wf_base`` in ``ring_ctrl`` and to ``retire_ptr`` in ``span_sched``, with hierarchical assignments at a falling edge of ``clk_core``. The bound frame's base and end and every queued index stay as they were. Four cycles later it reads the five registers back, and the run fails if any differs from the intended value or if the block was not quiescent. ``DELTA`` is 2^15 plus an offset chosen so that the first span that needs rows after the stop straddles the sign change: its ``first`` row lies more than 2^15 rows behind the pointer, so it is not clamped, while its ``last`` row lies less than 2^15 rows behind the arrived count, so it counts as arrived. With one row of the bound frame in at the preset and line 16 needing rows 1 and 2, the offset is 1 (``DELTA`` 0x8001). The ring then holds rows whose indices no longer match their slots, which matters only to spans that should not read it, since the next frame is bound to a camera frame that starts after the preset.
 
 With ``DELTA`` above 2^14 the stale-frame rule turns the rest of the frame into fill spans. On the RTL before any rule for the wrap (``rtl/`` of commit ``dcaf59c^``) the run fails as intended: the spans of line 16 are released without a clamp onto rows that are not theirs, and the display shows words where fill is due (all 32 words of each differ from the frame's own rows), with ``CLAMP`` still 0. On the current RTL it passes. A fill-mode failure message now also counts the words that differ from the bound camera frame, so that such a read can be told apart from a frame shown in full.
+
+Near region under a far one
+---------------------------
+
+The fourth frame of ``edges_pose`` checks the retirement of release 1.1, which keeps every row until ingest needs its slot (specification, section Retirement). Release 1.0 retired a row as soon as no span or published line floor claimed it, which gave the spurious clamps of the model-check note (section Open points).
+
+The case ``warp_near_under_far`` puts region row 0 on the far plane (weights 0) and region row 1 on the near plane (weights 65,535). The far region reads rows 21 to 34. The near plane's denominator changes sign between lines 15 and 16, so its points at the line ends of lines 0 to 15 have ``D < 0`` and are left out of the line floors, which then come from the far plane alone. From line 16 on the near plane reads rows 9 to 21, under every floor of region row 0. The camera keeps its usual lead and sends 24 rows before the binding, so those rows are in the ring long before span bounding reaches line 15 and publishes the first floor that claims them.
+
+- Release 1.0 retires those rows while span bounding is still in region row 0, so every span of region row 1 is clamped.
+- Release 1.1 keeps them, because no row that the frame needs lies 31 or more rows below the camera frame's last row (39). Every word must equal the case file, and ``CLAMP`` must stay 0.
+
+``CLAMP`` is read at the start of line 16, when the first spans of that line have been released, and again at the end of the run. The words compared with the case file are counted, so that a frame bound to another camera frame, which the bench would judge by its own arithmetic alone, fails the run.
+
+On release 1.0's RTL with this testbench the run fails, as intended:
+
+.. code-block:: text
+
+   BENCH FAIL [near under far] flag CLAMP is 1, 0 expected: line 16 released on rows that no span or floor of region row 0 held (at 218.804 us)
+   BENCH FAIL [near under far] display frame 4 line 16 span 0: 32 of 32 words differ, first word 0 is 69a93ea7, expected 07353334 (camera frame 3, pattern 3, pose 6, exact) (at 218.917 us)
+   BENCH FAIL [near under far] display frame 4 line 16 span 1: 32 of 32 words differ, first word 0 is dc5a2456, expected 6ed618d3 (camera frame 3, pattern 3, pose 6, exact) (at 219.051 us)
+   ...
+   BENCH FAIL [near under far] display frame 4 line 23 span 0: 32 of 32 words differ, first word 0 is 3eefeaef, expected 09f0e4f2 (camera frame 3, pattern 3, pose 6, exact) (at 228.251 us)
+   BENCH FAIL [near under far] too many failures, run stopped
+   BENCH FAIL [near under far] run edges_pose ends with 30 failures
+
+In a build of the testbench with the stop after 30 failures lifted, which is not kept, all 64 spans of region row 1 differed in all 32 words, the 64 spans of region row 0 were exact, 2,048 words were equal to the case file, and ``CLAMP`` read 1 at the end as well. On release 1.1's RTL the run passes. The count of case-file words was seen to fail on a copy of the case generated for camera frame 2, where 0 words were compared.
 
 Design review coverage
 ----------------------
@@ -215,6 +241,9 @@ Design review coverage
    * - R2-6
      - ``pix_reset``
      - pixel reset in mid-span: no span of the old frame shown, output exact again after re-enable
+   * - spurious clamps (model-check note, Open points)
+     - ``edges_pose``
+     - a near region row whose rows lie under every line floor of the far region row above it, camera at its usual lead: every word equal to ``warp_near_under_far``, ``CLAMP`` 0 (fails on release 1.0)
 
 Figures
 -------
@@ -296,3 +325,5 @@ What the bench does not check
 - The ``raster_stop`` run is outside the sign-off bench check, so coverage, mutants and the gate-level runs do not count it.
 - In ``raster_stop`` the camera is paced by the raster, so it sends no rows during the stop, and the counter preset stands in for the rows a free camera would write. The case of a released span that reads rows and waits for display room through a stop, where ``cam_tready`` must stay at 0, is not simulated. Nor are a preset just under 2^14 rows, a stop in vertical blank (a stopped pixel clock) and other stop lines or poses. The first form of the rule (commit ``dcaf59c``, a count of 2^16 core cycles without a raster line) also passed this run, which the 66 us stop was chosen for.
 - With only fill lines being bounded, nothing holds the rows of the bound frame (the spurious clamps under the model-check note's open points), so the ``raster_stop`` pose needs a camera that sends its rows late. In trial runs with the usual lead of 4 rows the spans of line 16 did not match, on the current RTL as well, which is the behaviour that open point describes.
+- The testbench with the ``warp_near_under_far`` frame belongs to release 1.1. Its ``edges_pose`` run fails on release 1.0's RTL, and release 1.0's records keep the testbench without it.
+- ``warp_near_under_far`` is one geometry, with rows claimed late because the near plane's line ends lie behind it. Lines without any floor (the ``raster_stop`` pose) have not been run with the usual lead on release 1.1, and neither has a near plane whose rows fall from line to line. The phase does not see whether release 1.1 held the camera while the ring was full, only that every word is exact.

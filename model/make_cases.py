@@ -52,6 +52,13 @@ def uniform_depth(config, w_a, w_b):
     return [model.depth_word(w_a, w_b)] * (config.region_rows * config.spans)
 
 
+def unnormalised_coefficients(matrix):
+    """Raw coefficients of a homography as it stands, so that a negative c_d keeps the sign of D."""
+    values = [value for row in matrix for value in row]
+    return tuple(model.check_signed(round(value * (1 << bits)), 32, name)
+                 for name, value, bits in zip(model.COEFFICIENT_NAMES, values, model.COEFFICIENT_FRACTION_BITS))
+
+
 # CASES
 
 def standard_config():
@@ -120,6 +127,24 @@ def warp_small():
     return config, far, near, uniform_depth(config, 0, 0), 0
 
 
+def warp_near_under_far():
+    config = standard_config()
+    far = camera_homography(config, 0.9, 0.75, 760.0, 33.5, roll=0.3)
+
+    # The near plane's denominator is (y - 15.5) / 64, scaled down so that b_d fits in 32 bits. Its
+    # line ends on lines 0 to 15 have D < 0, so the line floors of region row 0 come from the far
+    # plane alone. Below that it maps to v = 20.5 - (4 + 0.01 (x - 127.5)) / (y - 15.5) and
+    # u = 760 + 0.45 (x - 127.5) / (y - 15.5), rows 9 to 21, under every floor of region row 0 and
+    # at most 31 rows below the frame's last row.
+    slope = 1.0 / 64.0
+    near = [[0.45 * slope, 760.0 * slope, (-760.0 * 15.5 - 0.45 * 127.5) * slope],
+            [-0.01 * slope, 20.5 * slope, (-20.5 * 15.5 - 4.0 + 0.01 * 127.5) * slope],
+            [0.0, slope, -15.5 * slope]]
+    depth = [model.depth_word(0, 0)] * config.spans
+    depth += [model.depth_word(model.NEAR_WEIGHT, model.NEAR_WEIGHT)] * config.spans
+    return config, far, unnormalised_coefficients(near), depth, 3
+
+
 CASES = [
     ("warp_scale", warp_scale),
     ("warp_small", warp_small),
@@ -127,6 +152,7 @@ CASES = [
     ("warp_edges", warp_edges),
     ("warp_pose_a", warp_pose_a),
     ("warp_pose_b", warp_pose_b),
+    ("warp_near_under_far", warp_near_under_far),
 ]
 
 

@@ -209,6 +209,33 @@ def test_edges_case():
     expect("warp_edges has a fill span whose lanes would be inside", lane_inside_fill_span, True)
 
 
+def test_near_under_far_case():
+    config, far, near, depth, frame = make_cases.warp_near_under_far()
+    far = make_cases.raw_coefficients(far)
+    near = make_cases.raw_coefficients(near)
+    spans = config.spans
+    near_depth = model.depth_word(model.NEAR_WEIGHT, model.NEAR_WEIGHT)
+    expect("warp_near_under_far region row 0 is far", depth[:spans], [0] * spans)
+    expect("warp_near_under_far region row 1 is near", depth[spans:], [near_depth] * spans)
+
+    # Region row 0's line floors come from the far plane alone
+    ends = [(x, y) for y in range(16) for x in (0, config.active_width - 1)]
+    expect("near plane behind the line ends of region row 0",
+           all(model.evaluate(near, x, y)[2] <= 0 for x, y in ends), True)
+    expect("far plane in front of the line ends of region row 0",
+           all(model.evaluate(far, x, y)[2] > 0 for x, y in ends), True)
+
+    result = model.display_frame(config, far, near, depth, frame)
+    upper_floor = min(model.line_floor(far, near, y, config.active_width, config.cam_rows) for y in range(16))
+    lower = [rows for y, _, rows in result.span_rows if y >= 16]
+    lowest = min(first for first, _ in lower)
+    expect("warp_near_under_far has no fill span", all(rows is not None for _, _, rows in result.span_rows), True)
+    expect("region row 1 needs rows below every floor of region row 0", lowest < upper_floor, True)
+    expect("region row 1 needs no row 31 or more below the frame's last", lowest >= config.cam_rows - 31, True)
+    bounded = [rows for _, _, rows in result.span_rows if rows is not None]
+    expect("warp_near_under_far spans within the 30-row limit", max(last - first for first, last in bounded) <= 30, True)
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:
