@@ -135,3 +135,129 @@ rate-switch-sdf: $(RATE_SWITCH_NETLIST) $(CELL_MODEL_LIST) sim/fakeram7_256x256.
 	    echo "$$corner: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
+
+# FOUR-STATE BENCH
+# Every plusargs entry of a design file's bench in four states, with +period_ns of the first clock
+# added last as the sign-off bench adds it. The bench opens its case files at tests/cases below the
+# folder it runs in, so each run has a folder of its own where that path leads to the design file's
+# data folder (tests/cases for release 1.0, the copy's for release 1.1).
+BENCH_4STATE_DESIGN ?= $(ECO_DESIGN)
+BENCH_4STATE_DIR ?= $(CHECKS_DIR)/bench_4state
+BENCH_4STATE_JOBS ?= 4
+BENCH_4STATE_LIMIT_S ?= 300
+# One thread a run, as four runs go side by side.
+BENCH_SIM ?= poppy sim --threads 1 --build-threads 1
+
+# Errors of a log in one line: how many, the span of their times in ps and the first scope.
+SIM_ERRORS := awk '/^ERROR/ { count++; if (getline > 0 && $$1 == "Time:") { \
+    if (first == "") { first = $$2; scope = $$4 } last = $$2 } } \
+    END { if (count) printf "%d errors, %s to %s ps, first %s", count, first, last, scope; \
+          else printf "no errors" }'
+
+.PHONY: bench-4state
+bench-4state: $(BENCH_4STATE_DESIGN) scripts/bench_runs.py
+	@rm -rf $(BENCH_4STATE_DIR)
+	@mkdir -p $(BENCH_4STATE_DIR)
+	python3 scripts/bench_runs.py --design $(BENCH_4STATE_DESIGN) --out $(BENCH_4STATE_DIR) \
+	    > $(BENCH_4STATE_DIR)/runs.txt
+	@top=$$(python3 scripts/bench_runs.py --design $(BENCH_4STATE_DESIGN) --print top) || exit 1; \
+	timescale=$$(python3 scripts/bench_runs.py --design $(BENCH_4STATE_DESIGN) --print timescale) || exit 1; \
+	start=$$(date +%s); \
+	cut -d' ' -f1 $(BENCH_4STATE_DIR)/runs.txt | BENCH_TOP=$$top BENCH_TIMESCALE=$$timescale \
+	xargs -P $(BENCH_4STATE_JOBS) -I {} sh -c 'cd $(BENCH_4STATE_DIR)/{} && begin=$$(date +%s%N); \
+	    timeout $(BENCH_4STATE_LIMIT_S) $(BENCH_SIM) --timescale $$BENCH_TIMESCALE --top $$BENCH_TOP \
+	        -f ../sources.f -f plusargs.f > sim.log 2>&1; \
+	    echo $$? > status; echo $$(( ($$(date +%s%N) - begin) / 1000000 )) > wall_ms'; \
+	status=0; runs=0; passed=0; \
+	while read folder name; do \
+	    runs=$$((runs + 1)); run=$(BENCH_4STATE_DIR)/$$folder; \
+	    code=$$(cat $$run/status 2>/dev/null); \
+	    bench=$$(grep '^BENCH ' $$run/sim.log 2>/dev/null | tail -1 | cut -c1-60); \
+	    case "$$code" in \
+	        0) exit_text="exit 0" ;; \
+	        124) exit_text="stopped at the limit of $(BENCH_4STATE_LIMIT_S) s" ;; \
+	        "") exit_text="no exit status" ;; \
+	        *) if [ $$code -gt 128 ]; then exit_text="killed by signal $$((code - 128))"; \
+	           else exit_text="exit $$code"; fi ;; \
+	    esac; \
+	    if [ "$$code" = 0 ] && [ "$$bench" = "BENCH PASS" ]; then verdict=PASS; passed=$$((passed + 1)); \
+	    else verdict=FAIL; status=1; fi; \
+	    printf '%s %-18s %s, %s, %s, %s ms\n' $$verdict $$name "$${bench:-no BENCH line}" "$$exit_text" \
+	        "$$($(SIM_ERRORS) $$run/sim.log 2>/dev/null)" "$$(cat $$run/wall_ms 2>/dev/null)"; \
+	done < $(BENCH_4STATE_DIR)/runs.txt; \
+	if [ $$runs -eq 0 ]; then status=1; fi; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict bench-4state: $$passed of $$runs runs pass in $$(( $$(date +%s) - start )) s, $(BENCH_4STATE_JOBS) at a time, design $(BENCH_4STATE_DESIGN)"; \
+	exit $$status
+
+# ASSERTION FAULTS
+# Each patch plants a fault in a copy of release 1.1's sources that one concurrent assertion must
+# catch. Its first line names the assertion below the design and its second the bench run:
+#   deliberate test bug: u_span_sched.head_rows_held must fire
+#   run: +test=roll
+# The run must fail, and fail that assertion later than the second core clock edge (1.5 periods,
+# as the clock starts low), because assertions that do not hold off while the reset is unknown fail
+# at the first two edges in every run. Every assertion of ASSERTION_FAULT_SCOPES needs a patch.
+ASSERTION_FAULT_SOURCE ?= $(ECO_SRC)
+ASSERTION_FAULT_PATCHES ?= $(sort $(wildcard tests/cases/assertion_faults/*.patch))
+ASSERTION_FAULT_SCOPES ?= u_span_sched.head_rows_held u_span_sched.release_latency \
+    u_span_setup.a_numerators_ready u_span_setup.a_fifo_room u_span_setup.a_release_ready \
+    u_lane_ctrl.a_release_ready u_lane_ctrl.a_grant_as_worked_out u_lane_ctrl.a_lanes_agree \
+    u_lane_ctrl.a_release_to_first_word
+ASSERTION_FAULT_DIR ?= $(CHECKS_DIR)/assertion_faults
+ASSERTION_FAULT_LIMIT_S ?= 300
+
+# Failures of one assertion after a time in ps: their count and the first one's time.
+ASSERTION_FAILURES := '/^ERROR.*assertion failed/ { if (getline > 0 && $$1 == "Time:" && $$2 > after \
+    && substr($$4, length($$4) - length(scope) + 1) == scope) { count++; if (!first) first = $$2 } } \
+    END { if (count) printf "%d %s", count, first }'
+
+.PHONY: assertion-faults
+assertion-faults: $(ASSERTION_FAULT_SOURCE)/design.json scripts/bench_runs.py $(ASSERTION_FAULT_PATCHES)
+	@rm -rf $(ASSERTION_FAULT_DIR)
+	@mkdir -p $(ASSERTION_FAULT_DIR)
+	@status=0; caught=0; \
+	for scope in $(ASSERTION_FAULT_SCOPES); do \
+	    grep -q -F -x "deliberate test bug: $$scope must fire" $(ASSERTION_FAULT_PATCHES) /dev/null \
+	        || { echo "FAIL $$scope: no fault patch names it"; status=1; }; \
+	done; \
+	design=$(ASSERTION_FAULT_SOURCE)/design.json; \
+	top=$$(python3 scripts/bench_runs.py --design $$design --print top) || exit 1; \
+	timescale=$$(python3 scripts/bench_runs.py --design $$design --print timescale) || exit 1; \
+	period=$$(python3 scripts/bench_runs.py --design $$design --print period) || exit 1; \
+	after=$$(awk "BEGIN { printf \"%d\", 1500 * $$period }"); \
+	for patch in $(ASSERTION_FAULT_PATCHES); do \
+	    name=$$(basename $$patch .patch); work=$(ASSERTION_FAULT_DIR)/$$name; \
+	    scope=$$(sed -n '1s/^deliberate test bug: \([^ ]*\) must fire$$/\1/p' $$patch); \
+	    entry=$$(sed -n '2s/^run: //p' $$patch); \
+	    if [ -z "$$scope" ] || [ -z "$$entry" ]; then \
+	        echo "FAIL $$name: no 'deliberate test bug' and 'run' lines"; status=1; continue; fi; \
+	    mkdir -p $$work; \
+	    cp -r $(ASSERTION_FAULT_SOURCE) $$work/src; \
+	    if ! patch -p1 --batch --forward --fuzz=0 -d $$work/src -i $$(readlink -f $$patch) > $$work/patch.log 2>&1; then \
+	        echo "FAIL $$scope: $$name does not apply, see $$work/patch.log"; status=1; continue; fi; \
+	    python3 scripts/bench_runs.py --design $$work/src/design.json --moved-from $(ASSERTION_FAULT_SOURCE) \
+	        --only "$$entry" --out $$work > $$work/runs.txt || { status=1; continue; }; \
+	    read folder run < $$work/runs.txt; \
+	    log=$$work/$$folder/sim.log; \
+	    code=0; \
+	    ( cd $$work/$$folder && timeout $(ASSERTION_FAULT_LIMIT_S) $(BENCH_SIM) --timescale $$timescale \
+	        --top $$top -f ../sources.f -f plusargs.f > sim.log 2>&1 ) || code=$$?; \
+	    failures=$$(awk -v after=$$after -v scope=.$$scope $(ASSERTION_FAILURES) $$log); \
+	    bench=$$(grep '^BENCH ' $$log | tail -1 | cut -d' ' -f1-2); \
+	    if [ $$code -eq 124 ] || [ $$code -gt 128 ]; then \
+	        verdict=FAIL; result="exit $$code, stopped at the limit or killed"; \
+	    elif [ $$code -eq 0 ]; then \
+	        verdict=FAIL; result="exit 0, no assertion fails"; \
+	    elif [ -z "$$failures" ]; then \
+	        verdict=FAIL; result="exit $$code without $$scope after $$after ps ($$($(SIM_ERRORS) $$log))"; \
+	    else \
+	        verdict=PASS; caught=$$((caught + 1)); set -- $$failures; \
+	        result="exit $$code, fails first at $$(awk "BEGIN { printf \"%.3f\", $$2 / 1e6 }") us, $$1 times in all"; \
+	    fi; \
+	    [ $$verdict = PASS ] || status=1; \
+	    echo "$$verdict $$scope: $$run, $$result, $${bench:-no BENCH line}"; \
+	done; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict assertion-faults: $$caught of $(words $(ASSERTION_FAULT_PATCHES)) faults caught, source $(ASSERTION_FAULT_SOURCE)"; \
+	exit $$status
