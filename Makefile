@@ -1,5 +1,17 @@
 include tools/tools.mk
 
+# RELEASE 1.1 SOURCES
+# Release 1.1 is release 1.0's sources with the patches of eco/patches applied to a copy, so that
+# the released files stay as they are and make still rebuilds release 1.0's database from them.
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC ?= $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_SOURCE_INPUTS := design.json scripts/eco_src.py $(ECO_PATCHES) \
+	$(shell find rtl tb sim tests/cases -type f | sort)
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
 # RELEASE
 # Release 1.1, the default, is a functional ECO on release 1.0's routed database. RELEASE=1.0 points
 # the checks, the sign-off run and the hand-off folder at release 1.0's own sources and layout.
@@ -52,11 +64,11 @@ REPORT_INPUTS := $(PLACE_DIR)/inputs.sha flow/report_place.tcl
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
-# rewritten only when they differ.
+# rewritten only when they differ. The new list takes the shell's process number, so that two makes
+# never share it.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -122,6 +134,7 @@ picture: $(PLACE_DIR)/placed.png
 layout: place-report picture check-floorplan pulse-width
 
 # The simulator checks read the release's sources and layout.
+BENCH_4STATE_DESIGN ?= $(RELEASE_DESIGN)
 RESET_X_RTL ?= $(RELEASE_RTL_FILES)
 RESET_X_NETLIST ?= $(RELEASE_SYNTH_NETLIST)
 RATE_SWITCH_NETLIST ?= $(RELEASE_FINAL_DIR)/$(TOP).v
@@ -160,17 +173,6 @@ early: $(PLACE_ODB)
 check: model-test pose-drain pin-order-test function place-report check-floorplan pulse-width equivalence-place early
 
 # RELEASE 1.1 SOURCES
-# Release 1.1 is release 1.0's sources with the patches of eco/patches applied to a copy, so that
-# the released files stay as they are and make still rebuilds release 1.0's database from them.
-ECO_DIR ?= $(BUILD)/eco
-ECO_SRC ?= $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
-ECO_SOURCE_INPUTS := design.json scripts/eco_src.py $(ECO_PATCHES) \
-	$(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh sim/*.sv tests/cases/*))
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-
 $(ECO_DIR)/src.sha: FORCE
 	$(call content_stamp,$(ECO_SOURCE_INPUTS))
 
@@ -338,3 +340,4 @@ clock-report:
 
 include scripts/signoff.mk
 include scripts/handoff.mk
+include scripts/eco.mk
