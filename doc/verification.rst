@@ -287,7 +287,7 @@ Besides the sign-off command, which judges the bench, coverage, mutants, gate-le
    * - ``pose-drain``
      - runs ``pose_rx`` and ``span_bounds`` alone with a paced pose source of six region rows, a modelled raster (a line every 400 core cycles, 96 active lines of 100) and a modelled bounds queue, in ten cases: no reset, a pixel reset at lines 2, 20, 35, 66 and 93, a second pixel reset in a later frame, and raster stops in which the arrived count moves on by 10, 20,000 and 70,000 rows. It requires every frame bound after the last reset or stop to bound all 384 spans, and after a stop of 2^14 rows or more only fill spans and no line floor for the rest of the frame. Four of the five single resets and the second reset fail on the ``span_bounds`` before the drain state. A second bench runs one, two, three and six region rows through eleven cases each (a pixel reset at binding, in the wait for a late homography, at a region end, at a frame end, at line 5 and at the last line, a stalled source with a second reset or a disable during the drain, and depth packets ahead of their homography) and checks that every binding uses the homography and depth packets of one source frame. Nine of its 44 cases fail on the first form of the drain. Both are also part of ``make check``
    * - ``clock-report``
-     - skew and insertion of every domain at both corners in every mode against 80 ps and 350 ps (400 ps for the pixel tree), and the lead of each SRAM clock pin over its launching flops against a window of 15 to 45 ps
+     - skew and insertion of every domain at both corners in every mode against 80 ps and 350 ps (400 ps for the pixel tree), and the lead of each SRAM clock pin over its launching flops against the window of 18 to 210 ps derived in the specification (section Clock trees)
    * - ``check-floorplan``
      - the outline, notch, macro places, pins and the starting utilisation of 53% within one point over the L
    * - ``pulse-width``
@@ -300,6 +300,10 @@ Besides the sign-off command, which judges the bench, coverage, mutants, gate-le
      - runs the final netlist with zero delay at the mission clock periods and boots a 64 by 16 raster in 80 by 18 through configuration packets, then writes ``RATE_B`` in the middle of a line and later forces the rate select register in the middle of a line, once each way; it requires a written switch to change ``clk_pix_out`` only in the vertical blank, no phase under 2.08 ns or stopped high, the new period afterwards, and every frame with all its lines, words and word times. Each phase is measured at the mux's root buffer and at ``clk_pix_out``, each line is numbered by the raster position of its first word and every frame must show lines 0 to 15 once each in order, and every word is compared with the fill colour
    * - ``rate-switch-sdf``
      - the same testbench on the final netlist with the router's SDF of SS (late values) and of FF (early values), at 10 fs resolution with timing checks off. The SDF is written with the enable arcs (pin B) of the mux's two gating NANDs cut: an SDF holds one delay an arc, set by the largest input slew, and the enable edges, which the clock gating checks keep from reaching the output, would otherwise give every clock edge at the output NAND an enable edge's delay. The cut arcs then hold zero delay, so an enable edge that broke the gating check would still show as a pulse. It also requires the simulator to have matched every cell of the SDF
+   * - ``bench-4state``
+     - runs every plusargs entry of the testbench in the team's four-state simulator, four at a time, each with ``+period_ns`` of the first clock added last as the sign-off bench adds it, and each in a folder of its own where ``tests/cases`` leads to the design file's data folder (the patched copy's for release 1.1). A run passes on exit 0 with ``BENCH PASS`` as its last ``BENCH`` line, because the simulator exits 0 when the testbench fails. On release 1.0's sources (``RELEASE=1.0``) every run ends ``BENCH PASS`` and exits 1, with the nine assertions failing at 444 and 1,333 ps; on release 1.1 all twelve pass. The twelve take about 6 s. ``raster_stop`` and the netlist runs are not part of it
+   * - ``assertion-faults``
+     - one deliberate fault for each of the nine concurrent assertions (``tests/cases/assertion_faults``), each applied to a copy of release 1.1's sources and run in the shortest testbench run in which it fires, in four states. The run must exit non-zero with a failure of the named assertion later than 1.5 core periods, so well after the core reset has acted, and an assertion without a fault patch fails the rule. All nine are caught, the first at 52 us and the last at 371 us, in about 12 s. The rule failed as intended on a fault that changes only a comment, on a patch that does not apply, on one without its header and on one that fails the testbench in another way only
    * - ``result-modes``
      - setup and hold WNS and TNS and the narrowest pixel clock phase at the mux root and at ``clk_pix_out``, in every mode at SS, TT and FF, one session each on the final database with the route SPEF, after checking that the constraints as read carry the sign-off derates, and then ``mode-trees``; a figure that is missing, unreadable or negative fails it
 
@@ -321,7 +325,8 @@ What the bench does not check
 - In the 289-row frame of ``ring_full`` the rows of one beat take about as long as a display frame less the guards, so only a few picture rows are in at the binding and the first 22 lines show fill. Only the shown spans (40 in the run) are compared.
 - The late span of the ``latency`` run is placed six words into its line. In trial runs at 16 words the span behind it was still being written when due and showed fill as well, and at 18 words or more the two spans after those came late too, four in all. The interface note allows both, so the run keeps the six-word case, which showed one fill span.
 - An error in the reciprocal of span bounding shows only where a span's first or last row lies close to a row boundary. The ``backpressure`` run places one line there for one denominator, and other denominators are not swept.
-- Under the team's four-state simulator every one of the twelve runs ends ``BENCH PASS`` but the simulator exits with status 1, because nine of the RTL's concurrent assertions (two in ``span_sched``, three in ``span_setup``, four in ``lane_ctrl``) fail at the first two core clock edges, 0.444 and 1.333 ns, and never after. The internal core reset is still unknown there: ``reset_sync`` takes three clock edges to pass the pin's low level through its two synchroniser flops and its output register, and ``disable iff (rst || flush)`` does not disable a property while ``rst`` is X. The assertions therefore judge signals before any reset has reached them; the design is not at fault. The sign-off bench runs in Verilator, which has two states and does not see it. Disabling each assertion while the reset is unknown (``rst !== 1'b0``) would cure it; that edits the RTL files, simulation-only code, and was left for after release 1.0, since the files are inputs of the released layout's build.
+- Release 1.0's RTL fails the four-state run of every case (``make bench-4state RELEASE=1.0``): each run ends ``BENCH PASS`` but the simulator exits with status 1, because nine of the RTL's concurrent assertions (two in ``span_sched``, three in ``span_setup``, four in ``lane_ctrl``) fail at the first two core clock edges, 0.444 and 1.333 ns, and never after. The internal core reset is still unknown there: ``reset_sync`` takes three clock edges to pass the pin's low level through its two synchroniser flops and its output register, and ``disable iff (rst || flush)`` does not disable a property while ``rst`` is X. Release 1.1's second patch disables each of them while the reset is unknown (``rst !== 1'b0``), and its four-state runs exit 0. The sign-off bench runs in Verilator, which has two states and never saw it.
+- Each assertion is tried with one fault only (``assertion-faults``), and three of the nine faults fire in one run only (``head_rows_held`` in ``roll``, ``release_latency`` in ``latency``, ``u_lane_ctrl.a_release_ready`` in ``edges_pose``, once). The crossbar's conflict case never occurs in the testbench: with its priority reversed every run still passes, so ``a_grant_as_worked_out`` cannot catch a priority fault, and its fault patch changes the word-to-slice map instead, which does create conflicts. ``a_numerators_ready`` does not fire when the numerators are taken one stage early, because the result lands at least five cycles ahead of the take, and the testbench catches that fault on data alone. ``a_lanes_agree`` cannot fail on the RTL as written, since both lanes' copies come from one signal, so its fault splits them at the top level. The ``roll`` fault of retirement (the step ignores the head) passes the testbench and is caught by ``head_rows_held`` alone.
 - The ``raster_stop`` run is outside the sign-off bench check, so coverage, mutants and the gate-level runs do not count it.
 - In ``raster_stop`` the camera is paced by the raster, so it sends no rows during the stop, and the counter preset stands in for the rows a free camera would write. The case of a released span that reads rows and waits for display room through a stop, where ``cam_tready`` must stay at 0, is not simulated. Nor are a preset just under 2^14 rows, a stop in vertical blank (a stopped pixel clock) and other stop lines or poses. The first form of the rule (commit ``dcaf59c``, a count of 2^16 core cycles without a raster line) also passed this run, which the 66 us stop was chosen for.
 - With only fill lines being bounded, nothing holds the rows of the bound frame (the spurious clamps under the model-check note's open points), so the ``raster_stop`` pose needs a camera that sends its rows late. In trial runs with the usual lead of 4 rows the spans of line 16 did not match, on the current RTL as well, which is the behaviour that open point describes.
