@@ -185,7 +185,19 @@ A camera row is 1,536 pixels, so 384 beats, and the row ends with ``cam_tlast``.
    * - beat before any ``tuser``
      - dropped (after a camera reset too)
 
-``cam_tready`` is 0 while the camera or the core domain is in reset, and from the cycle before the camera reset takes effect. A core reset reaches the camera side two or three camera cycles late, and beats accepted in that window are discarded with the rest of the interrupted frame. ``cam_tready`` is also 0 while the ring has no room for the next row (the slot's old row is still needed). It never depends on ``cam_tvalid``. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler).
+The ring holds the 31 complete rows below the row being written. A row leaves it only when the next row needs its slot, and then only if no span still needs it. ``cam_tready`` never depends on ``cam_tvalid``, and it is 0 in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cam_tready`` is 0
+     - Until
+   * - the camera or the core domain is in reset, and from the cycle before the camera reset takes effect
+     - the reset has ended
+   * - the ring is full and its oldest row is still needed by a span that is queued, at the head or being read, or by the least row that span bounding has published for the lines it is bounding
+     - those spans have been read into the display FIFO, or the span at the head needs a row 32 or more rows above the held one (the span that held it is then clamped)
+
+A core reset reaches the camera side two or three camera cycles late, and beats accepted in that window are discarded with the rest of the interrupted frame. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler). Inside the window no span needs a row that old, so the ring never holds the camera. Outside it, and while the raster is stopped, the camera waits for the spans that need the ring's oldest row instead of losing that row to them. At the start of each row the core takes one more cycle for the slot, which the camera FIFO absorbs, so ``cam_tready`` does not drop for it at the full camera rate.
 
 Pose and control port
 ---------------------
@@ -295,7 +307,7 @@ Flags and interrupt
      - a camera frame ended early, overran ``CAM_ROWS``, or was cut by a camera reset
    * - 4
      - CLAMP
-     - a span was clamped to the rows the ring holds
+     - a span was clamped: its rows were more than 30 apart, or its first row was no longer in the ring (31 or more rows below the newest complete camera row when the span reached the head, see Camera port)
    * - 5
      - LATE
      - the scheduler dropped a span whose display line had passed
@@ -348,6 +360,7 @@ Where requests meet
 -------------------
 
 - A lane read and an ingest write to the same slice in one cycle: the read wins and the write waits one cycle. Neither is lost.
+- A span that still needs the ring's oldest row and the next camera row that needs its slot: the row is kept and the camera waits, unless the span at the head needs that next row, in which case the row is given up and the waiting span is clamped with ``CLAMP``.
 - Reads of two lanes to one slice: the same address is served once to both. Different addresses are served one per cycle and the lanes stall together, so pixel order is kept.
 - A CONFIG write while a frame is in flight: ``CONTROL``, ``IRQ_MASK``, ``FLAG_CLEAR`` and ``PERF_WORDS`` act at once, ``FILL`` and the rate at the next vertical blank, and the raster registers only while disabled.
 - A rate switch against a line in progress: it waits for the vertical blank, so a line is never split between rates.

@@ -15,7 +15,7 @@ For every span of every active line the model does what span bounding and the la
 
 Every sum is checked against its stated width (34 bits for a blended coefficient, 48 bits for ``N_u``, ``N_v`` and ``D``), and the model stops with an error rather than wrap. The line floor is computed as well, although it does not change any pixel. Note that ``r`` reaches both ends of ``[2^23, 2^24]``: ``r = 2^24`` at ``m = 2^23`` and ``r = 2^23`` at ``m = 2^24 - 1``.
 
-The expected frame assumes that every span arrives in time, that no row is bad and that the display frame is bound to camera frame ``f``. A set of bad rows can be passed to the model for runs that need one. The clamp to the rows that the ring still holds depends on timing and is not modelled. The stale-frame rule of the specification (section Raster stop and stale frames) is outside the model as well, since the model has no raster or camera timing. The testbench gives the fill of a stale frame itself.
+The expected frame assumes that every span arrives in time, that no row is bad and that the display frame is bound to camera frame ``f``. A set of bad rows can be passed to the model for runs that need one. The model cannot hold the retirement rule (specification, section Retirement), which decides the rows that the ring still holds when a span is checked, because that depends on camera and raster timing. The stale-frame rule of the specification (section Raster stop and stale frames) is outside the model as well, since the model has no raster or camera timing. The testbench gives the fill of a stale frame itself.
 
 The camera image is the pattern that the testbench drives, for camera frame ``f``, row ``r`` and column ``c``:
 
@@ -69,6 +69,9 @@ warp_edges    256 x 32  0  scale 1.02 x 1.4, ``u = 1340.3 + 1.02x`` and ``v = 1.
 warp_pose_a   256 x 32  0  scale 0.85, focal length 900, centre at (768.2, 16.6), near shift (5.0, 1.5),
                            region ``k`` has ``w_a = 0x2000 + 0x1000k`` and ``w_b = 0x4000 + 0x800k``
 warp_pose_b   256 x 32  1  as warp_pose_a, with roll 0.3, pitch -0.55 and yaw 0.2 degrees
+warp_near_    256 x 32  3  far plane at scale 0.9 x 0.75, centre at (760.0, 33.5), roll 0.3 degrees. The near
+under_far                  plane's denominator changes sign between lines 15 and 16, so it maps only
+                           lines 16 to 31, to rows 9 to 21. Region row 0 is far and region row 1 near
 ============  ========  =  ===========================================================================
 
 In warp_edges the columns pass 1,535 from about ``x = 192``. Lines 0 and 1 and part of line 2 lie above row 0, and part of line 30 and all of line 31 lie below row 39. Region (1, 1) has ``D < 0`` at ``w_b``, but its blend at ``w_c`` maps like the far plane and lands inside the camera frame. It must still be shown as fill, so an RTL that ignores the fill-span rule will show real pixels there.
@@ -84,6 +87,8 @@ warp_roll     11 of 8,192     0 of 128    0 to 31     1 to 34     5
 warp_edges    3,667 of 8,192  16 of 128   0 to 39     0 to 39     2
 warp_pose_a   0 of 8,192      0 of 128    3 to 30     4 to 31     2
 warp_pose_b   0 of 8,192      0 of 128    10 to 38    11 to 39    2
+warp_near_    0 of 8,192      0 of 128    9 to 33     12 to 34    3
+under_far
 ============  ==============  ==========  ==========  ==========  ==========
 
 The pose change between warp_pose_a and warp_pose_b moves the display centre from camera row 16.17 to row 23.53, a shift of 7.36 rows.
@@ -104,6 +109,7 @@ Self-checks
 - blend rounding, the column clamps at the right edge, the row clamps, the spread clamp, a fill span and the line floor
 - a bilinear luma, Cb and Cr example worked by hand
 - every committed case file against a fresh run of the model, and the coverage that warp_edges claims (column 1,535, row 39 and a fill span whose lanes would be inside)
+- what warp_near_under_far claims: the near plane behind every line end of region row 0, region row 1 below every line floor of region row 0 but no row 31 or more below the frame's last row, no fill span and spans within the 30-row limit
 
 The checks were seen to fail on a wrong expectation (``r = 2^23 + 1`` at ``m = 2^24 - 1``) and on a case file with one word changed.
 

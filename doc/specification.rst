@@ -158,7 +158,7 @@ The lanes use the blend at ``w_c``, whose rows can differ from the four points b
 Line floor
 ~~~~~~~~~~
 
-Before it bounds the spans of line ``y``, span bounding computes the line floor of line ``y + 1``: the least ``first`` over the two ends of that line (``x = 0`` and ``x = ACTIVE_WIDTH - 1``) at weights 0 and 65,535 (no clamp to the region's range, so the floor never lies above any span of that line). A point with ``D <= 0`` is left out, and a line whose four points all have ``D <= 0`` has no floor (it needs no rows). Retirement passes neither the floor of the line that is being bounded nor that of the next one, except through the head's escape (see Retirement). A floor can be a row off through rounding, and the lanes' row clamp covers that.
+Before it bounds the spans of line ``y``, span bounding computes the line floor of line ``y + 1``: the least ``first`` over the two ends of that line (``x = 0`` and ``x = ACTIVE_WIDTH - 1``) at weights 0 and 65,535 (no clamp to the region's range, so the floor never lies above any span of that line). A point with ``D <= 0`` is left out, and a line whose four points all have ``D <= 0`` has no floor (it needs no rows). Retirement passes neither the floor of the line that is being bounded nor that of the next one, except through the head's escape (see Retirement). Since rows are retired only when the ring needs their slot, a floor matters only with the ring full, where it holds the camera for rows that the next lines need. A floor can be a row off through rounding, and the lanes' row clamp covers that.
 
 Ring memory
 -----------
@@ -177,7 +177,7 @@ Scheduler
 Frame binding
 ~~~~~~~~~~~~~
 
-Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held: if its oldest row still in the ring lies below the retirement pointer, the pointer moves back to it. A binding never moves the pointer forward, since the previous frame's spans may still need their rows. The oldest row held is taken as the arrived count minus 31, because the row being written may already have replaced the one 32 below it. Spans that need rows below the oldest row held are clamped and raise ``CLAMP``.
+Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held, because the retirement pointer never passes the oldest row held, the arrived count minus 31 (see Retirement). The binding moves the pointer back to that row when the pointer lies above it, which happens only in the first 31 rows after a core reset, while the pointer still stands at row 0. A binding never moves the pointer forward, since the previous frame's spans may still need their rows. Spans that need rows below the oldest row held are clamped and raise ``CLAMP``.
 
 A pixel reset abandons the frame being bounded. The pose source goes on with that frame's packets, so span bounding then takes the frame's remaining region rows in order as their ``DEPTH`` packets arrive, and its ``HOMOGRAPHY`` if that was late, and drops them. Only then can the next frame be bound. A disable drops the depth slots at once instead, because it also restarts the packet order.
 
@@ -193,16 +193,27 @@ A released span stays in flight until its last fetch has returned. The lanes com
 Retirement
 ~~~~~~~~~~
 
-The retirement pointer is the oldest row still held. It advances past a row of the bound camera frame when that row is older than the ``first`` row of every span in flight and older than either the least ``first`` of the head, the queued spans and the line floors that span bounding has published, or the head's ``last`` row minus 31. The head's rows therefore always fit. Rows of a camera frame that no display frame is bound to are retired on demand, when a new row needs their slot. These rules were model-checked (see the model-check note).
+The retirement pointer is the oldest row still held. The ring holds the 31 rows below the arrived count. The slot of the row 32 below it belongs to the next row as soon as the count steps, because the next row's first word can be written before the scheduler would see it. This oldest row held, the arrived count minus 31, is the one the binding uses.
+
+Rows are retired on demand. The pointer moves one row a cycle, and it advances past a row only when both of these hold:
+
+- the row lies below the arrived count minus 31, so the next row needs its slot
+- the row is older than the ``first`` row of every span in flight, and older than either the least ``first`` of the head, the queued spans and the line floors that span bounding has published, or the head's ``last`` row minus 31.
+
+Every row therefore stays in the ring until ingest needs its slot, whether or not a span or a line floor has claimed it yet. A span loses rows to retirement only when its ``first`` row lies at least 32 rows below the arrived count at the head's check, so ``CLAMP`` for retirement means that the ring no longer holds the row or has given its slot to the next row. The head's rows always fit, because its ``last`` row minus 31 lets the pointer pass the claims of queued spans and line floors, and the spans so passed are clamped when they reach the head (design review, DR-1). Spans in flight are never passed (DR-2), and they finish without waiting for the camera.
+
+Holding rows until their slot is needed costs no ring space. It costs ingest one core cycle at the start of each row: when the arrived count steps, the next row's slot is still held for one cycle while the pointer steps past its old row. A row takes 384 camera beats, 960 ns or about 1,080 core cycles at the fastest camera rate, and the 16-beat camera FIFO absorbs the cycle, so ``cam_tready`` does not drop for it. The camera is held only while the ring is full and its oldest row is still claimed by a span in flight, at the head or queued, or by a published line floor, until those spans are done or the head's ``last`` row minus 31 passes the row. That lasts until the lanes have produced the claiming span into the display FIFO, or as long as the raster is stopped (section Raster stop and stale frames). With the camera inside the lead window of the interface note neither a span nor a floor claims a row that old, and the camera is not held. Outside it, release 1.1 holds the camera for a span that release 1.0 would have clamped.
+
+Rows of a camera frame newer than the bound one are written without retirement once their slot holds a row of that frame (section Ring memory), and the pointer follows them under the same rule. These rules were model-checked (see the model-check note).
 
 Raster stop and stale frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The display may stop its raster for any time, by holding ``disp_tready`` at 0 in active time or by stopping its pixel clock, and the camera goes on. Spans that are queued, at the head or in flight and need camera rows hold the retirement pointer at their first row, so ingest stops at most 32 rows past it and ``cam_tready`` holds the camera. When the raster moves again, those spans are shown where they belong and the frame goes on unchanged.
 
-A frame whose spans around the stop are all fill spans (the warp looks outside the camera image there) holds no row, so the pointer follows the arrived count and the camera runs on. The frame's later lines would then be bounded against the first row of a camera frame that the ring left long ago, and after 2^15 rows the wrap-safe compares with that index change sign. Span bounding therefore compares the arrived count with the bound frame's first row, and from 2^14 rows on it pushes every further span of the frame as a fill span and publishes no line floor for it. The display shows fill for the rest of that frame, and the next frame is bound at its start to the newest camera frame, as usual. No flag is raised for these fill spans, because the rows they would have read were overwritten in any case.
+A frame whose spans around the stop are all fill spans (the warp looks outside the camera image there) holds no row, so the pointer follows the arrived count, 31 rows behind it, and the camera runs on. The frame's later lines would then be bounded against the first row of a camera frame that the ring left long ago, and after 2^15 rows the wrap-safe compares with that index change sign. Span bounding therefore compares the arrived count with the bound frame's first row, and from 2^14 rows on it pushes every further span of the frame as a fill span and publishes no line floor for it. The display shows fill for the rest of that frame, and the next frame is bound at its start to the newest camera frame, as usual. No flag is raised for these fill spans, because the rows they would have read were overwritten in any case.
 
-Every other row index in use stays close to the arrived count as long as the bound camera frame is still being written, because a span that holds rows keeps the camera within 32 rows of its first row, and a binding moves the pointer to the arrived count minus 31. Once ingest is 32 rows into a newer camera frame, its rows are written without retirement, and spans already queued against the bound frame can then fall further behind. Their rows are overwritten by then, so each of them has been clamped or marked bad, and after 2^15 rows such a head reads as not arrived and is dropped as late. No wrong pixel without a flag has been found on that path, but we have not simulated it in the full testbench. The flag that turns spans into fill holds until the next binding, because the distance itself wraps after 2^16 rows. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
+Every other row index in use stays close to the arrived count as long as the bound camera frame is still being written, because a span that holds rows keeps the camera within 32 rows of its first row, and the pointer stands at the arrived count minus 31 whenever nothing holds it. Once ingest is 32 rows into a newer camera frame, its rows are written without retirement, and spans already queued against the bound frame can then fall further behind. Their rows are overwritten by then, so each of them has been clamped or marked bad, and after 2^15 rows such a head reads as not arrived and is dropped as late. No wrong pixel without a flag has been found on that path, but we have not simulated it in the full testbench. The pipeline model of the ring found a neighbouring case: a span whose rows are already lost can hold the pointer below rows of the newer frame that ingest overwrites, and a binding to that frame then clamps nothing. The RTL binds only after every such queued span has been dropped, and what remains open is given in the model-check note, section Open points. The flag that turns spans into fill holds until the next binding, because the distance itself wraps after 2^16 rows. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
 
 Latency
 ~~~~~~~
@@ -669,3 +680,12 @@ RTL freeze
 The RTL is frozen at commit ``01f149f``, the last change to ``rtl/``, which gave the DFT clock muxes their LVT output stage to meet the core tree's insertion target. On this RTL, with the testbench of commit ``77b523a``, every run passes, the sign-off coverage check reaches 98.1% of lines and 97.6% of branches, and the mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic. The outline derived from its netlist is fixed in the flow (see Outline). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 One change has been made since the freeze. Commit ``8703717`` fills the rest of a display frame once the camera has run 2^14 rows past the frame's first row (section Scheduler), because a frame whose spans hold no rows, with the raster stopped or slow, could otherwise be bounded against row indices 2^15 rows old, where the wrap-safe compares change sign. It adds a 16-bit compare to ``span_bounds``. An earlier form of the change (commit ``dcaf59c``, a count of cycles without a raster line) was withdrawn after review (see the design review). Commit ``d21b971`` holds the stale flag until the next binding. The review of these changes found that a pixel reset in mid-frame locked span bounding and the pose port when a frame has three or more region rows, and commits ``19724e7`` and ``91b1a7a`` add the drain of the abandoned frame's pose packets (section Frame binding). The outline stays as frozen.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 leaves the RTL files of release 1.0 as they are. Its changes are patches that the build applies to a copy of them, and the layout takes them as an ECO on release 1.0's routed database.
+
+The first patch changes retirement in ``span_sched``. In release 1.0 the pointer stepped whenever nothing held the row, up to the arrived count, so a row that no span or published line floor claimed at that moment was retired although the ring still held it for up to 31 more rows. A span that needed it later was clamped, showed wrong pixels and raised ``CLAMP`` although nothing was late. That happened behind lines that publish no floor (all four floor points with ``D <= 0``, as in the horizon pose of the ``raster_stop`` run, whose line 16 did not match with the camera's usual lead of 4 rows, as the verification note records), and wherever a later line needs rows below the floors of the two lines being bounded. Where the source row grows with the display line at both line ends and on both planes, the floor of the next line lies at or below every later line's rows, so a near region below a far one (the depth step of ``ring_full``) did not clamp in release 1.0. Release 1.1 retires a row only when the next row needs its slot (section Retirement). The change is one 16-bit subtraction and one changed compare, and it adds no register.
+
+The second patch changes only simulation code: the nine concurrent assertions of ``span_sched``, ``span_setup`` and ``lane_ctrl`` hold off while the core reset is still unknown, so that a four-state simulation does not fail them in the first two core clock edges. Synthesis of the copy gives the same netlist, byte for byte, with and without it.
