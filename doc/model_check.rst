@@ -51,7 +51,13 @@ counterexamples.
 - The retirement pointer is the least of the first rows of all spans in
   flight and of max(min(first rows of head and queued spans, least row of the
   next unbounded line), head's last row minus N-1), capped at the arrived
-  count, and it never moves back except at a binding.
+  count minus N-1, and it never moves back except at a binding. A row is
+  therefore retired only when the next row needs its slot. Release 1.0 capped
+  the pointer at the arrived count, and that rule stays in the models as a
+  switch (``RETIRE_ON_DEMAND``) for its counterexample. The pipeline model
+  takes the cap from the arrived count register.
+- A display line may be all fill (``FILL_LINES``). Its span needs no rows,
+  holds none, publishes no least row and is released at once.
 - A span stays in flight until its last fetch returns.
 - At the head a span is clamped when its rows are more than N-2 apart or when
   its first row is below the retirement pointer, and the error flag is set.
@@ -105,7 +111,11 @@ Five rows a frame is the least at which a queued span's first row can lie N
 rows below the head's last row inside one camera frame, which the case of
 DR-1 needs. The row index modulus of 32 keeps every live index within 10 rows
 of the write row, which an invariant checks, so the wrap-safe compare never
-aliases in the model.
+aliases in the model. To keep it so, the camera is also held within 10 rows of
+the first row of every camera frame still in use. A frame that span bounding
+works on through lines of fill spans holds no row, and it would otherwise fall
+out of the compare window, which the RTL settles with the stale-frame rule
+instead.
 
 Properties
 ----------
@@ -129,13 +139,17 @@ properties are these:
   reports it as a deadlock (a stuck state in the message model, a cycle that
   changes nothing in the pipeline model).
 - Index window: every live row index stays within 10 rows of the write row.
+- Clamp: a span loses a row to the retirement pointer only when the ring no
+  longer holds it, that is, when the row is no longer complete in its slot or
+  the row that takes its slot has become the write row (the row in progress,
+  or the next one). It is checked at release on the highest row lost.
 
 Results
 -------
 
-Figures are from one run of ``model/murphi/run.sh`` on 2026-12-20 with rumur
-2025.02.02, 4 threads, on the project's build machine. Seconds are wall time
-of the checker alone.
+Figures are from one run of ``model/murphi/run.sh`` on 2026-12-22 with rumur
+2025.02.02, 4 threads, on the project's build machine, with the rules of
+release 1.1. Seconds are wall time of the checker alone.
 
 .. list-table::
    :header-rows: 1
@@ -147,87 +161,118 @@ of the checker alone.
      - rules fired
      - seconds
    * - ``ring_normal``
-     - messages, 5 rows a frame, no aborts, raster waits
+     - messages, 5 rows a frame, no aborts, raster waits, fill lines
      - pass
-     - 1,703,200
-     - 4,083,860
-     - 30
+     - 1,950,326
+     - 4,712,450
+     - 34
    * - ``ring_abort``
-     - messages, 3 rows a frame, aborts, raster free, run-ahead 1
+     - messages, 3 rows a frame, aborts, raster free, run-ahead 1, fill lines
      - pass
-     - 5,883,910
-     - 21,231,127
-     - 152
+     - 8,625,290
+     - 31,092,152
+     - 192
    * - ``pipe_normal``
-     - pipeline, 3 rows a frame, 2 in flight, raster waits
+     - pipeline, 3 rows a frame, 2 in flight, raster waits, fill lines
      - pass
-     - 206,700
-     - 6,334,902
-     - 45
+     - 325,631
+     - 11,359,744
+     - 65
    * - ``pipe_long_frames``
-     - pipeline, 5 rows a frame, 1 in flight, run-ahead 1
+     - pipeline, 5 rows a frame, 1 in flight, run-ahead 1, no fill lines
      - pass
-     - 218,539
-     - 14,682,240
-     - 93
+     - 207,586
+     - 13,948,960
+     - 74
+   * - ``pipe_long_fill``
+     - pipe_long_frames with fill lines, binding with nothing queued
+     - pass
+     - 100,877
+     - 7,242,544
+     - 38
    * - ``cex_no_head_window``
      - ring_normal without the head window
      - deadlock
-     - 485,057
-     - 965,188
-     - 7
+     - 618,964
+     - 1,187,388
+     - 8
    * - ``cex_release_frees``
      - ring_normal, span leaves the minimum at release
      - retirement of a row still to be fetched
-     - 506
-     - 531
+     - 28,440
+     - 40,128
      - 0
    * - ``cex_older_frame_free``
      - ring_normal, rows of older frames free
      - fetch of an overwritten row
-     - 57,579
-     - 91,895
-     - 0
+     - 457,611
+     - 941,837
+     - 6
    * - ``cex_bind_moves_pointer``
      - ring_normal, binding sets the pointer
      - fetch of an overwritten row
-     - 552,357
-     - 1,150,673
-     - 9
+     - 492,191
+     - 920,509
+     - 6
+   * - ``cex_eager_retire``
+     - ring_normal, pointer capped at the arrived count (release 1.0)
+     - clamp of a row the ring still holds
+     - 19,579
+     - 25,759
+     - 0
    * - ``cex_pipe_bind_pointer``
      - pipe_normal, binding sets the pointer
-     - fetch of an overwritten row
-     - 78,941
-     - 1,267,070
-     - 9
+     - clamp of a row the ring still holds
+     - 67,992
+     - 1,673,232
+     - 10
    * - ``cex_pipe_release_frees``
      - pipe_normal, span leaves the minimum at release
      - retirement of a row still to be fetched
-     - 7,707
-     - 70,462
-     - 0
+     - 39,294
+     - 615,808
+     - 4
    * - ``cex_pipe_no_margin``
      - pipe_long_frames, oldest row held is arrived count minus N
      - fetch of an overwritten row
-     - 86,000
-     - 2,977,600
-     - 17
+     - 114,836
+     - 5,150,272
+     - 29
+   * - ``cex_pipe_eager_retire``
+     - pipe_normal, pointer capped at the arrived count (release 1.0)
+     - clamp of a row the ring still holds
+     - 113,977
+     - 2,294,064
+     - 14
+   * - ``open_bind_behind_queue``
+     - pipe_long_fill, binding whatever is queued
+     - fetch of an overwritten row (open point)
+     - 262,600
+     - 17,885,054
+     - 98
 
 Every run that must pass passed, and every run of a rule as first written
 failed with the expected error. The ``cex`` runs are kept in ``run.sh`` as
 the check that the properties can fail. Their state counts are those explored
-before the error and change from run to run with the order of the threads.
-The whole script took about eight minutes, most of it in ``ring_abort``.
-``run.sh`` was also seen to fail, with exit status 1, on a run that expected a
-pass from a broken rule and on an override of a constant that does not exist,
-and with exit status 2 when rumur was not on the path.
+before the error and change from run to run with the order of the threads. A
+binding that moves the pointer forward retires rows that a queued span still
+needs as well as rows in flight, so ``run.sh`` takes either error from the two
+``bind`` runs. In this run the message model reported the overwrite and the
+pipeline model the clamp. ``open_bind_behind_queue`` fails by design until the
+open point below is settled. The whole script took about ten minutes, the
+longest run being ``ring_abort`` at 192 seconds, inside the five-minute limit
+of each run. Earlier rounds saw ``run.sh`` fail, with exit status 1, on a run
+that expected a pass from a broken rule and on an override of a constant that
+does not exist, and with exit status 2 when rumur was not on the path. In
+this round it failed with exit status 1 while ``cex_pipe_bind_pointer`` still
+expected the overwrite alone.
 
 Each passing run must also reach the cases below, which rumur checks as cover
 properties and reports as errors when missed. A case that the configuration
 cannot contain (aborts in a run without them, a queued span N rows below the
-head at three rows a frame, a second span in flight at a depth of one) is
-written so that it holds trivially, and its count then equals the state
-count.
+head at three rows a frame, a second span in flight at a depth of one, a fill
+line in a run without them) is written so that it holds trivially, and its
+count then equals the state count.
 
 .. list-table::
    :header-rows: 1
@@ -237,30 +282,42 @@ count.
      - ring_abort
      - pipe_normal
      - pipe_long_frames
+     - pipe_long_fill
    * - queued span N rows below the head's last row
-     - 163,230
+     - 184,635
      - trivial
      - trivial
-     - 6,935
+     - 7,870
+     - 745
    * - head below the retirement pointer
-     - 291,904
-     - 540,750
-     - 9,951
-     - 33,921
+     - 228,274
+     - 489,560
+     - 28,466
+     - 27,270
+     - 13,890
+   * - span behind a fill line whose first row has arrived
+     - 50,173
+     - 333,496
+     - 10,260
+     - trivial
+     - 484
    * - span in flight from an earlier camera frame than the one being bounded
-     - 260,640
-     - 4,341,576
-     - 48,162
-     - 25,200
+     - 266,560
+     - 6,359,276
+     - 64,148
+     - 27,600
+     - 13,584
    * - row completed bad after an abort
      - trivial
-     - 4,748,055
+     - 6,988,369
+     - trivial
      - trivial
      - trivial
    * - release decided while a span is in flight (pipeline)
      -
      -
-     - 42,590
+     - 62,090
+     - trivial
      - trivial
 
 What the models leave out
@@ -281,13 +338,23 @@ What the models leave out
 - One span a display line. The case of a line whose spans are only partly
   bounded, and the least row that span_bounds publishes for such a line, is
   not modelled. The published least row of a line is taken to be exactly the
-  first row of that line's span.
+  first row of that line's span, or none for a line of fill spans.
 - Slices are reduced to slot parity. A lane read stalls an ingest write to a
   slot of the same parity in the same cycle. Word order inside a row, the
   crossbar and the 14-cycle release latency are not modelled.
-- The camera is held within 8 rows of the retirement pointer. In the RTL the
-  same bound is 2^15 rows, and nothing in the rules keeps the camera inside
-  it (see open points).
+- The camera is held within 8 rows of the retirement pointer and within 10
+  rows of the first row of every camera frame in use. In the RTL the same
+  bound is 2^15 rows, which the stale-frame rule keeps (see Row-index wrap).
+- The pointer reaches its target in one step in both models. The RTL moves
+  it one row a cycle, so a pointer that catches up over many cycles is not
+  modelled.
+- In ``pipe_long_fill`` a binding waits until no span of the earlier display
+  frame is queued (``BIND_QUEUE_EMPTY``). The RTL binds at the start of the
+  last line of the vertical blank, at least one line after every span of the
+  earlier frame has turned late, and the scheduler drops a late head in a
+  few cycles, far less than a line, so it binds with none queued. The other runs bind one line
+  ahead of line 0 whatever is queued, and with lines of fill spans and five
+  rows a frame that fails (see open points).
 - Short and long rows, the display FIFO, its credits and the raster's fill
   are outside the model. The lanes are assumed to finish a span within two
   display lines.
@@ -302,7 +369,7 @@ What we had to decide
 ---------------------
 
 - The retirement pointer is one register, monotone except at a binding, and
-  capped at the arrived count. Rows of a frame newer than the bound frame are
+  capped at the arrived count minus N-1. Rows of a frame newer than the bound frame are
   free without passing the pointer. When the bound frame has ended below the
   pointer, the binding protects nothing the pointer does not, and the model
   drops it.
@@ -317,11 +384,15 @@ What we had to decide
   held is taken as the arrived count minus N-1 (see the margin counterexample).
 - A head whose rows have all been retired or lie past the last good row is
   released with nothing to fetch and comes out as fill with the error flag
-  set.
+  set. The RTL raises the rows of such a head to the pointer instead and
+  reads that one row, flagged.
 - A per-frame floor register set at the binding (``BIND_FLOOR``) is not
   needed, and every run above is without it. Our reading is that while the
   pointer lies below a newly bound frame some older row is still protected
-  and held, so ingest cannot wrap over the new frame's rows.
+  and held, so ingest cannot wrap over the new frame's rows. That does not
+  hold where the pointer is held by a span whose own rows are already lost,
+  because ingest then writes a frame newer than the bound one without the
+  pointer (see open points).
 
 Counterexamples and rule changes
 --------------------------------
@@ -358,7 +429,9 @@ Binding moves the pointer forward
     oldest row retires the in-flight rows of the old frame, and the next row
     of the new frame is written over one of them. The binding now only moves
     the pointer back, to the oldest row held of the new frame, and leaves it
-    where it is when it is already lower.
+    where it is when it is already lower. The forward move also retires rows
+    that a queued span still needs while the ring holds them, which the clamp
+    property reports, in this round first in the pipeline model.
 
 Oldest row held taken from the arrived count alone
     Run ``cex_pipe_no_margin`` (pipeline model, five rows a frame). Rows 0 to
@@ -369,6 +442,18 @@ Oldest row held taken from the arrived count alone
     as the arrived count minus N-1 clamps the span. Note that this margin is
     enough only because a row has more than one word, so the next row cannot
     start in the cycle after the binding.
+
+Eager retirement (release 1.0)
+    Runs ``cex_eager_retire`` and ``cex_pipe_eager_retire``, with the pointer
+    capped at the arrived count. In the message model a camera frame starts
+    and its row 0 arrives, and a display frame is bound to it whose line 0 is
+    fill. Nothing holds row 0, so the pointer passes it. Span bounding then
+    publishes line 1, which needs row 0, and at release its span is clamped
+    to nothing and flagged, although row 0 is the only row written and the
+    ring still holds it. This is the RTL's fault behind lines without a floor.
+    With the cap at the arrived count minus N-1 the row stays held and the
+    span is read whole. Changed in release 1.1 (specification, section
+    Retirement).
 
 Tests for the testbench
 -----------------------
@@ -399,6 +484,10 @@ ring is full in each unless stated.
   the ring must go on at the next start of frame.
 - Start of frame in mid-row and at a row boundary, the same check.
 - A span more than 30 rows tall at the head: clamped to 31 rows, flag set.
+- Lines of fill spans, which publish no line floor, followed by a line whose
+  rows arrived while the fill lines were bounded, with the camera's usual
+  lead. No ``CLAMP``, and every pixel of that line must match the reference
+  model.
 
 Row-index wrap
 --------------
@@ -413,8 +502,31 @@ rule. It is checked by the testbench run ``raster_stop`` and the unit benches of
 Open points
 -----------
 
-- Spurious clamps: the published least row covers only the next unbounded
-  line. When a later line needs rows below it (a near region under a far one),
-  those rows can be retired although the ring still holds them, and the
-  span is clamped and flagged. No property checks for this.
+- The spurious clamps of release 1.0 are closed by the rule of release 1.1
+  and the clamp property, which ``cex_eager_retire`` shows failing on the old
+  rule. The models take a line's least row as exact or absent, so a least row
+  that lies above a later line's rows (a geometry whose source row falls with
+  the display line) is not modelled. Under the new rule a least row only
+  decides whether the camera waits for a row, never whether a row that the
+  ring holds is clamped.
+- A span that holds the pointer with rows already lost, at a binding. In
+  ``open_bind_behind_queue`` (pipeline model, five rows a frame, lines of
+  fill spans, bindings whatever is queued) display frame 1 is bound again to
+  camera frame A, which has ended, and its line 0 is fill, so the pointer
+  follows the camera into frame B. Line 1 is bounded against rows of A that
+  are long overwritten, and its span, queued, holds the pointer at row 0 of
+  B. B is newer than the bound frame, so ingest writes the first word of B's
+  row 4 into that slot without the pointer, and in the same cycle display
+  frame 2 is bound to B. Its first span needs B's row 0, which lies at the
+  pointer, so it is not clamped, and it reads the new row's word. A trial of
+  the same configuration with release 1.0's rule and the clamp property
+  taken out failed in the same way, so the change of rule did not bring it
+  in. The RTL does not bind with such a span queued, and ``pipe_long_fill``,
+  which waits as the RTL does, passes. What remains in the RTL is a clamped
+  span of the earlier frame still in flight at the binding, holding the
+  pointer while a row arrives, with the camera more than 31 rows into the
+  newly bound frame, which is outside the lead window. Since release 1.1
+  the pointer stands at the oldest row held, so one row arriving in that
+  time is enough, where release 1.0's pointer, at the arrived count, needed
+  32. No simulation has reached this path.
 - The pipeline model with camera aborts is not checked (see above).

@@ -15,6 +15,7 @@ const
 
   CAMERA_ABORTS: false;
   DISPLAY_WAITS: true;         -- the raster waits for its spans, so a hang shows as a stuck state
+  FILL_LINES: true;            -- a line may be all fill, needing no rows and publishing no least row
 
 -- RULE SWITCHES
   RETIRE_HEAD_WINDOW: true;    -- retire below the head's last row minus SLOTS-1
@@ -22,6 +23,7 @@ const
   FREE_OLDER_FRAME: false;     -- ingest may overwrite rows of frames older than the bound one
   BIND_KEEPS_POINTER: true;    -- binding never moves the retirement pointer forward
   BIND_FLOOR: false;           -- spans also clamp to a per-frame floor set at binding
+  RETIRE_ON_DEMAND: true;      -- retire up to the arrived count minus SLOTS-1, not the arrived count
 
 type
   index_t: 0..INDEX_RANGE-1;
@@ -51,6 +53,7 @@ type
   span_t: record
     pos: pos_t;
     ctag: ctag_t;
+    fill: boolean;             -- needs no rows
     first: row_t;
     last: row_t;
   end;
@@ -84,7 +87,8 @@ var
   sb_bound: boolean;
   sb_ctag: ctag_t;
   sb_pos: pos_t;               -- next line to bound
-  sb_first: row_t;             -- next line's span, chosen when its least row is published
+  sb_fill: boolean;            -- next line's span, chosen when its least row is published
+  sb_first: row_t;
   sb_last: row_t;
 
 -- SCHEDULER
@@ -182,26 +186,33 @@ var
   have_target: boolean;
   window: index_t;
   row: index_t;
+  cap: index_t;
 begin
   have_low := false;
   undefine low;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count then
-      row := absolute(queue[i].ctag, queue[i].first);
-      if !have_low | dist(row, low) < 0 then low := row; have_low := true; end;
+      if !queue[i].fill then
+        row := absolute(queue[i].ctag, queue[i].first);
+        if !have_low | dist(row, low) < 0 then low := row; have_low := true; end;
+      end;
     end;
   end;
   if sb_bound then
-    row := absolute(sb_ctag, sb_first);
-    if !have_low | dist(row, low) < 0 then low := row; have_low := true; end;
+    if !sb_fill then
+      row := absolute(sb_ctag, sb_first);
+      if !have_low | dist(row, low) < 0 then low := row; have_low := true; end;
+    end;
   end;
 
   have_target := have_low;
   undefine target;
   if have_low then target := low; end;
   if RETIRE_HEAD_WINDOW & queue_count > 0 then
-    window := add(absolute(queue[0].ctag, queue[0].last), 1 - SLOTS);
-    if dist(window, target) > 0 then target := window; end;
+    if !queue[0].fill then
+      window := add(absolute(queue[0].ctag, queue[0].last), 1 - SLOTS);
+      if !have_target | dist(window, target) > 0 then target := window; have_target := true; end;
+    end;
   end;
 
   if HOLD_IN_FLIGHT then
@@ -215,7 +226,12 @@ begin
     end;
   end;
 
-  if !have_target | dist(target, arrived) > 0 then target := arrived; end;
+  if RETIRE_ON_DEMAND then
+    cap := add(arrived, 1 - SLOTS);
+  else
+    cap := arrived;
+  end;
+  if !have_target | dist(target, cap) > 0 then target := cap; end;
   return target;
 end;
 
@@ -263,10 +279,9 @@ begin
 end;
 
 -- CLAMPS AT THE HEAD
-function head_first(): delta_t;
-var
-  first: delta_t;
-  low: index_t;
+-- first row after the spread clamp, before the clamp to the retirement pointer
+function head_first_wanted(): delta_t;
+var first: delta_t;
 begin
   first := queue[0].first;
   if queue[0].last - first > SLOTS - 2 then
@@ -275,6 +290,15 @@ begin
   if BIND_FLOOR & first < frames[queue[0].ctag].floor then
     first := frames[queue[0].ctag].floor;
   end;
+  return first;
+end;
+
+function head_first(): delta_t;
+var
+  first: delta_t;
+  low: index_t;
+begin
+  first := head_first_wanted();
   low := absolute(queue[0].ctag, first);
   if dist(low, retire) < 0 then
     first := first + dist(retire, low);
@@ -353,23 +377,47 @@ end;
 -- head released in the same step as the event that allowed it.
 function head_ready(): boolean;
 begin
+  if queue[0].fill then return true; end;
   return head_last() < head_first()
          | dist(arrived, absolute(queue[0].ctag, head_last())) > 0;
+end;
+
+-- A row is still held while it is complete in its slot and the row that takes
+-- that slot is not yet the write row.
+function ring_holds(r: index_t): boolean;
+var s: 0..SLOTS-1;
+begin
+  s := r % SLOTS;
+  return held(r) & (slots[s].words = WORDS | slots[s].bad) & dist(write_row, r) < SLOTS;
 end;
 
 procedure release_head();
 var
   head: span_t;
+  wanted: delta_t;
   first: delta_t;
   last: delta_t;
+  lost: delta_t;
 begin
   head := queue[0];
-  first := head_first();
-  last := head_last();
   for i: 0..FLIGHT_DEPTH-1 do
     if i < flight_count then
       assert pdist(head.pos, flight[i].pos) > 0 "spans released out of display order";
     end;
+  end;
+  if head.fill then
+    pop_queue();
+    return;
+  end;
+  wanted := head_first_wanted();
+  first := head_first();
+  last := head_last();
+
+  -- a row given up to the retirement pointer must have left the ring
+  if first > wanted & wanted <= last then
+    lost := first - 1;
+    if lost > last then lost := last; end;
+    assert !ring_holds(absolute(head.ctag, lost)) "clamp of a row the ring still holds";
   end;
 
   -- a span with nothing left to fetch is all fill
@@ -465,6 +513,7 @@ begin
   sb_bound := false;
   undefine sb_ctag;
   sb_pos := 0;
+  undefine sb_fill;
   undefine sb_first;
   undefine sb_last;
   arrived := 0;
@@ -501,11 +550,20 @@ begin
   normalize();
 end;
 
--- The camera is held within CAMERA_LEAD rows of the retirement pointer, to keep
--- row indices inside the compare window.
+-- The camera is held within CAMERA_LEAD rows of the retirement pointer, and
+-- within WINDOW rows of the first row of every camera frame still in use, to
+-- keep row indices inside the compare window.
+function camera_near(): boolean;
+begin
+  return dist(write_row, retire) < CAMERA_LEAD
+         & forall t: ctag_t do
+             isundefined(frames[t].base) | dist(write_row, frames[t].base) < WINDOW
+           end;
+end;
+
 rule "ingest write of a word"
   cam_active
-  & (cam_word > 0 | (slot_free(write_row % SLOTS) & dist(write_row, retire) < CAMERA_LEAD))
+  & (cam_word > 0 | (slot_free(write_row % SLOTS) & camera_near()))
 ==>
 var s: 0..SLOTS-1;
 begin
@@ -536,9 +594,10 @@ begin
 end;
 
 -- SPAN BOUNDS
-ruleset first: row_t; last: row_t do
+ruleset fill: boolean; first: row_t; last: row_t do
 rule "display frame binding"
   !sb_bound & newest_valid & pdist(sb_pos, display_pos) <= RUN_AHEAD & first <= last
+  & (!fill | (FILL_LINES & first = 0 & last = 0))
 ==>
 var
   oldest: count_t;
@@ -566,6 +625,7 @@ begin
   if BIND_FLOOR & oldest > frames[newest].floor then
     frames[newest].floor := oldest;
   end;
+  sb_fill := fill;
   sb_first := first;
   sb_last := last;
   normalize();
@@ -573,13 +633,15 @@ end;
 end;
 
 -- The least row that span_bounds publishes for a line is taken to be exactly
--- that line's first row, so the next span is chosen when it is published.
-ruleset first: row_t; last: row_t do
+-- that line's first row, so the next span is chosen when it is published. A
+-- line of fill spans publishes none.
+ruleset fill: boolean; first: row_t; last: row_t do
 rule "span bounded"
   sb_bound & first <= last
   & queue_count < QUEUE_DEPTH
   & pdist(sb_pos, display_pos) <= RUN_AHEAD
   & ((first = 0 & last = 0) | (sb_pos + 1) % LINES != 0)
+  & (!fill | (FILL_LINES & first = 0 & last = 0 & (sb_pos + 1) % LINES != 0))
 ==>
 begin
   if queue_count > 0 then
@@ -587,6 +649,7 @@ begin
   end;
   queue[queue_count].pos := sb_pos;
   queue[queue_count].ctag := sb_ctag;
+  queue[queue_count].fill := sb_fill;
   queue[queue_count].first := sb_first;
   queue[queue_count].last := sb_last;
   queue_count := queue_count + 1;
@@ -594,10 +657,12 @@ begin
   if sb_pos % LINES = 0 then
     sb_bound := false;
     undefine sb_ctag;
+    undefine sb_fill;
     undefine sb_first;
     undefine sb_last;
     scrub();
   else
+    sb_fill := fill;
     sb_first := first;
     sb_last := last;
   end;
@@ -668,11 +733,18 @@ invariant "row indices stay within the compare window"
 -- Each case must be reached, or the run reports an error.
 cover "queued span at least SLOTS rows below the head's last row"
   FRAME_ROWS <= SLOTS
-  | (queue_count > 1 & queue[1].ctag = queue[0].ctag
+  | (queue_count > 1 & queue[1].ctag = queue[0].ctag & !queue[0].fill & !queue[1].fill
      & queue[1].first + SLOTS <= queue[0].last);
 
 cover "head below the retirement pointer"
-  queue_count > 0 & dist(absolute(queue[0].ctag, queue[0].first), retire) < 0;
+  queue_count > 0 & !queue[0].fill & dist(absolute(queue[0].ctag, queue[0].first), retire) < 0;
+
+cover "span behind a fill line whose first row has arrived"
+  !FILL_LINES
+  | exists i: 1..QUEUE_DEPTH-1 do
+      i < queue_count & queue[i - 1].fill & !queue[i].fill
+      & dist(absolute(queue[i].ctag, queue[i].first), arrived) < 0
+    end;
 
 cover "span in flight from an earlier camera frame than the one being bounded"
   flight_count > 0 & sb_bound & flight[0].ctag != sb_ctag;

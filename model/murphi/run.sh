@@ -18,8 +18,9 @@ summary="$out/summary.txt"
 printf '%-22s %-10s %12s %12s %8s  %s\n' run result states rules seconds verdict > "$summary"
 failures=0
 
-# A run takes a model, the deadlock mode, the expected result (pass, or a
-# phrase of the error it must report) and constant overrides NAME=VALUE.
+# A run takes a model, the deadlock mode, the expected result (pass, or an
+# extended regular expression for the error it must report) and constant
+# overrides NAME=VALUE.
 run() {
     local name=$1 model=$2 deadlock=$3 expect=$4
     shift 4
@@ -69,7 +70,7 @@ run() {
     if [ "$expect" = pass ]; then
         [ "$result" = pass ] || verdict=MISMATCH
     else
-        if [ "$result" != error ] || ! grep -qF "$expect" "$out/$name.log"; then
+        if [ "$result" != error ] || ! grep -qE "$expect" "$out/$name.log"; then
             verdict=MISMATCH
         fi
     fi
@@ -86,23 +87,38 @@ run ring_abort ring_messages.m stuck pass \
 # SCHEDULER PIPELINE
 run pipe_normal sched_pipeline.m stuttering pass
 run pipe_long_frames sched_pipeline.m stuttering pass \
-    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 FILL_LINES=false
+run pipe_long_fill sched_pipeline.m stuttering pass \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true
 
 # RULES AS FIRST WRITTEN
-# Each of these must fail, with the counterexample in its log.
+# Each of these must fail, with the counterexample in its log. A binding that moves the pointer
+# forward retires rows that a queued span still needs as well as rows in flight, so either error
+# may come first.
+bind_forward="fetch of a row that was overwritten|clamp of a row the ring still holds"
 run cex_no_head_window ring_messages.m stuck "deadlock" RETIRE_HEAD_WINDOW=false
 run cex_release_frees ring_messages.m stuck "retirement of a row still to be fetched" \
     HOLD_IN_FLIGHT=false
 run cex_older_frame_free ring_messages.m stuck "fetch of a row that was overwritten" \
     FREE_OLDER_FRAME=true
-run cex_bind_moves_pointer ring_messages.m stuck "fetch of a row that was overwritten" \
-    BIND_KEEPS_POINTER=false
-run cex_pipe_bind_pointer sched_pipeline.m stuttering "fetch of a row that was overwritten" \
-    BIND_KEEPS_POINTER=false
+run cex_bind_moves_pointer ring_messages.m stuck "$bind_forward" BIND_KEEPS_POINTER=false
+run cex_eager_retire ring_messages.m stuck "clamp of a row the ring still holds" \
+    RETIRE_ON_DEMAND=false
+run cex_pipe_bind_pointer sched_pipeline.m stuttering "$bind_forward" BIND_KEEPS_POINTER=false
 run cex_pipe_release_frees sched_pipeline.m stuttering "retirement of a row still to be fetched" \
     HOLD_IN_FLIGHT=false
 run cex_pipe_no_margin sched_pipeline.m stuttering "fetch of a row that was overwritten" \
-    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 HELD_MARGIN=0
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 FILL_LINES=false HELD_MARGIN=0
+run cex_pipe_eager_retire sched_pipeline.m stuttering "clamp of a row the ring still holds" \
+    RETIRE_ON_DEMAND=false
+
+# OPEN POINT
+# A span of the earlier display frame, still queued at a binding, holds the pointer below rows of
+# the newly bound camera frame that ingest has overwritten, and the new frame's span is read
+# without a clamp. The RTL binds only after such spans have been dropped; the model-check note
+# lists the path that remains open.
+run open_bind_behind_queue sched_pipeline.m stuttering "fetch of a row that was overwritten" \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1
 
 if [ "$failures" -ne 0 ]; then
     echo "model: $failures run(s) did not give the expected result" >&2
