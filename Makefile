@@ -27,6 +27,9 @@ RELEASE_FINAL_DIR = $(FINAL_DIR)
 RELEASE_VIEWS_DIR = $(VIEWS_DIR)
 RELEASE_LAYOUT = final views
 RELEASE_VIEWS = views
+RELEASE_SCAN_NETLIST = $(BUILD)/place/$(TOP).place.v
+RELEASE_TESTS_DIR = tests
+RELEASE_CHECKS =
 else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG ?= signoff/$(TOP)_1_1.toml
 RELEASE_DESIGN = $(ECO_DESIGN)
@@ -38,6 +41,9 @@ RELEASE_FINAL_DIR = $(ECO_DIR)/final
 RELEASE_VIEWS_DIR = $(ECO_DIR)/views
 RELEASE_LAYOUT = eco-layout eco-views
 RELEASE_VIEWS = eco-views
+RELEASE_SCAN_NETLIST = $(ECO_DIR)/final/$(TOP).v
+RELEASE_TESTS_DIR = $(ECO_SRC)/tests
+RELEASE_CHECKS = bench-4state assertion-faults eco-equivalence
 else
 $(error RELEASE is 1.0 or 1.1)
 endif
@@ -134,6 +140,7 @@ picture: $(PLACE_DIR)/placed.png
 layout: place-report picture check-floorplan pulse-width
 
 # The simulator checks read the release's sources and layout.
+SCAN_NETLIST ?= $(RELEASE_SCAN_NETLIST)
 BENCH_4STATE_DESIGN ?= $(RELEASE_DESIGN)
 RESET_X_RTL ?= $(RELEASE_RTL_FILES)
 RESET_X_NETLIST ?= $(RELEASE_SYNTH_NETLIST)
@@ -166,11 +173,13 @@ early: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(TOP).place.def --out $(BUILD)/signoff/early
 
 # LANDING CHECK
-# The README's test command: model self-checks, the function checks, the flow through placement
-# with the floorplan check, equivalence of the placed netlist and the early constraint check. The
-# pin-order script is tried on its own small cases first.
+# The README's test command: model self-checks, the four-state runs and assertion faults of release
+# 1.1's sources, the function checks, the flow through placement with the floorplan check,
+# equivalence of the placed netlist and the early constraint check. The pin-order script is tried
+# on its own small cases first.
 .PHONY: check
-check: model-test pose-drain pin-order-test function place-report check-floorplan pulse-width equivalence-place early
+check: model-test pose-drain pin-order-test bench-4state assertion-faults function place-report check-floorplan \
+	pulse-width equivalence-place early
 
 # RELEASE 1.1 SOURCES
 $(ECO_DIR)/src.sha: FORCE

@@ -103,7 +103,7 @@ raster-stop: $(RELEASE_DESIGN) $(wildcard tb/*.sv tb/*.svh) tests/raster_stop/ra
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j $(RASTER_STOP_THREADS) \
 	    --Mdir $(RASTER_STOP_DIR)/obj --prefix Vbench --top-module raster_stop_tb -o bench \
 	    --x-initial unique --x-assign unique -I$(RELEASE_TB_DIR) -Isim $(RELEASE_RTL_FILES) sim/asap7_cells.sv sim/fakeram7_256x256.sv \
-	    $(RELEASE_TB_DIR)/nevara_wrp_tb.sv tests/raster_stop/raster_stop_tb.sv > $(RASTER_STOP_DIR)/build.log 2>&1 \
+	    $(RELEASE_TB_DIR)/nevara_wrp_tb.sv $(RELEASE_TESTS_DIR)/raster_stop/raster_stop_tb.sv > $(RASTER_STOP_DIR)/build.log 2>&1 \
 	    || { tail -30 $(RASTER_STOP_DIR)/build.log; exit 1; }
 	status=0; $(RASTER_STOP_DIR)/obj/bench +test=raster_stop > $(RASTER_STOP_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E '^(preset|check \[raster stop\]|BENCH|summary)' $(RASTER_STOP_DIR)/sim.log | head -20; \

@@ -37,6 +37,15 @@ def main():
     for path in copied:
         copy_path(path, args.out)
 
+    # Files that a patch touches outside the design's own lists, such as a project check's
+    # testbench, are copied too.
+    for patch in args.patches:
+        for line in open(patch):
+            if line.startswith("+++ b/"):
+                path = line[6:].split("\t")[0].strip()
+                if os.path.isfile(path) and not os.path.exists(os.path.join(args.out, path)):
+                    copy_path(path, args.out)
+
     # PATCHES
     # Every patch must apply whole; a hunk that is rejected or offset by fuzz stops the build.
     for patch in args.patches:

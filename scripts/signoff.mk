@@ -82,7 +82,7 @@ result-modes:
 # Every check runs in a make of its own, whatever the earlier ones gave, and the rule fails at the
 # end if any of them failed. The pulse width is taken on the routed layout with its SPEF.
 OWN_CHECKS ?= scan-shift reset-x pose-drain raster-stop clock-report check-floorplan pulse-width vt-share mode-trees rate-switch \
-	rate-switch-sdf result-modes
+	rate-switch-sdf result-modes $(RELEASE_CHECKS)
 OWN_CHECKS_DIR ?= $(CHECKS_DIR)/own_checks
 OWN_PULSE_DEF ?= $(RELEASE_ROUTE_DIR)/$(TOP).route.def
 OWN_PULSE_SPEF ?= $(RELEASE_ROUTE_DIR)/$(TOP).spef
