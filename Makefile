@@ -30,6 +30,7 @@ RELEASE_VIEWS = views
 RELEASE_SCAN_NETLIST = $(BUILD)/place/$(TOP).place.v
 RELEASE_TESTS_DIR = tests
 RELEASE_CHECKS =
+RELEASE_STAMPS =
 else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG ?= signoff/$(TOP)_1_1.toml
 RELEASE_DESIGN = $(ECO_DESIGN)
@@ -44,6 +45,8 @@ RELEASE_VIEWS = eco-views
 RELEASE_SCAN_NETLIST = $(ECO_DIR)/final/$(TOP).v
 RELEASE_TESTS_DIR = $(ECO_SRC)/tests
 RELEASE_CHECKS = bench-4state assertion-faults eco-equivalence
+RELEASE_STAMPS = $(ECO_DIR)/src.sha $(ECO_SYNTH_DIR)/inputs.sha $(ECO_PATCH_DIR)/inputs.sha \
+	$(ECO_ROUTE_DIR)/inputs.sha $(ECO_FINAL_DIR)/inputs.sha
 else
 $(error RELEASE is 1.0 or 1.1)
 endif

@@ -7,7 +7,8 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RAILS ?= VDD VSS
 SDC_CHECK_RUN ?= sta -no_init -no_splash -exit
 HANDOFF_STAMPS = $(SYNTH_DIR)/inputs.sha $(FLOORPLAN_DIR)/inputs.sha $(PLACE_DIR)/inputs.sha \
-	$(CTS_DIR)/inputs.sha $(ROUTE_DIR)/groute.sha $(ROUTE_DIR)/route.sha $(FINAL_DIR)/inputs.sha
+	$(CTS_DIR)/inputs.sha $(ROUTE_DIR)/groute.sha $(ROUTE_DIR)/route.sha $(FINAL_DIR)/inputs.sha \
+	$(RELEASE_STAMPS)
 
 .PHONY: handoff handoff-ir-source
 handoff-ir-source:

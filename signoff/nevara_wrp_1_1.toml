@@ -15,5 +15,5 @@ gds = "$build/eco/final/nevara_wrp.gds"
 
 [frozen]
 start = "$build/final/nevara_wrp.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.1 is a functional ECO on release 1.0's routed database, which keeps the block's ports, pins, pin order and outline for the SoC top"
