@@ -123,3 +123,19 @@ eco-patch: $(ECO_PATCH)
 eco-layout: $(ECO_FIGURES)
 eco-report: $(ECO_ROUTE_DIR)/summary.txt
 eco-views: $(ECO_VIEWS_DIR)/views.txt
+
+# PICTURES
+# The routed ECO layout whole, and the area of the new cells with those cells highlighted.
+$(ECO_ROUTE_DIR)/routed.png: $(ECO_ROUTE_ODB) flow/picture.tcl
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ECO_ROUTE_DIR)/$(TOP).route.def PICTURE_PNG=$@ \
+	$(PICTURE_RUN) flow/picture.tcl > $(ECO_ROUTE_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_ROUTE_DIR)/picture.log; exit 1; }
+
+$(ECO_ROUTE_DIR)/eco_area.png: $(ECO_ROUTE_ODB) flow/eco_picture.tcl
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ECO_ROUTE_DIR)/$(TOP).route.def PICTURE_PNG=$@ PICTURE_PREFIX=$(ECO_PREFIX)_ \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/eco_picture.tcl > $(ECO_ROUTE_DIR)/eco_picture.log 2>&1 \
+	    || { tail -20 $(ECO_ROUTE_DIR)/eco_picture.log; exit 1; }
+	grep '^PICTURE' $(ECO_ROUTE_DIR)/eco_picture.log
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_ROUTE_DIR)/routed.png $(ECO_ROUTE_DIR)/eco_area.png
