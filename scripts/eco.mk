@@ -1,9 +1,9 @@
 # FUNCTIONAL ECO
 # Include this file after scripts/handoff.mk. The ECO starts from the final routed database of the
-# released layout, the netlist written from it and its extraction, and never builds them: the rules
-# fail if they are missing. Its own stages write under $(ECO_DIR) only, with the base flow's file
-# names, so that the project's checks can read the result with ROUTE_DIR, FINAL_DIR and VIEWS_DIR
-# set to the ECO folders.
+# released layout, the netlist written from it and its extraction, which the base flow builds from
+# release 1.0's committed files when they are missing or their inputs changed. Its own stages write
+# under $(ECO_DIR) only, with the base flow's file names, so that the project's checks read the
+# result through the RELEASE_ folders of the Makefile.
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).synth.v
 ECO_START_ODB ?= $(FINAL_DIR)/$(TOP).odb
 ECO_START_NETLIST ?= $(FINAL_DIR)/$(TOP).v
@@ -36,7 +36,7 @@ ECO_PATCH_INPUTS := $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/input
 ECO_ROUTE_INPUTS := $(ECO_PATCH_DIR)/inputs.sha $(ECO_PATCH) flow/eco_route.tcl $(ECO_REPAIR_HOOK)
 ECO_FINAL_INPUTS := $(ECO_ROUTE_DIR)/inputs.sha flow/finish.tcl flow/merge_gds.py
 
-$(ECO_PATCH_DIR)/inputs.sha: FORCE | eco-synth
+$(ECO_PATCH_DIR)/inputs.sha: FORCE | eco-synth $(FINAL_ODB)
 	$(call content_stamp,$(ECO_PATCH_INPUTS))
 
 $(ECO_ROUTE_DIR)/inputs.sha: FORCE | $(ECO_PATCH)
