@@ -146,3 +146,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations; DRC and LVS pass
      - 19,112 (sign-off)
      - SIGNOFF PASS under the release bars, 29 passed; routed DEF identical to run 12's; own checks fail on the SRAM clock lead at FF alone; release 1.0
+   * - `14 <14-eco-stage/record.rst>`_
+     - ECO stage on release 1.0's routed database (trials), stage report, sign-off slack and frozen checks alone
+     - 101,750 (synthesis of release 1.1), 190,629 (routed: 128 added, 60 removed)
+     - +19.1 (sign-off), +13.7 (stage)
+     - 0
+     - +6.1 (sign-off, every mode at FF)
+     - not run (incremental route)
+     - 0 router violations; DRC and LVS not run
+     - not read
+     - a copied cone missed setup by 797 ps; mapped again for the layout's delays and repaired at high effort it meets timing with 76 patch and 52 repair cells; equivalent to release 1.1's RTL
