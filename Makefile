@@ -309,22 +309,28 @@ $(FINAL_ODB): $(FINAL_DIR)/inputs.sha
 # the netlist, the SPEF and the GDS. The driver lines are kept apart for the written constraints.
 VIEW_MODES ?= func_120 func_90 scan_shift
 VIEW_CORNERS ?= ss tt ff
-$(VIEWS_DIR)/views.txt: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
-	rm -rf $(VIEWS_DIR)/sdc
-	mkdir -p $(VIEWS_DIR)/sdc
-	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); done
-	cat $(SDC_FILES) | grep '^set_driving_cell' | sort -u > $(VIEWS_DIR)/sdc/drivers.sdc
-	test -s $(VIEWS_DIR)/sdc/drivers.sdc
-	rm -f $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc
+# $(1) final folder, $(2) route folder, $(3) views folder
+define write_views
+	rm -rf $(3)/sdc
+	mkdir -p $(3)/sdc
+	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(3)/sdc/$$(basename $$file); done
+	cat $(SDC_FILES) | grep '^set_driving_cell' | sort -u > $(3)/sdc/drivers.sdc
+	test -s $(3)/sdc/drivers.sdc
+	rm -f $(3)/*.lib $(3)/*.sdc
 	for mode in $(VIEW_MODES); do \
 	    for corner in $(VIEW_CORNERS); do \
-	        $(ROUTE_ENV) MODE=$$mode CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
-	        $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
-	            || { tail -30 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	        FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
+	        FINAL_DIR=$(1) ROUTE_DIR=$(2) VIEWS_DIR=$(3) \
+	        $(PNR_RUN) flow/views.tcl > $(3)/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -30 $(3)/views_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	done
-	cp $(ROUTE_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR) | tee $@
+	cp $(2)/$(TOP).spef $(1)/$(TOP).gds $(3)/
+	ls -l $(3) | tee $(3)/views.txt
+endef
+
+$(VIEWS_DIR)/views.txt: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
+	$(call write_views,$(FINAL_DIR),$(ROUTE_DIR),$(VIEWS_DIR))
 
 $(ROUTE_DIR)/routed.png: $(ROUTE_ODB) flow/picture.tcl
 	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ROUTE_DIR)/$(TOP).route.def PICTURE_PNG=$@ \

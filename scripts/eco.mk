@@ -99,24 +99,8 @@ $(ECO_ROUTE_DIR)/summary.txt: $(ECO_ROUTE_ODB)
 	cat $@
 
 # VIEWS
-# As the base flow's views rule, on the ECO layout.
 $(ECO_VIEWS_DIR)/views.txt: $(ECO_FINAL_ODB) flow/views.tcl $(SDC_FILES)
-	rm -rf $(ECO_VIEWS_DIR)/sdc
-	mkdir -p $(ECO_VIEWS_DIR)/sdc
-	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(ECO_VIEWS_DIR)/sdc/$$(basename $$file); done
-	cat $(SDC_FILES) | grep '^set_driving_cell' | sort -u > $(ECO_VIEWS_DIR)/sdc/drivers.sdc
-	test -s $(ECO_VIEWS_DIR)/sdc/drivers.sdc
-	rm -f $(ECO_VIEWS_DIR)/*.lib $(ECO_VIEWS_DIR)/*.sdc
-	for mode in $(VIEW_MODES); do \
-	    for corner in $(VIEW_CORNERS); do \
-	        FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
-	        FINAL_DIR=$(ECO_FINAL_DIR) ROUTE_DIR=$(ECO_ROUTE_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-	        $(PNR_RUN) flow/views.tcl > $(ECO_VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
-	            || { tail -30 $(ECO_VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
-	    done; \
-	done
-	cp $(ECO_ROUTE_DIR)/$(TOP).spef $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_VIEWS_DIR)/
-	ls -l $(ECO_VIEWS_DIR) | tee $@
+	$(call write_views,$(ECO_FINAL_DIR),$(ECO_ROUTE_DIR),$(ECO_VIEWS_DIR))
 
 .PHONY: eco-patch eco-layout eco-report eco-views
 eco-patch: $(ECO_PATCH)
