@@ -175,3 +175,39 @@ The model-check note left one hazard open: with the raster stopped, a frame whos
      - The first drain bench had six region rows only, and its second reset landed in a normal frame, not in a drain, so it passed on the faulty drain.
      - The drain cases run one, two, three and six region rows through resets at each state, late and reordered packets, a stalled source, and a second reset or a disable during the drain, and check that each binding uses the packets of one source frame.
      - ``pose-drain``
+
+Release 1.1 retirement
+----------------------
+
+Release 1.1 retires a row only when the next row needs its slot (patch 01, specification, sections Retirement and RTL freeze, Release 1.1). A reader with no part in the change read it against the specification, the interface note and the model-check note at commit ``288c33f``, and worked concrete cases through the patched ``span_sched`` together with ``ring_ctrl``, ``span_bounds`` and ``cam_ingest``. We ran the twelve testbench runs and ``raster_stop`` (with patch 04) in Verilator on the patched sources, built without assertions as ``make raster-stop`` builds them. All thirteen pass, with ``release_latency_cycles`` 15 and ``pixels_per_kcycle`` 2,000 as in release 1.0. We also simulated the whole block at its ports on the sources of both releases, with a separate bench written for the review that follows the row held in each ring slot and checks each release and each slice read against it, with the RTL assertions on. None of them fired. That bench sees the spurious clamps of release 1.0 (149 clamps of rows the ring still held, after a raster stop over fill lines) and none on release 1.1.
+
+These cases held: the head's escape with one line over 34 rows and near regions beside far ones (``roll``), spans in flight through display stalls (``ring_full``), bindings with the newest camera frame 7 to 102 rows in and a camera frame bound twice (the early spans clamped with ``CLAMP``, none released onto a lost row), a first binding 13 rows after a core reset (pointer 0xFFEE, three clean frames), the stale-frame preset across 2^15 rows (``raster_stop``), camera errors, pixel and core resets, and the release latency. A camera at full rate with no row claimed saw ``cam_tready`` at 0 for one camera cycle in 444 rows, the same on both releases. That drop comes from a binding, whose line 0 floor stands at row 0 of a frame already 36 rows in until it is worked out, not from the cycle a row that the change costs, which the camera FIFO absorbs (``ring-rows``, ``free_run``). The pose drain and aborted frames with bad rows were worked by reasoning only, beyond the ``pix_reset`` and ``camera_errors`` runs. The four findings below were fixed as the Fix column says: R11-1 and R11-2 in the RTL (patch 01), R11-3 and R11-4 in the documents. The review bench became the project check ``ring-rows`` (verification note, section Project checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11-1
+     - medium
+     - Ingest writes rows of a camera frame newer than the bound one without retirement, so a claim of the bound frame can hold the pointer while the rows above it are overwritten. The pointer now stands at the arrived count minus 31, so the first such row already overwrites a row that the pointer counts as held, and a binding does not move a lagging pointer. Display frame 0 (``ACTIVE`` 320 x 64, ``TOTAL`` 1000 x 66, ``CAM_ROWS`` 128, camera at full rate) had no floor on lines 0 and 1 and only fill spans, and its DEPTH packets came 170 us late, after the next binding point. The camera ran 40 rows into the camera frame that starts at row 384, and then frame 0's late floor held the pointer at row 393 while ingest wrote up to row 452. The pending binding to that frame followed as soon as frame 0's last span was bounded, with the pointer 59 rows behind the arrived count, the new frame's floor kept it there, and 150 spans needing rows 395 to 425 were released unclamped onto slots holding rows 427 to 451, with ``CLAMP`` never raised. Release 1.0 moved the pointer back to row 421 at that binding and clamped all 320 such spans.
+     - As proposed: a binding raises a pointer that lies more than 32 rows below the arrived count to the arrived count minus 31 (patch 01, specification, section Frame binding). A span in flight never holds a row there, because a row at or above the pointer that a span of the bound frame may read is never overwritten, while every row 33 or more below the arrived count has been. With it the case clamps all 320 spans and releases none onto an overwritten row. A first form of the fix that chose between minus 31 and minus 32 by the spans in flight was dropped, because that choice never arises.
+     - ``ring-rows`` (``lag``), which fails on the first form of patch 01 and passes on release 1.0 and on the fixed patch; the pipeline model's binding configuration (model-check note)
+   * - R11-2
+     - medium
+     - The same lag arises without a late packet once it outgrows what the pointer, at one row a cycle, catches up between the frame's last claim and the binding, and then release 1.0 fails as well. The raster stopped for 216 us on line 2 of an ``ACTIVE`` 1920 x 2032 frame whose lines 0 to 9 are fill, so the camera ran 40 rows into a newer frame. Lines 10 on then held the pointer while ingest ran on at full rate, and the next binding found it 3,686 rows behind the arrived count (3,655 on release 1.0). The new frame's floor stopped the pointer, still catching up, at that frame's row 0, and 2,760 spans of the new frame's first 92 lines were released unclamped onto overwritten rows on both releases. The only ``CLAMP`` came from the stopped frame's own spans. This is the path of W-5, on which the specification reports no wrong pixel without a flag.
+     - The fix of R11-1 covers it: the 2,760 spans are clamped and none is released onto an overwritten row. Release 1.0 keeps the fault.
+     - ``ring-rows`` (``stop_lag``), which fails on release 1.0
+   * - R11-3
+     - medium
+     - The release 1.1 text says that inside the lead window no span or floor claims the ring's oldest row, so the camera is not held (specification, section Retirement, and interface note, section Camera port). The line floor takes both planes at the line ends whatever the regions' weights, so a near plane that no region uses sets it. With each region at weight 0, the near plane 20 rows above the far one, each line reading rows y and y + 1, and the camera one row a display line and 20 rows ahead (inside the interface note's window for a reach of one row), ``cam_tready`` was 0 for 39.6 us over four frames (35.6 us at a stretch) on both releases. At 10 rows ahead, or with equal planes, it never dropped.
+     - The specification (section Retirement), the interface note (section Camera port) and the integration notes now give the window less the rows between the two planes at the line ends. A floor from the region weights would need the next line's DEPTH packet earlier and a change of ``span_bounds``, which this release does not make.
+     - ``ring-rows`` (``near_floor``) measures the hold; documents only
+   * - R11-4
+     - low
+     - While span bounding waits for a late DEPTH packet, the floor of the line it waits at stays published (row 0 of the bound frame for a late HOMOGRAPHY), so the camera is held 32 rows past that floor for as long as the packet is late, inside the lead window too. The interface note gives late spans as the only outcome of a late packet, and its ``cam_tready`` table has no such case. With the camera 10 rows ahead (``ACTIVE`` 128 x 32, ``TOTAL`` 640 x 64) and region row 1's DEPTH packet of one frame held until display line 45, ``cam_tready`` was 0 for 11.0 us on both releases.
+     - The ``cam_tready`` table of the interface note and the specification (section Retirement) now list it, with the hold lasting until span bounding has passed that line.
+     - ``ring-rows`` (``late_depth``) measures the hold; documents only

@@ -196,8 +196,10 @@ The ring holds the 31 complete rows below the row being written. A row leaves it
      - the reset has ended
    * - the ring is full and its oldest row is still needed by a span that is queued, at the head or being read, or by the least row that span bounding has published for the lines it is bounding
      - those spans have been read into the display FIFO, or the span at the head needs a row 32 or more rows above the held one (the span that held it is then clamped)
+   * - the ring is full and its oldest row is the published least row of a line at which span bounding waits for a late ``DEPTH`` or ``HOMOGRAPHY`` packet
+     - the packet has come and span bounding has passed that line
 
-A core reset reaches the camera side two or three camera cycles late, and beats accepted in that window are discarded with the rest of the interrupted frame. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler). Inside the window no span needs a row that old, so the ring never holds the camera. Outside it, and while the raster is stopped, the camera waits for the spans that need the ring's oldest row instead of losing that row to them. At the start of each row the core takes one more cycle for the slot, which the camera FIFO absorbs, so ``cam_tready`` does not drop for it at the full camera rate.
+A core reset reaches the camera side two or three camera cycles late, and beats accepted in that window are discarded with the rest of the interrupted frame. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler). Inside the window no span needs a row that old. The line floor can still hold the camera inside it, because it takes the near and the far plane at the line ends whatever the regions' weights: the window is narrowed by the rows between the two planes there. A ``DEPTH`` or ``HOMOGRAPHY`` packet that is late holds the camera too, 32 rows past the floor of the line that span bounding waits at, until the packet has come. Outside it, and while the raster is stopped, the camera waits for the spans that need the ring's oldest row instead of losing that row to them. At the start of each row the core takes one more cycle for the slot, which the camera FIFO absorbs, so ``cam_tready`` does not drop for it at the full camera rate.
 
 Pose and control port
 ---------------------

@@ -177,7 +177,7 @@ Scheduler
 Frame binding
 ~~~~~~~~~~~~~
 
-Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held, because the retirement pointer never passes the oldest row held, the arrived count minus 31 (see Retirement). The binding moves the pointer back to that row when the pointer lies above it, which happens only in the first 31 rows after a core reset, while the pointer still stands at row 0. A binding never moves the pointer forward, since the previous frame's spans may still need their rows. Spans that need rows below the oldest row held are clamped and raise ``CLAMP``.
+Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held, because the retirement pointer never passes the oldest row held, the arrived count minus 31 (see Retirement). The binding moves the pointer back to that row when the pointer lies above it, which happens in the first 31 rows after a core reset, while the pointer still stands at row 0, and once the pointer has fallen 2^15 rows behind, where the wrap-safe compare reads it as ahead. The binding also raises a pointer that lies more than 32 rows below the arrived count to the arrived count minus 31. Only ingest of a camera frame newer than the bound one, which writes without retirement, can leave the pointer there, while a claim of the bound frame holds it: a row at or above the pointer that a span of the bound frame may read is never overwritten, and every row 33 or more below the arrived count has been. The rows that the raise passes are therefore overwritten, or rows of the newer frame whose slots ingest may be writing, and no span in flight reads them. Spans that need rows below the pointer are clamped and raise ``CLAMP``. In release 1.0 the pointer was never moved forward at a binding, and in release 1.1's first form of the change a lagging pointer let the newly bound frame's spans read overwritten rows without a flag (design review, R11-1 and R11-2).
 
 A pixel reset abandons the frame being bounded. The pose source goes on with that frame's packets, so span bounding then takes the frame's remaining region rows in order as their ``DEPTH`` packets arrive, and its ``HOMOGRAPHY`` if that was late, and drops them. Only then can the next frame be bound. A disable drops the depth slots at once instead, because it also restarts the packet order.
 
@@ -202,7 +202,7 @@ Rows are retired on demand. The pointer moves one row a cycle, and it advances p
 
 Every row therefore stays in the ring until ingest needs its slot, whether or not a span or a line floor has claimed it yet. A span loses rows to retirement only when its ``first`` row lies at least 32 rows below the arrived count at the head's check, so ``CLAMP`` for retirement means that the ring no longer holds the row or has given its slot to the next row. The head's rows always fit, because its ``last`` row minus 31 lets the pointer pass the claims of queued spans and line floors, and the spans so passed are clamped when they reach the head (design review, DR-1). Spans in flight are never passed (DR-2), and they finish without waiting for the camera.
 
-Holding rows until their slot is needed costs no ring space. It costs ingest one core cycle at the start of each row: when the arrived count steps, the next row's slot is still held for one cycle while the pointer steps past its old row. A row takes 384 camera beats, 960 ns or about 1,080 core cycles at the fastest camera rate, and the 16-beat camera FIFO absorbs the cycle, so ``cam_tready`` does not drop for it. The camera is held only while the ring is full and its oldest row is still claimed by a span in flight, at the head or queued, or by a published line floor, until those spans are done or the head's ``last`` row minus 31 passes the row. That lasts until the lanes have produced the claiming span into the display FIFO, or as long as the raster is stopped (section Raster stop and stale frames). With the camera inside the lead window of the interface note neither a span nor a floor claims a row that old, and the camera is not held. Outside it, release 1.1 holds the camera for a span that release 1.0 would have clamped.
+Holding rows until their slot is needed costs no ring space. It costs ingest one core cycle at the start of each row: when the arrived count steps, the next row's slot is still held for one cycle while the pointer steps past its old row. A row takes 384 camera beats, 960 ns or about 1,080 core cycles at the fastest camera rate, and the 16-beat camera FIFO absorbs the cycle, so ``cam_tready`` does not drop for it. The camera is held only while the ring is full and its oldest row is still claimed by a span in flight, at the head or queued, or by a published line floor, until those spans are done or the head's ``last`` row minus 31 passes the row. That lasts until the lanes have produced the claiming span into the display FIFO, or as long as the raster is stopped (section Raster stop and stale frames). Inside the lead window of the interface note no span claims a row that old. A line floor can, because it takes both planes at the line ends whatever the regions' weights: with the near plane 20 rows above the far one and the camera 20 rows ahead, ``cam_tready`` was 0 for 35.6 us at a stretch (design review, R11-3), the same in both releases. The window is therefore narrowed by the rows between the two planes at the line ends. A floor also stays published while span bounding waits for a late ``DEPTH`` or ``HOMOGRAPHY`` packet, so a late packet holds the camera 32 rows past that floor for as long as it is late (R11-4). Outside the window, release 1.1 holds the camera for a span that release 1.0 would have clamped.
 
 Rows of a camera frame newer than the bound one are written without retirement once their slot holds a row of that frame (section Ring memory), and the pointer follows them under the same rule. These rules were model-checked (see the model-check note).
 
@@ -213,7 +213,7 @@ The display may stop its raster for any time, by holding ``disp_tready`` at 0 in
 
 A frame whose spans around the stop are all fill spans (the warp looks outside the camera image there) holds no row, so the pointer follows the arrived count, 31 rows behind it, and the camera runs on. The frame's later lines would then be bounded against the first row of a camera frame that the ring left long ago, and after 2^15 rows the wrap-safe compares with that index change sign. Span bounding therefore compares the arrived count with the bound frame's first row, and from 2^14 rows on it pushes every further span of the frame as a fill span and publishes no line floor for it. The display shows fill for the rest of that frame, and the next frame is bound at its start to the newest camera frame, as usual. No flag is raised for these fill spans, because the rows they would have read were overwritten in any case.
 
-Every other row index in use stays close to the arrived count as long as the bound camera frame is still being written, because a span that holds rows keeps the camera within 32 rows of its first row, and the pointer stands at the arrived count minus 31 whenever nothing holds it. Once ingest is 32 rows into a newer camera frame, its rows are written without retirement, and spans already queued against the bound frame can then fall further behind. Their rows are overwritten by then, so each of them has been clamped or marked bad, and after 2^15 rows such a head reads as not arrived and is dropped as late. No wrong pixel without a flag has been found on that path, but we have not simulated it in the full testbench. The pipeline model of the ring found a neighbouring case: a span whose rows are already lost can hold the pointer below rows of the newer frame that ingest overwrites, and a binding to that frame then clamps nothing. The RTL binds only after every such queued span has been dropped, and what remains open is given in the model-check note, section Open points. The flag that turns spans into fill holds until the next binding, because the distance itself wraps after 2^16 rows. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
+Every other row index in use stays close to the arrived count as long as the bound camera frame is still being written, because a span that holds rows keeps the camera within 32 rows of its first row, and the pointer stands at the arrived count minus 31 whenever nothing holds it. Once ingest is 32 rows into a newer camera frame, its rows are written without retirement, and spans already queued against the bound frame can then fall further behind. Their rows are overwritten by then, so each of them has been clamped or marked bad, and after 2^15 rows such a head reads as not arrived and is dropped as late. Such claims, and the frame's own spans after a long raster stop, hold the pointer below rows of the newer frame that ingest overwrites. Release 1.0 then released the next frame's early spans onto overwritten rows without a flag (design review, R11-2, 2,760 spans after a stop of 216 us). Release 1.1 raises the lagging pointer at the binding (section Frame binding), so those spans are clamped. The pipeline model of the ring found the same path (model-check note). The flag that turns spans into fill holds until the next binding, because the distance itself wraps after 2^16 rows. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
 
 Latency
 ~~~~~~~
@@ -686,6 +686,6 @@ Release 1.1
 
 Release 1.1 leaves the RTL files of release 1.0 as they are. Its changes are patches that the build applies to a copy of them, and the layout takes them as an ECO on release 1.0's routed database.
 
-The first patch changes retirement in ``span_sched``. In release 1.0 the pointer stepped whenever nothing held the row, up to the arrived count, so a row that no span or published line floor claimed at that moment was retired although the ring still held it for up to 31 more rows. A span that needed it later was clamped, showed wrong pixels and raised ``CLAMP`` although nothing was late. That happened behind lines that publish no floor (all four floor points with ``D <= 0``, as in the horizon pose of the ``raster_stop`` run, whose line 16 did not match with the camera's usual lead of 4 rows, as the verification note records), and wherever a later line needs rows below the floors of the two lines being bounded. Where the source row grows with the display line at both line ends and on both planes, the floor of the next line lies at or below every later line's rows, so a near region below a far one (the depth step of ``ring_full``) did not clamp in release 1.0. Release 1.1 retires a row only when the next row needs its slot (section Retirement). The change is one 16-bit subtraction and one changed compare, and it adds no register.
+The first patch changes retirement in ``span_sched``. In release 1.0 the pointer stepped whenever nothing held the row, up to the arrived count, so a row that no span or published line floor claimed at that moment was retired although the ring still held it for up to 31 more rows. A span that needed it later was clamped, showed wrong pixels and raised ``CLAMP`` although nothing was late. That happened behind lines that publish no floor (all four floor points with ``D <= 0``, as in the horizon pose of the ``raster_stop`` run, whose line 16 did not match with the camera's usual lead of 4 rows, as the verification note records), and wherever a later line needs rows below the floors of the two lines being bounded. Where the source row grows with the display line at both line ends and on both planes, the floor of the next line lies at or below every later line's rows, so a near region below a far one (the depth step of ``ring_full``) did not clamp in release 1.0. Release 1.1 retires a row only when the next row needs its slot (section Retirement). Its review (design review, section Release 1.1 retirement) found that the pointer, which now stands 31 rows below the arrived count, could lag further at a binding after ingest had written rows of a newer camera frame without retirement, so that the newly bound frame's spans were released onto overwritten rows without a flag (R11-1, and R11-2 on both releases). A binding therefore also raises a lagging pointer (section Frame binding). The change is a 16-bit subtraction and a changed compare for retirement, and four compares with the in-flight list and a choice of the pointer at a binding. It adds no register.
 
 The second patch changes only simulation code: the nine concurrent assertions of ``span_sched``, ``span_setup`` and ``lane_ctrl`` hold off while the core reset is still unknown, so that a four-state simulation does not fail them in the first two core clock edges. Synthesis of the copy gives the same netlist, byte for byte, with and without it.
