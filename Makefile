@@ -44,7 +44,7 @@ RELEASE_LAYOUT = eco-layout eco-views
 RELEASE_VIEWS = eco-views
 RELEASE_SCAN_NETLIST = $(ECO_DIR)/final/$(TOP).v
 RELEASE_TESTS_DIR = $(ECO_SRC)/tests
-RELEASE_CHECKS = bench-4state assertion-faults eco-equivalence
+RELEASE_CHECKS = bench-4state assertion-faults ring-rows eco-equivalence
 RELEASE_STAMPS = $(ECO_DIR)/src.sha $(ECO_SYNTH_DIR)/inputs.sha $(ECO_PATCH_DIR)/inputs.sha \
 	$(ECO_ROUTE_DIR)/inputs.sha $(ECO_FINAL_DIR)/inputs.sha
 else
@@ -176,12 +176,12 @@ early: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(TOP).place.def --out $(BUILD)/signoff/early
 
 # LANDING CHECK
-# The README's test command: model self-checks, the four-state runs and assertion faults of release
-# 1.1's sources, the function checks, the flow through placement with the floorplan check,
+# The README's test command: model self-checks, the four-state runs, assertion faults and ring-row
+# scenarios of release 1.1's sources, the function checks, the flow through placement with the floorplan check,
 # equivalence of the placed netlist and the early constraint check. The pin-order script is tried
 # on its own small cases first.
 .PHONY: check
-check: model-test pose-drain pin-order-test bench-4state assertion-faults function place-report check-floorplan \
+check: model-test pose-drain pin-order-test bench-4state assertion-faults ring-rows function place-report check-floorplan \
 	pulse-width equivalence-place early
 
 # RELEASE 1.1 SOURCES
