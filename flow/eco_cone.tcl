@@ -1,11 +1,13 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 
 # DESIGN
-# The start layout at the slow corner with its extracted wires, timed as the flow's repairs see it.
+# The start layout at the slow corner with its extracted wires, in the mission mode's constraints.
+# The flow's constraints also time every port against test_clk with 30% of its 10 ns period as
+# delay, which would give an input of the patch an arrival of 3.5 ns and relax the whole mapping.
 read_timing_views ss
 read_db $::env(ECO_START_ODB)
 set ::clock_tree_built 1
-read_flow_sdc
+read_constraints $::env(ECO_CONE_MODE_SDC)
 set_propagated_clock [all_clocks]
 set_layer_parasitics
 read_spef $::env(ECO_START_SPEF)

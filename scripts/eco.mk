@@ -15,6 +15,7 @@ ECO_ROUTE_DIR ?= $(ECO_DIR)/route
 ECO_FINAL_DIR ?= $(ECO_DIR)/final
 ECO_VIEWS_DIR ?= $(ECO_DIR)/views
 ECO_PREFIX ?= eco
+ECO_CONE_MODE ?= func_120
 
 ECO_PATCH := $(ECO_PATCH_DIR)/patch.tcl
 ECO_ROUTE_ODB := $(ECO_ROUTE_DIR)/$(TOP).route.odb
@@ -54,6 +55,7 @@ $(ECO_PATCH): $(ECO_PATCH_DIR)/inputs.sha
 	    --patch $(ECO_PATCH_DIR)/copied.tcl --report $(ECO_PATCH_DIR)/copied.json > $(ECO_PATCH_DIR)/diff_copied.log 2>&1 \
 	    || { tail -20 $(ECO_PATCH_DIR)/diff_copied.log; exit 1; }
 	$(ECO_ENV) ECO_CONE_PORTS=$(ECO_PATCH_DIR)/cone_ports.tcl ECO_CONE_SDC=$(ECO_PATCH_DIR)/cone.sdc \
+	ECO_CONE_MODE_SDC=constraints/$(ECO_CONE_MODE).sdc \
 	$(PNR_RUN) flow/eco_cone.tcl > $(ECO_PATCH_DIR)/cone_timing.log 2>&1 \
 	    || { tail -20 $(ECO_PATCH_DIR)/cone_timing.log; exit 1; }
 	grep '^CONE' $(ECO_PATCH_DIR)/cone_timing.log

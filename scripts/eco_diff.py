@@ -563,6 +563,7 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="PORT=0|1, held in both")
     parser.add_argument("--skip-port", action="append", default=[], help="output port or bus left out of the comparison")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R", help="cell that turns a reused net of the opposite value")
     parser.add_argument("--width", type=int, default=4096)
     parser.add_argument("--rounds", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
@@ -601,9 +602,11 @@ def main():
     leaf_keys = [key for key in leaf_keys if key[0] != "const"]
     buffers = {name for name, master in masters.items() if is_buffer(master)}
     clock_nets = clock_cone(old, masters)
+    held_nets = held_cone(old, masters, constants)
     port_nets = set(old.netlist.outputs)
-    candidates_allowed = {net for net in old.driver if net not in clock_nets and net not in old.leaf_of_net
-                          and net not in port_nets}
+    candidates_allowed = {net for net in old.driver if net not in clock_nets and net not in held_nets
+                          and net not in old.leaf_of_net and net not in port_nets}
+    print(f"eco_diff: {len(held_nets)} nets behind held ports are not reused")
 
     # Signatures grow by a round of fresh patterns until the patched design agrees with the new
     # netlist on patterns that it was not built from.
@@ -629,9 +632,9 @@ def main():
             new_values[net] = new_values.get(net, 0) | (value << width)
         width += args.width
         patch = build_patch(old, new, old_values, new_values, width, masters, buffers, candidates_allowed,
-                            old_endpoint_pin, skipped, args)
+                            old_endpoint_pin, skipped, args, clock_nets)
         print(f"eco_diff: {width} patterns: {len(patch['changed'])} endpoints changed, "
-              f"{len(patch['cells'])} cells to add, {patch['reused']} database nets reused")
+              f"{len(patch['cells'])} cells to add, {patch['reused']} database nets reused, {patch['inverted']} of them through an inverter")
     else:
         fail(f"the patch still differs from {args.new} after {args.rounds} rounds")
 
@@ -761,11 +764,32 @@ def clock_cone(model, masters):
     return seen
 
 
+# Nets that a held port reaches are never reused either: they carry the held value in mission mode
+# only, and in the timing of the layout they carry the port's own arrival, as scan_en does.
+def held_cone(model, masters, constants):
+    seen = set()
+    stack = [model.net_of_leaf[("port", port)] for port in constants]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for cell, _ in model.loads.get(net, []):
+            master = masters[cell.master]
+            if master.black_box:
+                continue
+            for pin, out in cell.pins.items():
+                if model.direction(master, pin) == "output":
+                    stack.append(out)
+    return seen
+
+
 def endpoint_value(model, values, key):
     return values[model.endpoints[key]]
 
 
-def build_patch(old, new, old_values, new_values, width, masters, buffers, allowed, endpoint_pin, skipped, args):
+def build_patch(old, new, old_values, new_values, width, masters, buffers, allowed, endpoint_pin, skipped, args,
+                clock_nets=frozenset()):
     changed = []
     for key in sorted(new.endpoints):
         if key in skipped:
@@ -795,7 +819,21 @@ def build_patch(old, new, old_values, new_values, width, masters, buffers, allow
         if best is None or (rank, net) < best:
             by_signature[value] = (rank, net)
 
-    patch = {"changed": changed, "cells": [], "nets": [], "endpoints": [], "reused": 0}
+    # A register or macro output itself wins over any net of the same value behind it, such as the
+    # end of its buffer tree, which can lie a few hundred picoseconds later.
+    for net, leaf in old.leaf_of_net.items():
+        if leaf[0] != "cell" or net in clock_nets:
+            continue
+        value = old_values.get(net)
+        if value is not None:
+            by_signature[value] = (-1, net)
+
+    patch = {"changed": changed, "cells": [], "nets": [], "endpoints": [], "reused": 0, "inverted": 0}
+    mask = (1 << width) - 1
+    inverter_master = masters.get(args.inverter)
+    if inverter_master is None or len(inverter_master.inputs) != 1 or len(inverter_master.outputs) != 1:
+        fail(f"no single-input inverter {args.inverter} in the Liberty files")
+    inverter_pins = (inverter_master.inputs[0], next(iter(inverter_master.outputs)))
     copy_of = {}
     net_of = {}
     reused = set()
@@ -823,6 +861,19 @@ def build_patch(old, new, old_values, new_values, width, masters, buffers, allow
             net_of[net] = match[1]
             reused.add(match[1])
             return match[1]
+
+        # A database net of the opposite value serves through an inverter of its own.
+        match = by_signature.get(value ^ mask) if value is not None else None
+        if match is not None:
+            reused.add(match[1])
+            inverter = {"name": fresh("cell"), "master": args.inverter, "pins": {}, "source": None}
+            inverter["pins"][inverter_pins[0]] = match[1]
+            inverter["pins"][inverter_pins[1]] = fresh("net")
+            patch["nets"].append(inverter["pins"][inverter_pins[1]])
+            patch["cells"].append(inverter)
+            patch["inverted"] += 1
+            net_of[net] = inverter["pins"][inverter_pins[1]]
+            return net_of[net]
         if leaf is not None:
             fail(f"constant net {net} in the new netlist; only tie cells are copied")
         cell, pin = new.driver[net]
