@@ -10,7 +10,8 @@ ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
 ECO_SOURCE_INPUTS := design.json scripts/eco_src.py $(ECO_PATCHES) \
 	$(shell find rtl tb sim tests/cases -type f | sort)
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+# Empty until make eco-src has written the copy's design file.
+ECO_RTL_FILES = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
 
 # RELEASE
 # Release 1.1, the default, is a functional ECO on release 1.0's routed database. RELEASE=1.0 points
