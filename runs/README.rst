@@ -147,12 +147,22 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 19,112 (sign-off)
      - SIGNOFF PASS under the release bars, 29 passed; routed DEF identical to run 12's; own checks fail on the SRAM clock lead at FF alone; release 1.0
    * - `14 <14-eco-stage/record.rst>`_
-     - ECO stage on release 1.0's routed database (trials), stage report, sign-off slack and frozen checks alone
-     - 101,750 (synthesis of release 1.1), 190,629 (routed: 128 added, 60 removed)
-     - +19.1 (sign-off), +13.7 (stage)
+     - ECO stage on release 1.0's routed database (trials of both forms of patch 01), stage report, sign-off slack and frozen checks on the first form
+     - 101,750 (synthesis of the first form), 106,916 (of the fixed patch); routed 190,629 (first form) and 190,753 (fixed: 286 added, 94 removed)
+     - +13.7 (stage, both forms), +19.1 (sign-off, first form)
      - 0
-     - +6.1 (sign-off, every mode at FF)
+     - +4.8 (stage), +6.1 (sign-off, first form), every mode at FF
      - not run (incremental route)
      - 0 router violations; DRC and LVS not run
      - not read
-     - a copied cone missed setup by 797 ps; mapped again for the layout's delays and repaired at high effort it meets timing with 76 patch and 52 repair cells; equivalent to release 1.1's RTL
+     - a copied cone missed setup by 797 ps (first form) and 167 to 426 ps (fixed patch); mapped again for the layout's delays, with a register's own output preferred to its buffer tree, the patch meets timing; equivalent to release 1.1's RTL
+   * - `15 <15-first-form-run/record.rst>`_
+     - whole ``make signoff`` from an empty build folder on the first form of patch 01, stopped 36 minutes into the sign-off command
+     - 101,750 (synthesis), 190,629 (routed)
+     - not reached
+     - not reached
+     - not reached
+     - not run (incremental route)
+     - not reached
+     - not read
+     - size, design, structure, frozen, equiv, placement, coverage and bench passed; stopped because the review found R11-1, fixed in patch 01
