@@ -331,6 +331,6 @@ What the bench does not check
 - Each assertion is tried with one fault only (``assertion-faults``), and three of the nine faults fire in one run only (``head_rows_held`` in ``roll``, ``release_latency`` in ``latency``, ``u_lane_ctrl.a_release_ready`` in ``edges_pose``, once). The crossbar's conflict case never occurs in the testbench: with its priority reversed every run still passes, so ``a_grant_as_worked_out`` cannot catch a priority fault, and its fault patch changes the word-to-slice map instead, which does create conflicts. ``a_numerators_ready`` does not fire when the numerators are taken one stage early, because the result lands at least five cycles ahead of the take, and the testbench catches that fault on data alone. ``a_lanes_agree`` cannot fail on the RTL as written, since both lanes' copies come from one signal, so its fault splits them at the top level. The ``roll`` fault of retirement (the step ignores the head) passes the testbench and is caught by ``head_rows_held`` alone.
 - The ``raster_stop`` run is outside the sign-off bench check, so coverage, mutants and the gate-level runs do not count it.
 - In ``raster_stop`` the camera is paced by the raster, so it sends no rows during the stop, and the counter preset stands in for the rows a free camera would write. The case of a released span that reads rows and waits for display room through a stop, where ``cam_tready`` must stay at 0, is not simulated. Nor are a preset just under 2^14 rows, a stop in vertical blank (a stopped pixel clock) and other stop lines or poses. The first form of the rule (commit ``dcaf59c``, a count of 2^16 core cycles without a raster line) also passed this run, which the 66 us stop was chosen for.
-- With only fill lines being bounded, nothing holds the rows of the bound frame (the spurious clamps under the model-check note's open points), so the ``raster_stop`` pose needs a camera that sends its rows late. In trial runs with the usual lead of 4 rows the spans of line 16 did not match, on the current RTL as well, which is the behaviour that open point describes.
+- With only fill lines being bounded, nothing claims the rows of the bound frame, so on release 1.0 the ``raster_stop`` pose needs a camera that sends its rows late: in trial runs with the usual lead of 4 rows the spans of line 16 did not match, which is the spurious clamp that release 1.1 removes. A trial copy of the run with the usual lead, not kept, was exact on release 1.1's RTL. The committed run keeps the late camera on both releases.
 - The testbench with the ``warp_near_under_far`` frame belongs to release 1.1. Its ``edges_pose`` run fails on release 1.0's RTL, and release 1.0's records keep the testbench without it.
 - ``warp_near_under_far`` is one geometry, with rows claimed late because the near plane's line ends lie behind it. Lines without any floor (the ``raster_stop`` pose) have not been run with the usual lead on release 1.1, and neither has a near plane whose rows fall from line to line. The phase does not see whether release 1.1 held the camera while the ring was full, only that every word is exact.
