@@ -166,3 +166,23 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - not reached
      - not read
      - size, design, structure, frozen, equiv, placement, coverage and bench passed; stopped because the review found R11-1, fixed in patch 01
+   * - `16 <16-whole-run-1.1/record.rst>`_
+     - whole ``make signoff --record`` of release 1.1 from an empty build folder (base rebuilt, ECO, views)
+     - 106,904 (synthesis), 190,753 (routed)
+     - +19.1 (sign-off)
+     - 0
+     - +6.1 (sign-off, every mode at FF)
+     - not run (incremental route)
+     - 0 router violations; DRC and LVS pass
+     - 19,131 (sign-off)
+     - SIGNOFF PASS, 29 passed; frozen 286 added, 94 removed, 0 moved; own checks fail on the SRAM lead at FF alone; control mutant 98 survives the bench
+   * - `17 <17-release-stopped/record.rst>`_
+     - release run of release 1.1 on run 16's build folder
+     - as run 16
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - LVS passed; DRC not reached
+     - not read
+     - stopped at 5,370 s with 15 checks passed, no verdict
