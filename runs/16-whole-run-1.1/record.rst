@@ -1,7 +1,7 @@
 Run 16: the whole sign-off run of release 1.1
 =============================================
 
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` ran at commit ``4f057a8`` in a clean clone with an empty build folder, on a 15-core machine. The rule built release 1.0's layout from synthesis to GDS, and its routed DEF came out identical to run 13's (SHA-256 ``9f1b5e01f38c...``). It then built release 1.1's sources from the patches, synthesised them, ran the ECO stage on release 1.0's final database and wrote the views; the ECO's routed DEF is identical to run 14's build of the fixed patch (SHA-256 ``7c965e6b435f...``). Layout and ECO took about 25 minutes, from 09:15. The sign-off command then ran for 11,109 s (three hours, about twice run 13's 96 minutes, on a machine shared with a model-check job), and the own checks and the hand-off folder followed.
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` ran at commit ``4f057a8`` in a clean clone with an empty build folder, on a 15-core machine. The rule built release 1.0's layout from synthesis to GDS, and its routed DEF came out identical to run 13's (SHA-256 ``9f1b5e01f38c...``). It then built release 1.1's sources from the patches, synthesised them, ran the ECO stage on release 1.0's final database and wrote the views; the ECO's routed DEF is identical to run 14's build of the fixed patch (SHA-256 ``7c965e6b435f...``). Layout and ECO took about 25 minutes, from 09:15. The sign-off command then ran for 11,109 s (three hours, about twice run 13's 96 minutes; the cause was not traced), and the own checks and the hand-off folder followed.
 
 Verdict
 -------
