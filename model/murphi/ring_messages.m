@@ -24,6 +24,7 @@ const
   BIND_KEEPS_POINTER: true;    -- binding never moves the retirement pointer forward
   BIND_FLOOR: false;           -- spans also clamp to a per-frame floor set at binding
   RETIRE_ON_DEMAND: true;      -- retire up to the arrived count minus SLOTS-1, not the arrived count
+  BIND_RAISES_POINTER: true;   -- binding raises a pointer more than SLOTS rows below the arrived count
 
 type
   index_t: 0..INDEX_RANGE-1;
@@ -145,13 +146,14 @@ begin
 end;
 
 -- WRITE RULE
--- A slot's old row may be overwritten when it is retired, belongs to a frame
--- newer than the bound one, or (switch) to a frame older than the bound one.
-function slot_free(s: 0..SLOTS-1): boolean;
+-- Every word of the write row waits until the row SLOTS below it is retired,
+-- belongs to a frame newer than the bound one, or (switch) to a frame older
+-- than the bound one.
+function slot_free(): boolean;
 var old: index_t;
 begin
-  if isundefined(slots[s].row) then return true; end;
-  old := slots[s].row;
+  if cam_word = 0 & isundefined(slots[write_row % SLOTS].row) then return true; end;
+  old := add(write_row, -SLOTS);
   if dist(old, retire) < 0 then return true; end;
   if !bound_valid then return true; end;
   if !isundefined(bound_end) then
@@ -235,18 +237,23 @@ begin
   return target;
 end;
 
+-- A row that a released span has still to read must not be retired.
+procedure check_retire(target: index_t);
+begin
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < flight_count then
+      assert dist(flight[i].next, target) >= 0 "retirement of a row still to be fetched";
+    end;
+  end;
+end;
+
 -- The retirement pointer follows every change of the tables it depends on.
 procedure retirement();
 var target: index_t;
 begin
   target := retire_target();
   if dist(target, retire) > 0 then
-    -- a row that a released span has still to read must not be retired
-    for i: 0..FLIGHT_DEPTH-1 do
-      if i < flight_count then
-        assert dist(flight[i].next, target) >= 0 "retirement of a row still to be fetched";
-      end;
-    end;
+    check_retire(target);
     retire := target;
   end;
 end;
@@ -563,7 +570,7 @@ end;
 
 rule "ingest write of a word"
   cam_active
-  & (cam_word > 0 | (slot_free(write_row % SLOTS) & camera_near()))
+  & slot_free() & (cam_word > 0 | camera_near())
 ==>
 var s: 0..SLOTS-1;
 begin
@@ -602,6 +609,7 @@ rule "display frame binding"
 var
   oldest: count_t;
   row: index_t;
+  counted: index_t;
 begin
   assert sb_pos % LINES = 0 "binding inside a display frame";
   sb_bound := true;
@@ -617,10 +625,17 @@ begin
   end;
   oldest := oldest_held(newest);
   row := absolute(newest, oldest);
-  if BIND_KEEPS_POINTER then
-    if dist(row, retire) < 0 then retire := row; end;
-  else
+
+  -- The raise takes the oldest row held from the arrived count, as the RTL
+  -- does, and leaves a pointer exactly SLOTS rows below it to retirement.
+  counted := add(arrived, 1 - SLOTS);
+  if !BIND_KEEPS_POINTER then
     retire := row;
+  elsif dist(row, retire) < 0 then
+    retire := row;
+  elsif BIND_RAISES_POINTER & dist(retire, counted) < -1 then
+    check_retire(counted);
+    retire := counted;
   end;
   if BIND_FLOOR & oldest > frames[newest].floor then
     frames[newest].floor := oldest;

@@ -91,11 +91,22 @@ run pipe_long_frames sched_pipeline.m stuttering pass \
 run pipe_long_fill sched_pipeline.m stuttering pass \
     FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true
 
+# CANDIDATE BINDING RULE
+# Not in the RTL. The binding also raises a pointer exactly SLOTS rows below the arrived count once
+# the next row has started in that slot.
+run cand_bind_queued sched_pipeline.m stuttering pass \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_RAISES_STARTED=true
+run cand_bind_lost_head sched_pipeline.m stuttering pass \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true LOST_HEAD_READS=true \
+    BIND_RAISES_STARTED=true
+
 # RULES AS FIRST WRITTEN
 # Each of these must fail, with the counterexample in its log. A binding that moves the pointer
 # forward retires rows that a queued span still needs as well as rows in flight, so either error
-# may come first.
+# may come first. In the pipeline model a row in the slice address register may be passed before a
+# row still to be issued.
 bind_forward="fetch of a row that was overwritten|clamp of a row the ring still holds"
+release_frees="retirement of a row (still to be fetched|being fetched)"
 run cex_no_head_window ring_messages.m stuck "deadlock" RETIRE_HEAD_WINDOW=false
 run cex_release_frees ring_messages.m stuck "retirement of a row still to be fetched" \
     HOLD_IN_FLIGHT=false
@@ -105,20 +116,23 @@ run cex_bind_moves_pointer ring_messages.m stuck "$bind_forward" BIND_KEEPS_POIN
 run cex_eager_retire ring_messages.m stuck "clamp of a row the ring still holds" \
     RETIRE_ON_DEMAND=false
 run cex_pipe_bind_pointer sched_pipeline.m stuttering "$bind_forward" BIND_KEEPS_POINTER=false
-run cex_pipe_release_frees sched_pipeline.m stuttering "retirement of a row still to be fetched" \
-    HOLD_IN_FLIGHT=false
+run cex_pipe_release_frees sched_pipeline.m stuttering "$release_frees" HOLD_IN_FLIGHT=false
 run cex_pipe_no_margin sched_pipeline.m stuttering "fetch of a row that was overwritten" \
     FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 FILL_LINES=false HELD_MARGIN=0
 run cex_pipe_eager_retire sched_pipeline.m stuttering "clamp of a row the ring still holds" \
     RETIRE_ON_DEMAND=false
+run cex_pipe_no_raise sched_pipeline.m stuttering "fetch of a row that was overwritten" \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_RAISES_STARTED=true BIND_RAISES_POINTER=false
 
 # OPEN POINT
-# A span of the earlier display frame, still queued at a binding, holds the pointer below rows of
-# the newly bound camera frame that ingest has overwritten, and the new frame's span is read
-# without a clamp. The RTL binds only after such spans have been dropped; the model-check note
-# lists the path that remains open.
+# The binding rule of the RTL leaves a pointer exactly SLOTS rows below the arrived count, where
+# ingest may already have started the next row over a row of a newer camera frame. Bound to that
+# frame, its span reads the row unclamped. The pointer is held there by a queued span of the
+# earlier display frame, or by a lost head in flight.
 run open_bind_behind_queue sched_pipeline.m stuttering "fetch of a row that was overwritten" \
     FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1
+run open_bind_lost_head sched_pipeline.m stuttering "fetch of a row that was overwritten" \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true LOST_HEAD_READS=true
 
 if [ "$failures" -ne 0 ]; then
     echo "model: $failures run(s) did not give the expected result" >&2

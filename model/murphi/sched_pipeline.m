@@ -26,6 +26,9 @@ const
   BIND_FLOOR: false;           -- spans also clamp to a per-frame floor set at binding
   HELD_MARGIN: 1;              -- rows below the arrived count taken as overwritten at binding
   RETIRE_ON_DEMAND: true;      -- retire up to the arrived count minus SLOTS-1, not the arrived count
+  BIND_RAISES_POINTER: true;   -- binding raises a pointer more than SLOTS rows below the arrived count
+  BIND_RAISES_STARTED: false;  -- also one exactly SLOTS rows below once the next row has started (candidate, not in the RTL)
+  LOST_HEAD_READS: false;      -- a head with every row lost reads the row at the pointer, as the RTL does
 
 type
   index_t: 0..INDEX_RANGE-1;
@@ -67,6 +70,7 @@ type
     next: index_t;             -- next row to issue
     last: index_t;
     issued: boolean;
+    lost: boolean;             -- clamped to the row at the pointer, which may be overwritten
   end;
 
 var
@@ -108,6 +112,7 @@ var
   address_valid: boolean;      -- slice address register, the SRAM reads this cycle
   address_row: index_t;
   address_last: boolean;
+  address_lost: boolean;
   hub_valid: boolean;          -- hub register, the fetch returns this cycle
   hub_last: boolean;
 
@@ -157,13 +162,14 @@ begin
 end;
 
 -- WRITE RULE
--- A slot's old row may be overwritten when it is retired, belongs to a frame
--- newer than the bound one, or (switch) to a frame older than the bound one.
-function slot_free(s: 0..SLOTS-1): boolean;
+-- Every word of the write row waits until the row SLOTS below it is retired,
+-- belongs to a frame newer than the bound one, or (switch) to a frame older
+-- than the bound one.
+function slot_free(): boolean;
 var old: index_t;
 begin
-  if isundefined(slots[s].row) then return true; end;
-  old := slots[s].row;
+  if cam_word = 0 & isundefined(slots[write_row % SLOTS].row) then return true; end;
+  old := add(write_row, -SLOTS);
   if dist(old, retire) < 0 then return true; end;
   if !bound_valid then return true; end;
   if !isundefined(bound_end) then
@@ -236,21 +242,26 @@ begin
   return target;
 end;
 
+-- A row that a released span has still to read must not be retired.
+procedure check_retire(target: index_t);
+begin
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < flight_count & !flight[i].issued & !flight[i].lost then
+      assert dist(flight[i].next, target) >= 0 "retirement of a row still to be fetched";
+    end;
+  end;
+  if address_valid & !address_lost then
+    assert dist(address_row, target) >= 0 "retirement of a row being fetched";
+  end;
+end;
+
 -- Next value of the retirement pointer, from this cycle's tables.
 function retire_next(): index_t;
 var target: index_t;
 begin
   target := retire_target();
   if dist(target, retire) > 0 then
-    -- a row that a released span has still to read must not be retired
-    for i: 0..FLIGHT_DEPTH-1 do
-      if i < flight_count & !flight[i].issued then
-        assert dist(flight[i].next, target) >= 0 "retirement of a row still to be fetched";
-      end;
-    end;
-    if address_valid then
-      assert dist(address_row, target) >= 0 "retirement of a row being fetched";
-    end;
+    check_retire(target);
     return target;
   end;
   return retire;
@@ -423,7 +434,7 @@ begin
     assert !ring_holds(absolute(head.ctag, lost)) "clamp of a row the ring still holds";
   end;
 
-  -- a span with nothing left to fetch is all fill
+  -- a span with nothing left to fetch is all fill, or reads the row at the pointer
   if last >= first then
     flight[flight_count].pos := head.pos;
     flight[flight_count].ctag := head.ctag;
@@ -431,6 +442,16 @@ begin
     flight[flight_count].next := absolute(head.ctag, first);
     flight[flight_count].last := absolute(head.ctag, last);
     flight[flight_count].issued := false;
+    flight[flight_count].lost := false;
+    flight_count := flight_count + 1;
+  elsif LOST_HEAD_READS & first > wanted then
+    flight[flight_count].pos := head.pos;
+    flight[flight_count].ctag := head.ctag;
+    flight[flight_count].first := retire;
+    flight[flight_count].next := retire;
+    flight[flight_count].last := retire;
+    flight[flight_count].issued := false;
+    flight[flight_count].lost := true;
     flight_count := flight_count + 1;
   end;
   pop_queue();
@@ -508,6 +529,7 @@ begin
   address_valid := false;
   undefine address_row;
   undefine address_last;
+  undefine address_lost;
   hub_valid := false;
   undefine hub_last;
   undefine queue;
@@ -521,10 +543,15 @@ end;
 -- BINDING FROM THE COUNTS
 -- The scheduler sees only the arrived count. Rows from arrived_q - SLOTS + HELD_MARGIN
 -- on are taken to be held, the margin covering a row whose first word is written.
+function oldest_held(): index_t;
+begin
+  return add(arrived_q, HELD_MARGIN - SLOTS);
+end;
+
 function oldest_counted(t: ctag_t): count_t;
 var d: delta_t;
 begin
-  d := dist(add(arrived_q, HELD_MARGIN - SLOTS), frames[t].base);
+  d := dist(oldest_held(), frames[t].base);
   if d <= 0 then return 0; end;
   if d >= frames[t].rows then return frames[t].rows; end;
   return d;
@@ -565,9 +592,11 @@ var
   oldest: count_t;
   row: index_t;
   tag_found: boolean;
+  started: boolean;
 begin
   -- SRAM READ
-  if address_valid then
+  -- A lost head is flagged, so its read may find a newer row.
+  if address_valid & !address_lost then
     assert held(address_row) "fetch of a row that was overwritten or never written";
     assert slots[address_row % SLOTS].words = WORDS | slots[address_row % SLOTS].bad
       "fetch of a row not yet arrived";
@@ -606,11 +635,13 @@ begin
 
   -- INGEST
   -- A lane read has priority over a write to a slice of the same parity.
+  started := cam_word > 0;
   slot := write_row % SLOTS;
   if camera = 1 & cam_active
-     & (cam_word > 0 | (slot_free(slot) & camera_near()))
+     & slot_free() & (cam_word > 0 | camera_near())
      & !(address_valid & address_row % 2 = slot % 2) then
     if cam_word = 0 then
+      started := true;
       slots[slot].row := write_row;
       slots[slot].words := 1;
       slots[slot].bad := false;
@@ -654,6 +685,7 @@ begin
     address_valid := true;
     address_row := flight[issue_index].next;
     address_last := flight[issue_index].next = flight[issue_index].last;
+    address_lost := flight[issue_index].lost;
     if address_last then
       flight[issue_index].issued := true;
     else
@@ -663,6 +695,7 @@ begin
     address_valid := false;
     undefine address_row;
     undefine address_last;
+    undefine address_lost;
   end;
   if return_last then
     pop_flight();
@@ -691,10 +724,17 @@ begin
     end;
     oldest := oldest_counted(newest);
     row := absolute(newest, oldest);
-    if BIND_KEEPS_POINTER then
-      if dist(row, next_retire) < 0 then next_retire := row; end;
-    else
+
+    -- The raise replaces this cycle's step, as in the RTL, and leaves a
+    -- pointer exactly SLOTS rows below the arrived count to the step.
+    if !BIND_KEEPS_POINTER then
       next_retire := row;
+    elsif dist(row, next_retire) < 0 then
+      next_retire := row;
+    elsif (BIND_RAISES_POINTER & dist(retire, oldest_held()) < -1)
+          | (BIND_RAISES_STARTED & started & dist(retire, oldest_held()) = -1) then
+      next_retire := oldest_held();
+      check_retire(next_retire);
     end;
     if BIND_FLOOR & oldest > frames[newest].floor then
       frames[newest].floor := oldest;
@@ -784,3 +824,9 @@ cover "row completed bad after an abort"
 
 cover "release decided while a span is in flight"
   FLIGHT_DEPTH = 1 | (release_q & flight_count > 0);
+
+-- Without fill lines no run reaches it.
+cover "binding with the pointer more than SLOTS rows below the arrived count"
+  !FILL_LINES
+  | (!sb_bound & newest_valid & pdist(sb_pos, display_pos) <= RUN_AHEAD
+     & (!BIND_QUEUE_EMPTY | queue_count = 0) & dist(retire, oldest_held()) < -1);
