@@ -39,15 +39,22 @@ its last word is written. The rules below are those of the scheduler as the
 models now implement them. The changes the models forced are described under
 counterexamples.
 
-- Ingest writes row r into slot r mod N only when the old row r-N is retired,
-  or belongs to a camera frame newer than the frame of the latest display
-  binding. Otherwise ingest stalls. Rows of older frames get no exception.
+- Ingest writes a word of row r into slot r mod N only when the old row r-N
+  is retired, or belongs to a camera frame newer than the frame of the latest
+  display binding. Otherwise ingest stalls. Rows of older frames get no
+  exception. As in the RTL the test applies to every word of the row, so a
+  binding can stop ingest in mid-row.
 - A display frame is bound to the newest camera frame whose start of frame has
-  arrived. The binding never moves the retirement pointer forward. It moves it
-  back to the oldest row of the bound frame still held, if that row lies below
-  the pointer. In the RTL the oldest row held is taken as the arrived count
-  minus N-1, so the slot of a row whose first word may be in the write port
-  is not counted.
+  arrived. The binding moves the retirement pointer back to the oldest row of
+  the bound frame still held, if that row lies below the pointer. It raises a
+  pointer that lies more than N rows below the arrived count to the arrived
+  count minus N-1 (``BIND_RAISES_POINTER``, release 1.1). Otherwise the
+  ordinary step applies in the same cycle. In the RTL the oldest row held is
+  taken as the arrived count minus N-1, so the slot of a row whose first word
+  may be in the write port is not counted. The pipeline model takes both
+  moves from the arrived count register. The message model moves the pointer
+  back to the oldest row that the slots still hold, and raises it from the
+  arrived count.
 - The retirement pointer is the least of the first rows of all spans in
   flight and of max(min(first rows of head and queued spans, least row of the
   next unbounded line), head's last row minus N-1), capped at the arrived
@@ -59,6 +66,10 @@ counterexamples.
 - A display line may be all fill (``FILL_LINES``). Its span needs no rows,
   holds none, publishes no least row and is released at once.
 - A span stays in flight until its last fetch returns.
+- A head whose rows have all been given up to the pointer is released with
+  nothing to fetch. With ``LOST_HEAD_READS``, as in the RTL, it reads the row
+  at the pointer instead, flagged, and holds the pointer while it is in flight
+  (pipeline model only).
 - At the head a span is clamped when its rows are more than N-2 apart or when
   its first row is below the retirement pointer, and the error flag is set.
   Rows past the last good row of an aborted camera frame are not fetched and
@@ -129,9 +140,10 @@ properties are these:
 
 - Data: every SRAM read of row r finds row r in slot r mod N, complete or
   marked bad. Reads of rows that never arrive are not issued. A clamped span
-  reads only the rows it was clamped to, and the same check applies.
+  reads only the rows it was clamped to, and the same check applies. The read
+  of a lost head is flagged, so it is not checked.
 - Retirement: the pointer never passes a row that a span in flight has still
-  to read.
+  to read, at a step or at a binding's raise.
 - Order: rows arrive in index order, spans enter the bounds queue in display
   order, and spans are released in display order.
 - Deadlock: in the runs without aborts the raster waits for the span of its
@@ -147,9 +159,10 @@ properties are these:
 Results
 -------
 
-Figures are from one run of ``model/murphi/run.sh`` on 2026-12-22 with rumur
-2025.02.02, 4 threads, on the project's build machine, with the rules of
-release 1.1. Seconds are wall time of the checker alone.
+Figures are from one run of ``make model`` on 2026-12-22, at commit
+``8a78eb5``, with rumur 2025.02.02, 4 threads, on the project's build machine,
+with the rules of release 1.1 and its binding raise. Seconds are wall time of
+the checker alone.
 
 .. list-table::
    :header-rows: 1
@@ -165,91 +178,115 @@ release 1.1. Seconds are wall time of the checker alone.
      - pass
      - 1,950,326
      - 4,712,450
-     - 34
+     - 32
    * - ``ring_abort``
      - messages, 3 rows a frame, aborts, raster free, run-ahead 1, fill lines
      - pass
      - 8,625,290
      - 31,092,152
-     - 192
+     - 188
    * - ``pipe_normal``
      - pipeline, 3 rows a frame, 2 in flight, raster waits, fill lines
      - pass
-     - 325,631
-     - 11,359,744
-     - 65
+     - 323,314
+     - 11,282,464
+     - 66
    * - ``pipe_long_frames``
      - pipeline, 5 rows a frame, 1 in flight, run-ahead 1, no fill lines
      - pass
      - 207,586
      - 13,948,960
-     - 74
+     - 70
    * - ``pipe_long_fill``
      - pipe_long_frames with fill lines, binding with nothing queued
      - pass
      - 100,877
      - 7,242,544
-     - 38
+     - 35
+   * - ``cand_bind_queued``
+     - pipe_long_fill binding whatever is queued, candidate raise at exactly N (not in the RTL)
+     - pass
+     - 261,554
+     - 18,608,608
+     - 93
+   * - ``cand_bind_lost_head``
+     - pipe_long_fill with the lost head's read, candidate raise at exactly N (not in the RTL)
+     - pass
+     - 111,593
+     - 8,040,796
+     - 37
    * - ``cex_no_head_window``
      - ring_normal without the head window
      - deadlock
-     - 618,964
-     - 1,187,388
-     - 8
+     - 396,491
+     - 762,148
+     - 5
    * - ``cex_release_frees``
      - ring_normal, span leaves the minimum at release
      - retirement of a row still to be fetched
-     - 28,440
-     - 40,128
+     - 15,108
+     - 18,587
      - 0
    * - ``cex_older_frame_free``
      - ring_normal, rows of older frames free
      - fetch of an overwritten row
-     - 457,611
-     - 941,837
-     - 6
+     - 98,906
+     - 160,813
+     - 1
    * - ``cex_bind_moves_pointer``
      - ring_normal, binding sets the pointer
      - fetch of an overwritten row
-     - 492,191
-     - 920,509
+     - 499,802
+     - 936,782
      - 6
    * - ``cex_eager_retire``
      - ring_normal, pointer capped at the arrived count (release 1.0)
      - clamp of a row the ring still holds
-     - 19,579
-     - 25,759
+     - 25,160
+     - 32,743
      - 0
    * - ``cex_pipe_bind_pointer``
      - pipe_normal, binding sets the pointer
      - clamp of a row the ring still holds
-     - 67,992
-     - 1,673,232
-     - 10
+     - 12,364
+     - 128,304
+     - 1
    * - ``cex_pipe_release_frees``
      - pipe_normal, span leaves the minimum at release
      - retirement of a row still to be fetched
-     - 39,294
-     - 615,808
-     - 4
+     - 37,960
+     - 600,320
+     - 3
    * - ``cex_pipe_no_margin``
      - pipe_long_frames, oldest row held is arrived count minus N
      - fetch of an overwritten row
-     - 114,836
-     - 5,150,272
-     - 29
+     - 109,205
+     - 4,273,760
+     - 22
    * - ``cex_pipe_eager_retire``
      - pipe_normal, pointer capped at the arrived count (release 1.0)
      - clamp of a row the ring still holds
-     - 113,977
-     - 2,294,064
-     - 14
+     - 96,042
+     - 1,608,608
+     - 9
+   * - ``cex_pipe_no_raise``
+     - cand_bind_queued without the raise of release 1.1
+     - fetch of an overwritten row
+     - 263,908
+     - 18,578,518
+     - 99
    * - ``open_bind_behind_queue``
-     - pipe_long_fill, binding whatever is queued
+     - pipe_long_fill binding whatever is queued, rule of release 1.1
      - fetch of an overwritten row (open point)
-     - 262,600
-     - 17,885,054
-     - 98
+     - 263,816
+     - 18,324,640
+     - 91
+   * - ``open_bind_lost_head``
+     - pipe_long_fill with the lost head's read, rule of release 1.1
+     - fetch of an overwritten row (open point)
+     - 105,595
+     - 7,537,562
+     - 35
 
 Every run that must pass passed, and every run of a rule as first written
 failed with the expected error. The ``cex`` runs are kept in ``run.sh`` as
@@ -258,14 +295,22 @@ before the error and change from run to run with the order of the threads. A
 binding that moves the pointer forward retires rows that a queued span still
 needs as well as rows in flight, so ``run.sh`` takes either error from the two
 ``bind`` runs. In this run the message model reported the overwrite and the
-pipeline model the clamp. ``open_bind_behind_queue`` fails by design until the
-open point below is settled. The whole script took about ten minutes, the
-longest run being ``ring_abort`` at 192 seconds, inside the five-minute limit
-of each run. Earlier rounds saw ``run.sh`` fail, with exit status 1, on a run
-that expected a pass from a broken rule and on an override of a constant that
-does not exist, and with exit status 2 when rumur was not on the path. In
-this round it failed with exit status 1 while ``cex_pipe_bind_pointer`` still
-expected the overwrite alone.
+pipeline model the clamp. The two ``open`` runs fail by design until the open
+point below is settled, and the two ``cand`` runs check a rule that the RTL
+does not have. The whole script took about 15 minutes, the longest run being
+``ring_abort`` at 188 seconds, inside the five-minute limit of each run.
+Earlier rounds saw ``run.sh`` fail, with exit status 1, on a run that
+expected a pass from a broken rule, on an override of a constant that does
+not exist, and while ``cex_pipe_bind_pointer`` still expected the overwrite
+alone, and with exit status 2 when rumur was not on the path.
+
+The message model explored the same states as in the round before the
+raise, and ``ring_normal`` the same again without the raise in a trial, so
+neither the raise nor ingest held on every word changes a state there.
+``pipe_long_frames`` and ``pipe_long_fill`` also kept their counts.
+``pipe_normal`` went from 325,631 to 323,314 states. It passed without the
+raise in a trial as well (324,994 states), so at three rows a frame the raise
+is reached but not needed.
 
 Each passing run must also reach the cases below, which rumur checks as cover
 properties and reports as errors when missed. A case that the configuration
@@ -292,13 +337,13 @@ count then equals the state count.
    * - head below the retirement pointer
      - 228,274
      - 489,560
-     - 28,466
+     - 27,206
      - 27,270
      - 13,890
    * - span behind a fill line whose first row has arrived
      - 50,173
      - 333,496
-     - 10,260
+     - 10,257
      - trivial
      - 484
    * - span in flight from an earlier camera frame than the one being bounded
@@ -319,6 +364,18 @@ count then equals the state count.
      - 62,090
      - trivial
      - trivial
+   * - binding with the pointer more than N rows below the arrived count (pipeline)
+     -
+     -
+     - 286
+     - trivial
+     - 2
+
+The binding case is written to hold trivially without fill lines. In a trial
+with that term taken out, ``pipe_long_frames`` failed on the missed case, so
+it is not reached there. The ``cand`` runs reach every case, the binding
+case in 62 states (``cand_bind_queued``) and 8 states
+(``cand_bind_lost_head``).
 
 What the models leave out
 -------------------------
@@ -347,14 +404,23 @@ What the models leave out
   bound is 2^15 rows, which the stale-frame rule keeps (see Row-index wrap).
 - The pointer reaches its target in one step in both models. The RTL moves
   it one row a cycle, so a pointer that catches up over many cycles is not
-  modelled.
+  modelled. A binding in the middle of such a catch-up can find the pointer
+  at any distance below the arrived count, which the models reach only
+  through a span or a lost head that holds it.
+- The message model never reaches a binding raise. ``ring_normal`` explored
+  the same 1,950,326 states with the raise and, in a trial, without it, and
+  ``ring_abort`` the same states as before the raise. The raise is checked in
+  the pipeline model only.
 - In ``pipe_long_fill`` a binding waits until no span of the earlier display
   frame is queued (``BIND_QUEUE_EMPTY``). The RTL binds at the start of the
   last line of the vertical blank, at least one line after every span of the
-  earlier frame has turned late, and the scheduler drops a late head in a
-  few cycles, far less than a line, so it binds with none queued. The other runs bind one line
-  ahead of line 0 whatever is queued, and with lines of fill spans and five
-  rows a frame that fails (see open points).
+  earlier frame has turned late, and the scheduler drops a late head in a few
+  cycles, far less than a line, so it normally binds with none queued. The
+  other runs bind one line ahead of line 0 whatever is queued, which the RTL
+  can also do when a late DEPTH packet delays the binding until the earlier
+  frame's last span is bounded (design review, R11-1). With lines of fill
+  spans and five rows a frame that fails on the rule of release 1.1 (see open
+  points).
 - Short and long rows, the display FIFO, its credits and the raster's fill
   are outside the model. The lanes are assumed to finish a span within two
   display lines.
@@ -368,11 +434,11 @@ What the models leave out
 What we had to decide
 ---------------------
 
-- The retirement pointer is one register, monotone except at a binding, and
-  capped at the arrived count minus N-1. Rows of a frame newer than the bound frame are
-  free without passing the pointer. When the bound frame has ended below the
-  pointer, the binding protects nothing the pointer does not, and the model
-  drops it.
+- The retirement pointer is one register, monotone except where a binding
+  moves it back, and capped at the arrived count minus N-1. Rows of a frame
+  newer than the bound frame are free without passing the pointer. When the
+  bound frame has ended below the pointer, the binding protects nothing the
+  pointer does not, and the model drops it.
 - The release decision is registered. It is taken in one cycle and applied in
   the next, when the head moves to the in-flight list and leaves the queue in
   the same clock edge, so the retirement pointer never sees the span in
@@ -385,14 +451,18 @@ What we had to decide
 - A head whose rows have all been retired or lie past the last good row is
   released with nothing to fetch and comes out as fill with the error flag
   set. The RTL raises the rows of such a head to the pointer instead and
-  reads that one row, flagged.
+  reads that one row, flagged, and the span then holds the pointer while it
+  is in flight. The pipeline model does the same with ``LOST_HEAD_READS``,
+  which only the runs named ``lost_head`` set.
 - A per-frame floor register set at the binding (``BIND_FLOOR``) is not
   needed, and every run above is without it. Our reading is that while the
   pointer lies below a newly bound frame some older row is still protected
   and held, so ingest cannot wrap over the new frame's rows. That does not
   hold where the pointer is held by a span whose own rows are already lost,
   because ingest then writes a frame newer than the bound one without the
-  pointer (see open points).
+  pointer. The binding raise of release 1.1 settles that case when the
+  pointer lies more than N rows below the arrived count, and leaves it open
+  at exactly N (see open points).
 
 Counterexamples and rule changes
 --------------------------------
@@ -455,6 +525,21 @@ Eager retirement (release 1.0)
     span is read whole. Changed in release 1.1 (specification, section
     Retirement).
 
+Binding without the raise (R11-1)
+    Run ``cex_pipe_no_raise`` (pipeline model, five rows a frame, lines of
+    fill spans, bindings whatever is queued), with the candidate raise at
+    exactly N switched on so that only the raise of release 1.1 is missing.
+    Display frame 1 is bound again to camera frame A, which has ended, and
+    camera frame B starts. Line 1 of display frame 1 is bounded against row 0
+    of A, which is long overwritten, and its least row and then its queued
+    span hold the pointer at row 0 of B. B is newer than the bound frame, so ingest writes all five
+    rows of B without the pointer, row 4 over row 0. Display frame 2 is then
+    bound to B with the pointer five rows below the arrived count. Without
+    the raise the pointer stays at row 0, the span of line 1, which needs
+    row 0, is not clamped, and it reads row 4. With the raise the pointer
+    goes to row 2, and the spans of rows 1 and 0 are clamped and flagged.
+    Changed in release 1.1 (specification, section Frame binding).
+
 Tests for the testbench
 -----------------------
 
@@ -484,6 +569,12 @@ ring is full in each unless stated.
   the ring must go on at the next start of frame.
 - Start of frame in mid-row and at a row boundary, the same check.
 - A span more than 30 rows tall at the head: clamped to 31 rows, flag set.
+- Binding while a claim of the earlier frame holds the pointer exactly 32
+  rows below the arrived count, in the row time in which ingest writes the
+  first words of the next row, a row of the newly bound frame, over the row
+  at the pointer. A span of that frame that needs the row at the pointer must
+  be clamped and flagged, never read the new row's words. Release 1.1 fails
+  this test in the models (see open points).
 - Lines of fill spans, which publish no line floor, followed by a line whose
   rows arrived while the fill lines were bounded, with the camera's usual
   lead. No ``CLAMP``, and every pixel of that line must match the reference
@@ -509,24 +600,36 @@ Open points
   the display line) is not modelled. Under the new rule a least row only
   decides whether the camera waits for a row, never whether a row that the
   ring holds is clamped.
-- A span that holds the pointer with rows already lost, at a binding. In
-  ``open_bind_behind_queue`` (pipeline model, five rows a frame, lines of
-  fill spans, bindings whatever is queued) display frame 1 is bound again to
-  camera frame A, which has ended, and its line 0 is fill, so the pointer
-  follows the camera into frame B. Line 1 is bounded against rows of A that
-  are long overwritten, and its span, queued, holds the pointer at row 0 of
-  B. B is newer than the bound frame, so ingest writes the first word of B's
-  row 4 into that slot without the pointer, and in the same cycle display
-  frame 2 is bound to B. Its first span needs B's row 0, which lies at the
-  pointer, so it is not clamped, and it reads the new row's word. A trial of
-  the same configuration with release 1.0's rule and the clamp property
-  taken out failed in the same way, so the change of rule did not bring it
-  in. The RTL does not bind with such a span queued, and ``pipe_long_fill``,
-  which waits as the RTL does, passes. What remains in the RTL is a clamped
-  span of the earlier frame still in flight at the binding, holding the
-  pointer while a row arrives, with the camera more than 31 rows into the
-  newly bound frame, which is outside the lead window. Since release 1.1
-  the pointer stands at the oldest row held, so one row arriving in that
-  time is enough, where release 1.0's pointer, at the arrived count, needed
-  32. No simulation has reached this path.
+- The binding raise of release 1.1 closes the path of a span that holds the
+  pointer with its own rows already lost while ingest writes a newer frame
+  without the pointer, as long as the pointer lies more than N rows below the
+  arrived count at the binding (``cex_pipe_no_raise``). It leaves the pointer
+  where it lies exactly N rows below, and the models still fail there. In
+  ``open_bind_behind_queue`` (pipeline model, five rows a frame, lines of fill
+  spans, bindings whatever is queued) a queued span of display frame 1, bound
+  against rows of camera frame A that are long overwritten, holds the pointer
+  at row 0 of camera frame B. Ingest writes rows 0 to 3 of B, and in the
+  cycle of the binding of display frame 2 to B it writes the first word of
+  row 4 over row 0, because B is newer than the bound frame. The pointer now
+  lies exactly N rows below the arrived count and is not raised, the hold on
+  every word then stops row 4, and the span of line 1, which needs row 0, is
+  released unclamped and reads the word of row 4. ``open_bind_lost_head``
+  binds only with the queue empty, as ``pipe_long_fill`` does, but lets a
+  lost head read the row at the pointer as the RTL does. The lost head of
+  display frame 1 is still in flight at the binding and holds the pointer at
+  row 0 of B in the same way, and the span of line 0, which needs row 0 of B,
+  reads row 4.
+  The specification's case for the raise (section Frame binding) takes every
+  row at or above the pointer that a span of the bound frame may read as
+  whole, which this row is not. In the RTL the same needs a binding in the
+  one row time in which a claim holds the pointer 32 rows below the arrived
+  count and ingest writes the next row of a newer frame over that row. We
+  have not simulated it.
+- A rule that also raises a pointer exactly N rows below the arrived count
+  once the next row has started in that slot (``BIND_RAISES_STARTED``, not in
+  the RTL) passes both configurations (``cand_bind_queued``,
+  ``cand_bind_lost_head``). Raising such a pointer while the next row has not
+  started would pass a row that a span in flight may still read. The
+  scheduler does not see whether that row has started, so this rule needs a
+  signal from the ring control, and it has not been written in the RTL.
 - The pipeline model with camera aborts is not checked (see above).
