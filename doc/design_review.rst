@@ -195,7 +195,7 @@ These cases held: the head's escape with one line over 34 rows and near regions 
      - medium
      - Ingest writes rows of a camera frame newer than the bound one without retirement, so a claim of the bound frame can hold the pointer while the rows above it are overwritten. The pointer now stands at the arrived count minus 31, so the first such row already overwrites a row that the pointer counts as held, and a binding does not move a lagging pointer. Display frame 0 (``ACTIVE`` 320 x 64, ``TOTAL`` 1000 x 66, ``CAM_ROWS`` 128, camera at full rate) had no floor on lines 0 and 1 and only fill spans, and its DEPTH packets came 170 us late, after the next binding point. The camera ran 40 rows into the camera frame that starts at row 384, and then frame 0's late floor held the pointer at row 393 while ingest wrote up to row 452. The pending binding to that frame followed as soon as frame 0's last span was bounded, with the pointer 59 rows behind the arrived count, the new frame's floor kept it there, and 150 spans needing rows 395 to 425 were released unclamped onto slots holding rows 427 to 451, with ``CLAMP`` never raised. Release 1.0 moved the pointer back to row 421 at that binding and clamped all 320 such spans.
      - As proposed: a binding raises a pointer that lies more than 32 rows below the arrived count to the arrived count minus 31 (patch 01, specification, section Frame binding). A span in flight never holds a row there, because a row at or above the pointer that a span of the bound frame may read is never overwritten, while every row 33 or more below the arrived count has been. With it the case clamps all 320 spans and releases none onto an overwritten row. A first form of the fix that chose between minus 31 and minus 32 by the spans in flight was dropped, because that choice never arises.
-     - ``ring-rows`` (``lag``), which fails on the first form of patch 01 and passes on release 1.0 and on the fixed patch; the pipeline model's binding configuration (model-check note)
+     - ``ring-rows`` (``lag``), which fails on the first form of patch 01 and passes on release 1.0 and on the fixed patch; in the pipeline model, ``cex_pipe_no_raise`` fails without the raise and every pass run passes with it, while the raise leaves a pointer exactly 32 rows below the arrived count where it lies, which ``open_bind_behind_queue`` and ``open_bind_lost_head`` still fail and no RTL simulation has tried (model-check note, section Open points)
    * - R11-2
      - medium
      - The same lag arises without a late packet once it outgrows what the pointer, at one row a cycle, catches up between the frame's last claim and the binding, and then release 1.0 fails as well. The raster stopped for 216 us on line 2 of an ``ACTIVE`` 1920 x 2032 frame whose lines 0 to 9 are fill, so the camera ran 40 rows into a newer frame. Lines 10 on then held the pointer while ingest ran on at full rate, and the next binding found it 3,686 rows behind the arrived count (3,655 on release 1.0). The new frame's floor stopped the pointer, still catching up, at that frame's row 0, and 2,760 spans of the new frame's first 92 lines were released unclamped onto overwritten rows on both releases. The only ``CLAMP`` came from the stopped frame's own spans. This is the path of W-5, on which the specification reports no wrong pixel without a flag.
