@@ -270,6 +270,127 @@ task automatic run_scenario();
       require(late_spans > 0, "no late span in frame 0");
     end
 
+    // Frame 0 comes late as in lag, but its lines below line 2 hold rows of its own camera frame,
+    // so its floor and its last span hold the pointer at row P of a newer camera frame. The camera
+    // stops with rows up to P + 31 written and starts row P + 32 while frame 0's last line is
+    // bounded, so frame 1 is bound in the row time in which the first words of row P + 32 are
+    // written over row P. Span 0 of each line of frame 1 starts at row P. The pointer lies exactly
+    // 32 rows below the arrived count at that binding, which release 1.1 does not raise.
+    "bind_exact_32": begin
+      plane_t ledge;
+      plane_t roll;
+      logic [15:0] pointer;
+      logic [15:0] base;
+      logic [15:0] arrived;
+      bit started;
+      realtime last_line_time;
+      int new_words = 0;
+      int old_words = 0;
+      boot(128, 320, 64, 1000, 66);
+      hold_allowed = 1;
+      region_rows = 4;
+      ledge = horizon(2, 100.0, 5.0);
+      camera_gap = 0;
+      camera_run = 1;
+      wait_line(10);
+      config_write(0, 32'h1);
+      send_homography(0, ledge, ledge);
+      wait_bindings(1);
+      wait_line(2);
+      wait_line(65);
+      wait_line(2);
+      do @(negedge clk_core);
+      while (!(dut.u_ring_ctrl.in_newer && distance(dut.u_ring_ctrl.arrived_abs, dut.u_ring_ctrl.wf_base) == 40));
+
+      // camera stopped, pointer settled
+      camera_run = 0;
+      do @(negedge clk_core);
+      while (cam_tvalid || dut.u_ring_ctrl.arrived_abs != 16'(camera_rows_sent)
+             || distance(dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr) != 31);
+      pointer = dut.u_span_sched.retire_ptr;
+      base = dut.u_ring_ctrl.wf_base;
+      $display("ring_rows [%s] camera stopped at arrived %0d, pointer %0d, writing base %0d, span 0 of frame 1 reads from row %0d",
+               scenario, dut.u_ring_ctrl.arrived_abs, pointer, base, pointer);
+      roll = affine(1.0, 0.0, 100.0, 4.0 / 64.0, 0.0, real'(distance(pointer, base)) + 0.5);
+      fork
+        begin
+          for (int row = 0; row < 4; row++) send_depth(row, 16'h0);
+          send_homography(1, roll, roll);
+          for (int row = 0; row < 4; row++) send_depth(row, 16'h0);
+        end
+      join_none
+
+      // pointer held at P by frame 0
+      do @(negedge clk_core);
+      while (!(dut.u_span_bounds.line_floor_valid && distance(dut.u_span_bounds.line_floor_abs, pointer) <= 0));
+      repeat (20) @(negedge clk_core);
+      require(dut.u_span_sched.retire_ptr == pointer,
+              $sformatf("pointer %0d, not held at %0d by frame 0's floor", dut.u_span_sched.retire_ptr, pointer));
+
+      // row P + 31
+      camera_run = 1;
+      @(posedge cam_tvalid);
+      camera_run = 0;
+      do @(negedge clk_core);
+      while (cam_tvalid || dut.u_ring_ctrl.arrived_abs != 16'(camera_rows_sent));
+      repeat (20) @(negedge clk_core);
+      $display("ring_rows [%s] camera stopped at arrived %0d, pointer %0d, frame 0 bounding line %0d (at %0.3f us)",
+               scenario, dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr, dut.u_span_bounds.line_y, now_us());
+      require(distance(dut.u_ring_ctrl.arrived_abs, pointer) == 32 && dut.u_span_sched.retire_ptr == pointer,
+              $sformatf("arrived %0d and pointer %0d before row %0d, 32 rows apart at %0d expected",
+                        dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr, pointer + 16'd32, pointer));
+
+      // row P + 32 starts while frame 0's last line is bounded
+      do @(negedge clk_core);
+      while (!(dut.u_span_bounds.line_y == 11'd63 && dut.u_span_bounds.span_s == 5'd2));
+      last_line_time = $realtime;
+      camera_run = 1;
+      started = 0;
+      while (bindings < 2) begin
+        @(negedge clk_core);
+        if (dut.u_ring_ctrl.accept_word && dut.u_ring_ctrl.arrived_abs == pointer + 16'd32) started = 1;
+        if (dut.u_span_sched.frame_bind) begin
+          arrived = dut.u_ring_ctrl.arrived_abs;
+          $display("ring_rows [%s] binding %0.3f us after the camera went on, arrived %0d, pointer %0d, row %0d started %b, slot %0d holds row %0d with %0d words",
+                   scenario, now_us() - last_line_time / 1000.0, arrived, dut.u_span_sched.retire_ptr,
+                   pointer + 16'd32, started || dut.u_ring_ctrl.accept_word, pointer[4:0], slot_row[pointer[4:0]],
+                   slot_words[pointer[4:0]]);
+          require(arrived == pointer + 16'd32 && dut.u_span_sched.retire_ptr == pointer,
+                  $sformatf("binding at arrived %0d with the pointer at %0d, missed the row time of row %0d",
+                            arrived, dut.u_span_sched.retire_ptr, pointer + 16'd32));
+          require(started || dut.u_ring_ctrl.accept_word,
+                  $sformatf("binding before the first word of row %0d", pointer + 16'd32));
+          $display("ring_rows [%s] pointer held in the binding cycle by head %b (span %h, rows %0d to %0d), queue %b, floor %b, flight %b",
+                   scenario, dut.u_span_sched.head_block, dut.u_span_sched.h_tag, dut.u_span_sched.h_first_abs,
+                   dut.u_span_sched.h_last_abs, |dut.u_span_sched.q_block, dut.u_span_sched.floor_block,
+                   |dut.u_span_sched.fl_block);
+        end
+      end
+      figures("at the second binding");
+
+      // words read from slot P
+      fork
+        forever begin
+          @(negedge clk_core);
+          for (int slice = 0; slice < 12; slice++) begin
+            logic [7:0] address;
+            int word;
+            address = dut.sl_rd_addr[slice*8 +: 8];
+            word = int'(address[3:0]) * 6 + slice % 6;
+            if (dut.sl_rd_valid[slice] && {address[7:4], 1'(slice >= 6)} == pointer[4:0]
+                && slot_row[pointer[4:0]] == pointer + 16'd32) begin
+              if (word < slot_words[pointer[4:0]]) new_words++;
+              else old_words++;
+            end
+          end
+        end
+      join_none
+      #(150000.0);
+      $display("ring_rows [%s] reads of slot %0d after the binding: %0d of words of row %0d, %0d of words still of row %0d",
+               scenario, pointer[4:0], new_words, pointer + 16'd32, old_words, pointer);
+      require(releases > releases_filled, "no span with rows released after the binding");
+    end
+
     default: begin
       fail($sformatf("unknown scenario %s", scenario));
     end
