@@ -161,3 +161,14 @@ ring-rows: $(RELEASE_DESIGN) tests/ring_rows/ring_rows_tb.sv tests/ring_rows/rin
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict ring-rows: $$passed of $$runs scenarios pass, built in $$((built - start)) s, run in $$(( $$(date +%s) - built )) s, $(RING_ROWS_JOBS) at a time, design $(RELEASE_DESIGN)"; \
 	exit $$status
+
+# OPEN RING ROW SCENARIOS
+# Scenarios of hazards that the release still has. They stay out of the landing check, and this
+# target fails for as long as a hazard is there.
+RING_ROWS_OPEN_SCENARIOS ?= bind_exact_32
+RING_ROWS_OPEN_DIR ?= $(CHECKS_DIR)/ring_rows_open
+
+.PHONY: ring-rows-open
+ring-rows-open:
+	$(MAKE) --no-print-directory ring-rows RING_ROWS_SCENARIOS="$(RING_ROWS_OPEN_SCENARIOS)" \
+	    RING_ROWS_DIR=$(RING_ROWS_OPEN_DIR)
