@@ -574,7 +574,8 @@ ring is full in each unless stated.
   first words of the next row, a row of the newly bound frame, over the row
   at the pointer. A span of that frame that needs the row at the pointer must
   be clamped and flagged, never read the new row's words. Release 1.1 fails
-  this test in the models (see open points).
+  this test in the models and in the RTL (``bind_exact_32``, see open
+  points).
 - Lines of fill spans, which publish no line floor, followed by a line whose
   rows arrived while the fill lines were bounded, with the camera's usual
   lead. No ``CLAMP``, and every pixel of that line must match the reference
@@ -621,10 +622,21 @@ Open points
   reads row 4.
   The specification's case for the raise (section Frame binding) takes every
   row at or above the pointer that a span of the bound frame may read as
-  whole, which this row is not. In the RTL the same needs a binding in the
-  one row time in which a claim holds the pointer 32 rows below the arrived
-  count and ingest writes the next row of a newer frame over that row. We
-  have not simulated it.
+  whole, which this row is not. The RTL fails in the same way. It needs a
+  binding in the one row time in which a claim holds the pointer 32 rows below
+  the arrived count and ingest writes the next row of a newer frame over that
+  row, and the ring-rows scenario ``bind_exact_32`` (``make ring-rows-open``
+  at commit ``3527c16``) makes that row time. Display frame 0 is bounded late,
+  as in ``lag``, and in the binding cycle its last span, just loaded at the
+  head with rows 132 and 133 of its own camera frame, holds the pointer at row
+  394 of the newest camera frame. Frame 1 is bound with 426 rows arrived and
+  20 words of row 426 already written into the slot of row 394, and the
+  pointer is still at 394 when frame 1's spans are released. Span 0 of every
+  later line of frame 1 starts at row 394. We saw 29 of them released without
+  a clamp, and each of their 29 reads of that slot found a word of row 426. On
+  a scratch copy of the RTL whose binding also raises a pointer exactly 32
+  rows below, the scenario passes with those spans clamped. That copy is only
+  a probe, because of the next point.
 - A rule that also raises a pointer exactly N rows below the arrived count
   once the next row has started in that slot (``BIND_RAISES_STARTED``, not in
   the RTL) passes both configurations (``cand_bind_queued``,
