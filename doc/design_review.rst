@@ -195,7 +195,7 @@ These cases held: the head's escape with one line over 34 rows and near regions 
      - medium
      - Ingest writes rows of a camera frame newer than the bound one without retirement, so a claim of the bound frame can hold the pointer while the rows above it are overwritten. The pointer now stands at the arrived count minus 31, so the first such row already overwrites a row that the pointer counts as held, and a binding does not move a lagging pointer. Display frame 0 (``ACTIVE`` 320 x 64, ``TOTAL`` 1000 x 66, ``CAM_ROWS`` 128, camera at full rate) had no floor on lines 0 and 1 and only fill spans, and its DEPTH packets came 170 us late, after the next binding point. The camera ran 40 rows into the camera frame that starts at row 384, and then frame 0's late floor held the pointer at row 393 while ingest wrote up to row 452. The pending binding to that frame followed as soon as frame 0's last span was bounded, with the pointer 59 rows behind the arrived count, the new frame's floor kept it there, and 150 spans needing rows 395 to 425 were released unclamped onto slots holding rows 427 to 451, with ``CLAMP`` never raised. Release 1.0 moved the pointer back to row 421 at that binding and clamped all 320 such spans.
      - As proposed: a binding raises a pointer that lies more than 32 rows below the arrived count to the arrived count minus 31 (patch 01, specification, section Frame binding). A span in flight never holds a row there, because a row at or above the pointer that a span of the bound frame may read is never overwritten, while every row 33 or more below the arrived count has been. With it the case clamps all 320 spans and releases none onto an overwritten row. A first form of the fix that chose between minus 31 and minus 32 by the spans in flight was dropped, because that choice never arises.
-     - ``ring-rows`` (``lag``), which fails on the first form of patch 01 and passes on release 1.0 and on the fixed patch; in the pipeline model, ``cex_pipe_no_raise`` fails without the raise and every pass run passes with it, while the raise leaves a pointer exactly 32 rows below the arrived count where it lies, which ``open_bind_behind_queue`` and ``open_bind_lost_head`` still fail and no RTL simulation has tried (model-check note, section Open points)
+     - ``ring-rows`` (``lag``), which fails on the first form of patch 01 and passes on release 1.0 and on the fixed patch; in the pipeline model, ``cex_pipe_no_raise`` fails without the raise and every pass run passes with it, while the raise leaves a pointer exactly 32 rows below the arrived count where it lies, which ``open_bind_behind_queue`` and ``open_bind_lost_head`` still fail; the ring-rows scenario ``bind_exact_32`` reproduces it in the RTL (``make ring-rows-open``, see Open after release 1.1 below)
    * - R11-2
      - medium
      - The same lag arises without a late packet once it outgrows what the pointer, at one row a cycle, catches up between the frame's last claim and the binding, and then release 1.0 fails as well. The raster stopped for 216 us on line 2 of an ``ACTIVE`` 1920 x 2032 frame whose lines 0 to 9 are fill, so the camera ran 40 rows into a newer frame. Lines 10 on then held the pointer while ingest ran on at full rate, and the next binding found it 3,686 rows behind the arrived count (3,655 on release 1.0). The new frame's floor stopped the pointer, still catching up, at that frame's row 0, and 2,760 spans of the new frame's first 92 lines were released unclamped onto overwritten rows on both releases. The only ``CLAMP`` came from the stopped frame's own spans. This is the path of W-5, on which the specification reports no wrong pixel without a flag.
@@ -211,3 +211,9 @@ These cases held: the head's escape with one line over 34 rows and near regions 
      - While span bounding waits for a late DEPTH packet, the floor of the line it waits at stays published (row 0 of the bound frame for a late HOMOGRAPHY), so the camera is held 32 rows past that floor for as long as the packet is late, inside the lead window too. The interface note gives late spans as the only outcome of a late packet, and its ``cam_tready`` table has no such case. With the camera 10 rows ahead (``ACTIVE`` 128 x 32, ``TOTAL`` 640 x 64) and region row 1's DEPTH packet of one frame held until display line 45, ``cam_tready`` was 0 for 11.0 us on both releases.
      - The ``cam_tready`` table of the interface note and the specification (section Retirement) now list it, with the hold lasting until span bounding has passed that line.
      - ``ring-rows`` (``late_depth``) measures the hold; documents only
+
+Open after release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model with the binding raise still fails when the pointer lies exactly 32 rows below the arrived count at a binding (model-check note, section Open points), and the ring-rows scenario ``bind_exact_32`` reproduces the case in the RTL of release 1.1. The last span of display frame 0, just loaded at the head, holds the pointer at row 394 of a camera frame newer than the bound one, and ingest has written 20 words of row 426 into that row's slot when frame 1 is bound. The raise needs the pointer more than 32 rows behind, so it stays at row 394, and 29 spans of frame 1 that need row 394 are released without a clamp and read words of row 426. ``CLAMP`` is not raised for them. The binding must happen within the one row time in which ingest writes that row, which the scenario arranges by pausing the camera. A scratch copy whose binding also raises a pointer exactly 32 rows behind passes the scenario, but that rule can pass a row that a span in flight still reads unless the scheduler knows whether the next row has started in the slot, which needs a signal from the ring control. No fix is in release 1.1. The case is listed among the integration notes' known limitations.
+

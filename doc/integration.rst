@@ -186,3 +186,4 @@ Known limitations
 - The rate-switch simulation sends no camera data, so every word is the fill colour, and a repeated line is caught by its raster position, not by its content. The RTL testbench's ``rate_switch`` run compares the warped frames exactly, on the RTL only. The simulation with routed delays rests on an SDF that cuts the mux's enable arcs (section Pixel clock mux and rate switch), which the clock gating checks justify; it does not model an enable that breaks those checks with its own delay.
 - After a long raster stop during which the camera has run more than 2^14 rows past the bound frame, the rest of that display frame is fill without a flag (specification, section Raster stop and stale frames). Spans already queued against the bound frame when the camera moves into a newer frame can fall more than 2^15 rows behind in a stop of about 30 ms; they have then been clamped or marked bad and are dropped as late.
 - The pipeline model of the ring's rules is not checked with camera aborts (model-check note).
+- Release 1.1 can release spans unclamped onto an overwritten row, without ``CLAMP``, when a display frame is bound while a claim of the previous display frame holds the retirement pointer exactly 32 rows below the arrived count and ingest is writing the next row of a newer camera frame over the row at the pointer. This needs the display to lag the camera by a whole camera frame (a late pose packet or a raster stop) and a binding inside one camera row time. The ring-rows scenario ``bind_exact_32`` shows it in simulation (design review, section Open after release 1.1). No fix is in release 1.1.

@@ -160,7 +160,7 @@ Results
 -------
 
 Figures are from one run of ``make model`` on 2026-12-22, at commit
-``8a78eb5``, with rumur 2025.02.02, 4 threads, on the project's build machine,
+``6334bcf``, with rumur 2025.02.02, 4 threads, on the project's build machine,
 with the rules of release 1.1 and its binding raise. Seconds are wall time of
 the checker alone.
 
@@ -626,7 +626,7 @@ Open points
   binding in the one row time in which a claim holds the pointer 32 rows below
   the arrived count and ingest writes the next row of a newer frame over that
   row, and the ring-rows scenario ``bind_exact_32`` (``make ring-rows-open``
-  at commit ``3527c16``) makes that row time. Display frame 0 is bounded late,
+  at commit ``467b5f6``) makes that row time. Display frame 0 is bounded late,
   as in ``lag``, and in the binding cycle its last span, just loaded at the
   head with rows 132 and 133 of its own camera frame, holds the pointer at row
   394 of the newest camera frame. Frame 1 is bound with 426 rows arrived and

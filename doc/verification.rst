@@ -307,7 +307,7 @@ Besides the sign-off command, which judges the bench, coverage, mutants, gate-le
    * - ``ring-rows``
      - builds the testbench in ``tests/ring_rows`` with Verilator against the release's sources, with the RTL assertions on, and runs its ten scenarios four at a time with a limit of 300 s each. The testbench drives the block at its ports, reads the scheduler and the ring control inside it, and follows from the SRAM writes which camera row each of the 32 ring slots holds. A scenario fails on a span released without a clamp onto a row that is not whole in its slot, on a row of such a span overwritten while the span is in flight, on a slice read of such a span that does not find the row of that span in the slot it reads, on a clamp that gives up a row that is whole and one of the 31 rows below the arrived count, and on its own expectations. These are the count of spans released, no clamp and no late span in the paced scenarios, clamps in ``fast_bind``, ``stop_lag`` and ``lag``, the 32 late spans of ``late_depth``, and the pointer at the arrived count minus 31 after a binding 13 rows after a core reset. Camera hold times are printed and judged as the specification states them. The camera must not wait inside the lead window, and it must wait in ``near_floor`` (R11-3, 39.8 us) and in ``late_depth`` (R11-4, 11.1 us, only in the frame with the late packet). In ``free_run`` it waited 60 ns after one of five bindings, while row 0 of the bound frame, 36 rows in, stood as the floor of line 0 until that floor was worked out, so that scenario allows holds in the first microsecond after a binding and none elsewhere. In one run of each on the shared machine, release 1.1 passes all ten in 88 s, with 12 s for the build, 76 s for ``stop_lag`` (18 ms simulated) and 1 to 5 s for each other scenario. On release 1.0 (``RELEASE=1.0``) ``stop_lag`` fails with 156 clamps of rows the ring still held and 2,790 spans released without a clamp onto overwritten rows (R11-2), and ``fast_bind`` fails with 4 clamps of row 59, which the ring still held just after a binding at 90 rows. The design review counted 149 and 2,760 with clocks whose half periods were rounded to the picosecond. On the first form of patch 01, ``lag`` fails with 150 spans released without a clamp onto overwritten rows (R11-1) and ``stop_lag`` as on release 1.0. The rule also failed on an unknown scenario, at a 2 s limit, on sources that do not build, and on a copy of release 1.1 whose ingest ignores the pointer. No scenario releases a span over 30 rows, so the 30-row check is not exercised
    * - ``ring-rows-open``
-     - runs the ring-rows testbench, built as for ``ring-rows``, on the scenarios of hazards that the release still has, and fails while any of them fails. It is not part of ``make check``. Its one scenario, ``bind_exact_32``, binds a frame in the row time in which a claim of the earlier frame holds the pointer exactly 32 rows below the arrived count and ingest writes the next row of a newer camera frame over the row at the pointer. At commit ``3527c16`` it fails on release 1.1 with 29 spans released without a clamp onto that row and 29 slice reads of the newer row (model-check note, section Open points). It passes on a scratch copy of the RTL whose binding also raises a pointer exactly 32 rows below.
+     - runs the ring-rows testbench, built as for ``ring-rows``, on the scenarios of hazards that the release still has, and fails while any of them fails. It is not part of ``make check``. Its one scenario, ``bind_exact_32``, binds a frame in the row time in which a claim of the earlier frame holds the pointer exactly 32 rows below the arrived count and ingest writes the next row of a newer camera frame over the row at the pointer. At commit ``467b5f6`` it fails on release 1.1 with 29 spans released without a clamp onto that row and 29 slice reads of the newer row (model-check note, section Open points). It passes on a scratch copy of the RTL whose binding also raises a pointer exactly 32 rows below.
    * - ``result-modes``
      - setup and hold WNS and TNS and the narrowest pixel clock phase at the mux root and at ``clk_pix_out``, in every mode at SS, TT and FF, one session each on the final database with the route SPEF, after checking that the constraints as read carry the sign-off derates, and then ``mode-trees``; a figure that is missing, unreadable or negative fails it
 
