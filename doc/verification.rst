@@ -73,7 +73,7 @@ The display can be held at planned word times. A hold of ``disp_tready`` stops t
 Runs
 ----
 
-Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``), ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from the sign-off bench check in ``build/signoff/h_mut``, one Verilator build of the RTL at commit ``efe6b15`` with four runs side by side on a loaded shared machine: 34.0 s for all twelve, 3.78 ms of simulated time. A second bench check in ``build/signoff/h_mut/bench_recheck``, with a full sign-off running beside it, took 41.6 s. Before the checks for the capture mode, the 289-row frame and the display holds were added, the runs took 25.6 s one at a time at commit ``037d9a3``. The sign-off bench check of release 1.1's sources (commit ``3a5687c`` with patches 01 and 03 applied), with the ``warp_near_under_far`` frame in ``edges_pose``, took 33.8 s for all twelve and 3.83 ms of simulated time, and 2.2 s for ``edges_pose``.
+Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``), ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from the sign-off bench check in ``build/signoff/h_mut``, one Verilator build of the RTL at commit ``efe6b15`` with four runs side by side on a loaded shared machine: 34.0 s for all twelve, 3.78 ms of simulated time. A second bench check in ``build/signoff/h_mut/bench_recheck``, with a full sign-off running beside it, took 41.6 s. Before the checks for the capture mode, the 289-row frame and the display holds were added, the runs took 25.6 s one at a time at commit ``037d9a3``. The sign-off bench check of release 1.1's sources (commit ``3a5687c`` with patches 01 and 03 applied), with the ``warp_near_under_far`` frame in ``edges_pose``, took 33.8 s for all twelve and 3.83 ms of simulated time, and 2.2 s for ``edges_pose``. With patch 05, which adds the newer camera frame to ``ring_full``, the sign-off bench check in ``build/signoff/mut98`` (commit ``257c975``) took 21.0 s for all twelve (the sum of the runs' wall times) and 4.04 ms of simulated time, with 2.7 s for ``ring_full``.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +95,9 @@ Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``)
      - the first three frames exact, 682 or 683 ``PERF`` events for the 4,096 words of each of the first two, the fourth frame exact and equal to its case file in all 4,096 words, ``CLAMP`` 0 at line 16 of the fourth frame and at the end of the run
      - 1.4 s, 2.2 s with the fourth frame
    * - ``+test=ring_full``
-     - ``CAM_ROWS`` 289, so each 40-row camera frame ends at the next start of frame. Camera as fast as the ring takes rows, with exactly 15 rows in at the first binding, then ``warp_roll`` with region row 1 on a near plane ten rows above region row 0, with four holds of 3 us at word 66 of a line, where the lanes wait inside span 0 of the next line and no queued span starts as low. Then a 289-row camera frame whose rows 0 to 257 have one beat, with a pose whose spans each cover 48 rows from row 240
-     - first two frames exact, ``CLAMP`` 0 after them. In the 289-row frame every span shown exact, with the 30-row limit raising each first row to 258, at least 16 shown, fill in the lines whose rows arrive after the binding, then ``CLAMP`` 1
-     - 2.2 s
+     - ``CAM_ROWS`` 289, so each 40-row camera frame ends at the next start of frame. Camera as fast as the ring takes rows, with exactly 15 rows in at the first binding, then ``warp_roll`` with region row 1 on a near plane ten rows above region row 0, with four holds of 3 us at word 66 of a line, where the lanes wait inside span 0 of the next line and no queued span starts as low. Then a 289-row camera frame whose rows 0 to 257 have one beat, with a pose whose spans each cover 48 rows from row 240. Last, a frame with the ``raster_stop`` pose whose raster stops at line 2 while the camera runs at its full rate into a newer camera frame (see Newer camera frame under a raster stop)
+     - first two frames exact, ``CLAMP`` 0 after them. In the 289-row frame every span shown exact, with the 30-row limit raising each first row to 258, at least 16 shown, fill in the lines whose rows arrive after the binding, then ``CLAMP`` 1. In the last part ``cam_tready`` never 0 while the camera writes rows of the newer frame, ``CLAMP`` 1 after the stopped frame, the next frame exact with ``CLAMP`` 0
+     - 2.2 s, 2.7 s with the last part
    * - ``+test=camera_errors``
      - a short row, a long row and a camera reset in mid-row (the rest of the row presented after release), then a frame with one row too many, then a start of frame after row 9 while the display shows the frame, then a start of frame in mid-row, then a frame whose last row has 400 beats and no ``cam_tlast``, ended by the next start of frame
      - each of the five display frames exact with the bad rows as fill, ``cam_tready`` 0 from the fourth camera edge of the reset, ``CAM_SHORT``, ``CAM_LONG`` and ``CAM_ABORT`` seen and cleared, ``CAM_LONG`` 1 and ``CAM_ABORT`` 0 after the long last row
@@ -178,6 +178,46 @@ On release 1.0's RTL with this testbench the run fails, as intended:
 
 In a build of the testbench with the stop after 30 failures lifted, which is not kept, all 64 spans of region row 1 differed in all 32 words, the 64 spans of region row 0 were exact, 2,048 words were equal to the case file, and ``CLAMP`` read 1 at the end as well. On release 1.1's RTL the run passes. The count of case-file words was seen to fail on a copy of the case generated for camera frame 2, where 0 words were compared.
 
+Newer camera frame under a raster stop
+--------------------------------------
+
+The last part of ``ring_full`` checks that rows of a camera frame newer than the bound one are written without retirement (specification, sections Ring memory and Raster stop and stale frames). It follows the 289-row frame. The run's own camera is stopped, and the bench drives the camera port at its full rate itself.
+
+- Display frame d is bound to camera frame A, which starts four rows before the binding, with the pose of the ``raster_stop`` run. Lines 0 to 15 are fill spans without a line floor, so nothing claims a row of A while they are bounded.
+- ``disp_tready`` is held at 0 at word 40 of line 2. The camera sends 40 rows of A and then starts frame B, which cuts A because ``CAM_ROWS`` is 289. The raster moves again once 40 rows of B are in.
+- Span bounding then reaches line 16, whose spans and floor claim rows 1 and 2 of A. B has overwritten those rows, and by the specification the claims hold the retirement pointer until the frame's spans are done. The camera sends 12 more rows of B in that time.
+- ``cam_tready`` must not be 0 at any rising edge of ``clk_cam`` with a beat presented, from the first beat of A to the last of B. ``CLAMP`` must be 1 after frame d. The next frame, bound to a camera frame from the run's own camera, must be exact, with ``CLAMP`` 0.
+
+On release 1.1's RTL the run passes, with no cycle of waiting during the stop or after it. The spans of frame d from line 16 are judged on the raster only, and all 128 spans of the frame came out as fill.
+
+We also built the testbench with Verilator on a copy of release 1.1's sources in which ``bound_end_valid <= 1'b1`` in the bound-frame block of ``ring_ctrl`` reads ``1'b0``, so that rows of a newer frame wait for retirement. The copy is not kept. ``ring_full`` fails on it and the other eleven runs pass:
+
+.. code-block:: text
+
+   BENCH FAIL [newer camera frame, raster stopped] camera held 13196 cycles at a stretch (13196 in all) in frame B, newer than the bound frame A, while spans of A held the retirement pointer (at 419.585 us)
+   BENCH FAIL [newer camera frame, raster stopped] the camera frame after B is meant for display frame 8, not 7 (at 420.023 us)
+   BENCH FAIL [newer camera frame, raster stopped] first frame bound after the stop: display frame 7 was not judged exactly (raster only) (at 462.905 us)
+   BENCH FAIL [newer camera frame, raster stopped] flag CLAMP is 1, 0 expected: no span clamped in the frame bound after the stop (at 462.924 us)
+   BENCH FAIL [newer camera frame, raster stopped] run ring_full ends with 4 failures
+
+The sign-off command's control mutant 98, named ``u_ring_ctrl.bound_end_valid`` stuck at 0 in ``end else if (bound_valid)``, is not this change. In the command's mutated model it forces the register's next value to 0 only where ``bound_valid`` is 0 and neither the reset nor a binding acts. ``bound_end_valid`` is 0 there in every state reached from reset, because the reset clears it with ``bound_valid``, and it is set only while ``bound_valid`` is 1, which nothing but the reset clears. A one-step induction in Yosys on ``ring_ctrl`` alone, with every input free, proved that ``bound_end_valid`` implies ``bound_valid``, and the same script failed on the converse. It was run by hand and is not kept. The mutant therefore changes no output after reset, and no testbench at the ports can catch it. ``ring_full`` run on the command's mutated model with ``+signoff_mutant=98`` passes. The command's own proof, on the whole block from zeros, stayed undecided, so the mutant is still counted as a survivor.
+
+The function checks of the sign-off command on release 1.1 with patch 05 (commit ``257c975``, ``--only design,bench,coverage,mutants``, in ``build/signoff/mut98``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design
+     - PASS, 14 of 14 items
+   * - bench
+     - PASS, all twelve runs ``BENCH PASS``, figures as before (``pixels_per_kcycle`` 2,000, ``pixels_per_kcycle_across_spans`` 800, ``release_latency_cycles`` 15)
+   * - coverage
+     - PASS, 98.2% of lines (1,811 of 1,845) and 97.7% of branches (733 of 750)
+   * - mutants
+     - PASS, 30 of 30 caught, 19 of 20 in control logic, mutant 98 surviving
+
 Design review coverage
 ----------------------
 
@@ -244,6 +284,9 @@ Design review coverage
    * - spurious clamps (model-check note, Open points)
      - ``edges_pose``
      - a near region row whose rows lie under every line floor of the far region row above it, camera at its usual lead: every word equal to ``warp_near_under_far``, ``CLAMP`` 0 (fails on release 1.0)
+   * - rows of a newer camera frame (specification, Ring memory)
+     - ``ring_full``
+     - raster stopped while the camera runs into a newer frame, then spans claiming overwritten rows of the bound frame: ``cam_tready`` never 0, next frame exact (fails with ``bound_end_valid`` never set)
 
 Figures
 -------
@@ -332,6 +375,8 @@ What the bench does not check
 - Release 1.0's RTL fails the four-state run of every case (``make bench-4state RELEASE=1.0``): each run ends ``BENCH PASS`` but the simulator exits with status 1, because nine of the RTL's concurrent assertions (two in ``span_sched``, three in ``span_setup``, four in ``lane_ctrl``) fail at the first two core clock edges, 0.444 and 1.333 ns, and never after. The internal core reset is still unknown there: ``reset_sync`` takes three clock edges to pass the pin's low level through its two synchroniser flops and its output register, and ``disable iff (rst || flush)`` does not disable a property while ``rst`` is X. Release 1.1's second patch disables each of them while the reset is unknown (``rst !== 1'b0``), and its four-state runs exit 0. The sign-off bench runs in Verilator, which has two states and never saw it.
 - Each assertion is tried with one fault only (``assertion-faults``), and three of the nine faults fire in one run only (``head_rows_held`` in ``roll``, ``release_latency`` in ``latency``, ``u_lane_ctrl.a_release_ready`` in ``edges_pose``, once). The crossbar's conflict case never occurs in the testbench: with its priority reversed every run still passes, so ``a_grant_as_worked_out`` cannot catch a priority fault, and its fault patch changes the word-to-slice map instead, which does create conflicts. ``a_numerators_ready`` does not fire when the numerators are taken one stage early, because the result lands at least five cycles ahead of the take, and the testbench catches that fault on data alone. ``a_lanes_agree`` cannot fail on the RTL as written, since both lanes' copies come from one signal, so its fault splits them at the top level. The ``roll`` fault of retirement (the step ignores the head) passes the testbench and is caught by ``head_rows_held`` alone.
 - The ``raster_stop`` run is outside the sign-off bench check, so coverage, mutants and the gate-level runs do not count it.
+- The newer-frame part of ``ring_full`` sees the rule only through ``cam_tready`` and the next frame. It has one pose, one stop line and one stop length, and its camera frames are cut by the next start of frame because ``CAM_ROWS`` is 289. The binding's raise of a lagging pointer (R11-1) is not needed there, because frame d's spans are done before the next binding and the pointer then steps up by itself.
+- The sign-off mutant 98 cannot be caught at the ports (see Newer camera frame under a raster stop) and stays a survivor of the mutant check. The induction that shows this was run by hand and is not a project check.
 - In ``raster_stop`` the camera is paced by the raster, so it sends no rows during the stop, and the counter preset stands in for the rows a free camera would write. The case of a released span that reads rows and waits for display room through a stop, where ``cam_tready`` must stay at 0, is not simulated. Nor are a preset just under 2^14 rows, a stop in vertical blank (a stopped pixel clock) and other stop lines or poses. The first form of the rule (commit ``dcaf59c``, a count of 2^16 core cycles without a raster line) also passed this run, which the 66 us stop was chosen for.
 - With only fill lines being bounded, nothing claims the rows of the bound frame, so on release 1.0 the ``raster_stop`` pose needs a camera that sends its rows late: in trial runs with the usual lead of 4 rows the spans of line 16 did not match, which is the spurious clamp that release 1.1 removes. A trial copy of the run with the usual lead, not kept, was exact on release 1.1's RTL. The committed run keeps the late camera on both releases.
 - The testbench with the ``warp_near_under_far`` frame belongs to release 1.1. Its ``edges_pose`` run fails on release 1.0's RTL, and release 1.0's records keep the testbench without it.
