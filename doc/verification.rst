@@ -73,7 +73,7 @@ The display can be held at planned word times. A hold of ``disp_tready`` stops t
 Runs
 ----
 
-Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``), ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from the sign-off bench check in ``build/signoff/h_mut``, one Verilator build of the RTL at commit ``efe6b15`` with four runs side by side on a loaded shared machine: 34.0 s for all twelve, 3.78 ms of simulated time. A second bench check in ``build/signoff/h_mut/bench_recheck``, with a full sign-off running beside it, took 41.6 s. Before the checks for the capture mode, the 289-row frame and the display holds were added, the runs took 25.6 s one at a time at commit ``037d9a3``. The sign-off bench check of release 1.1's sources (commit ``3a5687c`` with patches 01 and 03 applied), with the ``warp_near_under_far`` frame in ``edges_pose``, took 33.8 s for all twelve and 3.83 ms of simulated time, and 2.2 s for ``edges_pose``. With patch 05, which adds the newer camera frame to ``ring_full``, the sign-off bench check in ``build/signoff/mut98`` (commit ``257c975``) took 21.0 s for all twelve (the sum of the runs' wall times) and 4.04 ms of simulated time, with 2.7 s for ``ring_full``.
+Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``), ``ACTIVE``, ``TOTAL`` and ``FILL``, and follows the raster from the first frame that has the new size, which comes at once because the raster starts in vertical blank. Most runs use lines of 640 pixels instead of the case's 1,000: the expected words do not depend on ``TOTAL``, and the camera still leads at 0.75 rows a line. ``roll``, ``rate_switch`` and ``latency`` keep the case's lines, which give the camera time for a fresh frame for each DR-1 pose, and ``backpressure`` uses 800 pixels so that the camera keeps up with its gaps. Wall times are from the sign-off bench check in ``build/signoff/h_mut``, one Verilator build of the RTL at commit ``efe6b15`` with four runs side by side on a loaded shared machine: 34.0 s for all twelve, 3.78 ms of simulated time. A second bench check in ``build/signoff/h_mut/bench_recheck``, with a full sign-off running beside it, took 41.6 s. Before the checks for the capture mode, the 289-row frame and the display holds were added, the runs took 25.6 s one at a time at commit ``037d9a3``. The sign-off bench check of release 1.1's sources (commit ``3a5687c`` with patches 01 and 03 applied), with the ``warp_near_under_far`` frame in ``edges_pose``, took 33.8 s for all twelve and 3.83 ms of simulated time, and 2.2 s for ``edges_pose``. With patch 05, which adds the newer camera frame to ``ring_full``, the sign-off bench check in ``build/signoff/mut98`` (commit ``8d81fee``) took 21.0 s for all twelve (the sum of the runs' wall times) and 4.04 ms of simulated time, with 2.7 s for ``ring_full``.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,7 @@ We also built the testbench with Verilator on a copy of release 1.1's sources in
 
 The sign-off command's control mutant 98, named ``u_ring_ctrl.bound_end_valid`` stuck at 0 in ``end else if (bound_valid)``, is not this change. In the command's mutated model it forces the register's next value to 0 only where ``bound_valid`` is 0 and neither the reset nor a binding acts. ``bound_end_valid`` is 0 there in every state reached from reset, because the reset clears it with ``bound_valid``, and it is set only while ``bound_valid`` is 1, which nothing but the reset clears. A one-step induction in Yosys on ``ring_ctrl`` alone, with every input free, proved that ``bound_end_valid`` implies ``bound_valid``, and the same script failed on the converse. It was run by hand and is not kept. The mutant therefore changes no output after reset, and no testbench at the ports can catch it. ``ring_full`` run on the command's mutated model with ``+signoff_mutant=98`` passes. The command's own proof, on the whole block from zeros, stayed undecided, so the mutant is still counted as a survivor.
 
-The function checks of the sign-off command on release 1.1 with patch 05 (commit ``257c975``, ``--only design,bench,coverage,mutants``, in ``build/signoff/mut98``) gave:
+The function checks of the sign-off command on release 1.1 with patch 05 (commit ``8d81fee``, ``--only design,bench,coverage,mutants``, in ``build/signoff/mut98``) gave:
 
 .. list-table::
    :header-rows: 1
