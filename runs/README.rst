@@ -186,3 +186,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - LVS passed; DRC not reached
      - not read
      - stopped at 5,370 s with 15 checks passed, no verdict
+   * - `18 <18-release-1.1/record.rst>`_
+     - ``make signoff --release`` of release 1.1 at ``31cdd4e`` from an empty build folder (base rebuilt, ECO, views)
+     - 106,904 (synthesis), 126,497 placed standard cells; routed DEF identical to run 16's
+     - +19.1 (sign-off)
+     - 0
+     - +6.1 (sign-off, every mode at FF)
+     - not run (incremental route)
+     - 0 router violations; DRC and LVS pass
+     - 19,131 (sign-off)
+     - SIGNOFF PASS under the release bars, 30 passed, record equal; own checks fail on the SRAM lead at FF alone; hand-off folder built

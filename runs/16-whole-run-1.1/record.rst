@@ -81,6 +81,6 @@ The frozen check counts 564 rerouted nets where run 14's check on the first form
 What failed or went unchecked
 -----------------------------
 
-- A control mutant survived the sign-off bench: number 98, ``u_ring_ctrl.bound_end_valid`` stuck at 0 (rows of a camera frame newer than the bound one then wait for retirement). The bench has no run in which the camera writes more than 31 rows into a newer frame while a span of the bound frame holds the pointer. A copy of release 1.1's RTL with this mutant, run by hand through the ``ring_rows`` testbench, fails two of its ten scenarios (``lag`` and ``stop_lag``: no end within 25 ms, the camera held), so the own check catches it; the sign-off bench still does not, and the mutant figure counts only that bench. The mutant check passes its limit (at least 70%).
+- A control mutant survived the sign-off bench: number 98, ``u_ring_ctrl.bound_end_valid`` stuck at 0 (rows of a camera frame newer than the bound one then wait for retirement). The bench has no run in which the camera writes more than 31 rows into a newer frame while a span of the bound frame holds the pointer. A copy of release 1.1's RTL with this mutant, run by hand through the ``ring_rows`` testbench, fails two of its ten scenarios (``lag`` and ``stop_lag``: no end within 25 ms, the camera held), so the own check catches it; the sign-off bench still does not, and the mutant figure counts only that bench. The mutant check passes its limit (at least 70%). Correction, from run 18's record: the command's mutant 98 forces the register to 0 only where ``bound_valid`` is 0, where it is already 0 after reset, so it changes no output; the copy run through ``ring_rows`` held a different change (the register never set), which the sign-off bench now catches.
 - The four-state runs are short (1.4 to 3.1 s each, every one ending ``BENCH PASS, exit 0``), since the simulator's runs of the bench cases take seconds.
 - The release run (run 17) was started on this build folder and stopped before its end.
