@@ -196,3 +196,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations; DRC and LVS pass
      - 19,131 (sign-off)
      - SIGNOFF PASS under the release bars, 30 passed, record equal; own checks fail on the SRAM lead at FF alone; hand-off folder built
+   * - `19 <19-bench-newer-frame/record.rst>`_
+     - the command's bench, gate-level, coverage and mutant checks on run 18's layout with the bench of ``8d81fee``
+     - as run 18
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 18
+     - PASS in all four (partial run); coverage 98.2% / 97.7%, mutants 100% / 95%, survivor 98 as expected; ``raster-stop`` and ``bench-4state`` pass
