@@ -10,7 +10,7 @@ Release 1.1 is a functional ECO on release 1.0's routed database. For the SoC to
 
 - Ports, pins, pin order, outline, notch, supply straps and feed points are those of release 1.0. The sign-off command's frozen check holds ports, pins, pin order, outline and the clock tree to release 1.0's final DEF, with no change. The pin-order table below is unchanged.
 - The timing models, constraints, netlist, SPEF, GDS and abstract are written again from the ECO layout, by the same rules as release 1.0's. Replace all of release 1.0's views, since the netlist and the SPEF differ in the patched logic and its wires. The constraints by mode are the same files.
-- Behaviour: the scheduler now keeps every camera row in the ring until the next row needs its slot, so ``CLAMP`` rises only when a span needs a row that the ring no longer holds or its rows are more than 30 apart (interface note, section Camera port). Inside the camera lead window below nothing changes at the ports, and a frame bound after the camera has run more than 32 rows into it now has its first spans clamped, where release 1.0 could release some of them onto overwritten rows after a long raster stop. Outside it, or while the raster is stopped, the camera can now be held by ``cam_tready`` for spans that release 1.0 would have clamped.
+- Behaviour: the scheduler now keeps every camera row in the ring until the next row needs its slot, so ``CLAMP`` rises only when a span needs a row that the ring no longer holds or its rows are more than 30 apart (interface note, section Camera port). One binding case can still read an overwritten row without ``CLAMP`` (see Known limitations). Inside the camera lead window below nothing changes at the ports, and a frame bound after the camera has run more than 32 rows into it now has its first spans clamped, where release 1.0 could release some of them onto overwritten rows after a long raster stop. Outside it, or while the raster is stopped, the camera can now be held by ``cam_tready`` for spans that release 1.0 would have clamped.
 - The RTL for the SoC's own simulation is release 1.0's files with the patches of ``eco/patches`` applied (``make eco-src`` writes them to ``build/eco/src``). Its concurrent assertions now hold off while the core reset is unknown, so a four-state simulator no longer fails them in the first two core clock edges.
 
 Clocks
