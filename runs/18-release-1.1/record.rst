@@ -34,7 +34,10 @@ Every figure of the command equals run 16's (``runs/signoff.csv``), so the recor
 Figures
 -------
 
-The figures are those of run 16 to the last digit shown there (its record has the table against release 1.0). The layout picture is run 16's (``runs/16-whole-run-1.1/routed.png``), since the routed DEF is the same file.
+The figures are those of run 16 to the last digit shown there (its record has the table against release 1.0). The picture is this run's routed ECO layout, written by ``make eco-pictures`` from the build folder of this run and scaled to 1,200 pixels; the DEF is the same file as run 16's.
+
+.. image:: routed.png
+   :width: 600
 
 .. list-table::
    :header-rows: 1
