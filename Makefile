@@ -1,24 +1,9 @@
 include tools/tools.mk
 
-# RELEASE 1.1 SOURCES
-# Release 1.1 is release 1.0's sources with the patches of eco/patches applied to a copy, so that
-# the released files stay as they are and make still rebuilds release 1.0's database from them.
-ECO_DIR ?= $(BUILD)/eco
-ECO_SRC ?= $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
-ECO_SOURCE_INPUTS := design.json scripts/eco_src.py $(ECO_PATCHES) \
-	$(shell find rtl tb sim tests/cases -type f | sort)
-# Empty until make eco-src has written the copy's design file.
-ECO_RTL_FILES = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
-
 # RELEASE
-# Release 1.1, the default, is a functional ECO on release 1.0's routed database. RELEASE=1.0 points
-# the checks, the sign-off run and the hand-off folder at release 1.0's own sources and layout.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# Release 1.2 is laid out from the sources as they stand. Releases 1.0 and 1.1 are built by make at
+# their own commits (README, Releases). Release 1.1's ECO patches and scripts (eco/, scripts/eco.mk)
+# run at that commit and are not part of this build.
 RELEASE_DESIGN = design.json
 RELEASE_RTL_FILES = $(RTL_FILES)
 RELEASE_TB_DIR = tb
@@ -26,31 +11,12 @@ RELEASE_SYNTH_NETLIST = $(SYNTH_NETLIST)
 RELEASE_ROUTE_DIR = $(ROUTE_DIR)
 RELEASE_FINAL_DIR = $(FINAL_DIR)
 RELEASE_VIEWS_DIR = $(VIEWS_DIR)
-RELEASE_LAYOUT = final views
+RELEASE_LAYOUT = final views previous-layout
 RELEASE_VIEWS = views
 RELEASE_SCAN_NETLIST = $(BUILD)/place/$(TOP).place.v
 RELEASE_TESTS_DIR = tests
-RELEASE_CHECKS =
+RELEASE_CHECKS = bench-4state assertion-faults ring-rows
 RELEASE_STAMPS =
-else ifeq ($(RELEASE),1.1)
-SIGNOFF_CONFIG ?= signoff/$(TOP)_1_1.toml
-RELEASE_DESIGN = $(ECO_DESIGN)
-RELEASE_RTL_FILES = $(ECO_RTL_FILES)
-RELEASE_TB_DIR = $(ECO_SRC)/tb
-RELEASE_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).synth.v
-RELEASE_ROUTE_DIR = $(ECO_DIR)/route
-RELEASE_FINAL_DIR = $(ECO_DIR)/final
-RELEASE_VIEWS_DIR = $(ECO_DIR)/views
-RELEASE_LAYOUT = eco-layout eco-views
-RELEASE_VIEWS = eco-views
-RELEASE_SCAN_NETLIST = $(ECO_DIR)/final/$(TOP).v
-RELEASE_TESTS_DIR = $(ECO_SRC)/tests
-RELEASE_CHECKS = bench-4state assertion-faults ring-rows eco-equivalence
-RELEASE_STAMPS = $(ECO_DIR)/src.sha $(ECO_SYNTH_DIR)/inputs.sha $(ECO_PATCH_DIR)/inputs.sha \
-	$(ECO_ROUTE_DIR)/inputs.sha $(ECO_FINAL_DIR)/inputs.sha
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
 
 # LAYOUT SETTINGS
 NETLIST ?= $(SYNTH_NETLIST)
@@ -177,26 +143,41 @@ early: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(TOP).place.def --out $(BUILD)/signoff/early
 
 # LANDING CHECK
-# The README's test command: model self-checks, the four-state runs, assertion faults and ring-row
-# scenarios of release 1.1's sources, the function checks, the flow through placement with the floorplan check,
-# equivalence of the placed netlist and the early constraint check. The pin-order script is tried
-# on its own small cases first.
+# The README's test command: model self-checks, the four-state runs, assertion faults, ring-row
+# scenarios, the function checks, the flow through placement with the floorplan check,
+# equivalence of the placed netlist and the early constraint check. The pin-order script is tried on
+# its own small cases first.
 .PHONY: check
-check: model-test pose-drain pin-order-test bench-4state assertion-faults ring-rows function place-report check-floorplan \
-	pulse-width equivalence-place early
+check: model-test pose-drain pin-order-test bench-4state assertion-faults ring-rows function \
+	place-report check-floorplan pulse-width equivalence-place early
 
-# RELEASE 1.1 SOURCES
-$(ECO_DIR)/src.sha: FORCE
-	$(call content_stamp,$(ECO_SOURCE_INPUTS))
+# SOURCE COPY
+# The assertion faults are planted in copies of the sources, which this copy seeds.
+SOURCE_COPY ?= $(BUILD)/src
+SOURCE_INPUTS := design.json scripts/eco_src.py $(shell find rtl tb sim tests/cases -type f | sort)
 
-$(ECO_DESIGN): $(ECO_DIR)/src.sha
-	python3 scripts/eco_src.py --out $(ECO_SRC) $(ECO_PATCHES)
+$(SOURCE_COPY).sha: FORCE
+	$(call content_stamp,$(SOURCE_INPUTS))
 
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_DESIGN)
+$(SOURCE_COPY)/design.json: $(SOURCE_COPY).sha
+	python3 scripts/eco_src.py --out $(SOURCE_COPY)
 
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+# RELEASE 1.1 LAYOUT
+# Release 1.2 keeps release 1.1's ports, pins, pin order and outline, and the frozen check of the
+# sign-off run compares it with release 1.1's final DEF. That layout is built by make at the commit
+# at which release 1.1 was signed off, from an export of the repository in a folder of its own.
+PREVIOUS_COMMIT ?= 31cdd4e
+PREVIOUS_DIR ?= $(BUILD)/release_1_1
+PREVIOUS_DEF := $(PREVIOUS_DIR)/build/eco/final/$(TOP).def
+
+$(PREVIOUS_DEF):
+	rm -rf $(PREVIOUS_DIR)
+	mkdir -p $(PREVIOUS_DIR)
+	git archive $(PREVIOUS_COMMIT) | tar -x -C $(PREVIOUS_DIR)
+	$(MAKE) -C $(PREVIOUS_DIR) eco-layout > $(PREVIOUS_DIR).log 2>&1 || { tail -30 $(PREVIOUS_DIR).log; exit 1; }
+
+.PHONY: previous-layout
+previous-layout: $(PREVIOUS_DEF)
 
 # CLOCK TREE AND ROUTING
 CTS_DIR ?= $(BUILD)/cts
@@ -359,4 +340,3 @@ clock-report:
 
 include scripts/signoff.mk
 include scripts/handoff.mk
-include scripts/eco.mk

@@ -375,19 +375,21 @@ module lane_ctrl (
 
   assign first_word_or_excused = (fifo_wr_valid && fifo_wr_first) || !fifo_credit_ok || flush;
 
-  a_release_ready: assert property (@(posedge clk) disable iff (rst || flush)
+  // The checks hold off while the reset is still unknown, in the first clock edges
+  // before reset_sync has passed the pin's level.
+  a_release_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush)
     !span_release || (cg_ready[0] && cg_ready[1] && relq_count != 2'd2));
-  a_grant_as_worked_out: assert property (@(posedge clk) disable iff (rst || flush)
+  a_grant_as_worked_out: assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush)
     rq_grant == (rq_valid & issue_grant));
   // The two coordinate generators run in lockstep, so lane 0 speaks for both.
-  a_lanes_agree: assert property (@(posedge clk) disable iff (rst || flush)
+  a_lanes_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush)
     cf_valid[0] == cf_valid[1] && cg_drop[0] == cg_drop[1] && cg_pend_gen[0] == cg_pend_gen[1] &&
     (!cf_valid[0] || (cf_first[0] == cf_first[1] && cf_gen[0] == cf_gen[1])));
 
   // A span released to idle lanes writes its first word within 11 cycles while credit is given.
   // Lint warns that a deep $past is slow in simulation, and the check needs eleven cycles of history.
   /* verilator lint_off TICKCOUNT */
-  a_release_to_first_word: assert property (@(posedge clk) disable iff (rst)
+  a_release_to_first_word: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !($past(span_release && relq_count == 2'd0 && !flush, 11) &&
       !$past(first_word_or_excused, 11) && !$past(first_word_or_excused, 10) &&
       !$past(first_word_or_excused, 9) && !$past(first_word_or_excused, 8) &&

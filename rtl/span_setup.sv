@@ -493,8 +493,10 @@ module span_setup #(
   assign sp_fifo_rd_ptr = fifo_rd_ptr;
 
   // CHECKS
-  a_numerators_ready: assert property (@(posedge clk) disable iff (rst || flush) !n_take || (n_ready && $past(n_ready)));
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst || flush) !fifo_write || fifo_count < 2'd2 || cf_pop);
-  a_release_ready: assert property (@(posedge clk) disable iff (rst || flush) !span_release || pend_ready);
+  // The checks hold off while the reset is still unknown, in the first clock edges
+  // before reset_sync has passed the pin's level.
+  a_numerators_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush) !n_take || (n_ready && $past(n_ready)));
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush) !fifo_write || fifo_count < 2'd2 || cf_pop);
+  a_release_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush) !span_release || pend_ready);
 
 endmodule

@@ -4,6 +4,8 @@
 # release 1.0's committed files when they are missing or their inputs changed. Its own stages write
 # under $(ECO_DIR) only, with the base flow's file names, so that the project's checks read the
 # result through the RELEASE_ folders of the Makefile.
+include tools/eco.mk
+
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).synth.v
 ECO_START_ODB ?= $(FINAL_DIR)/$(TOP).odb
 ECO_START_NETLIST ?= $(FINAL_DIR)/$(TOP).v

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the released sources that design.json names and apply the ECO patches to the copy."""
+"""Copy the sources that design.json names and apply the patches given, if any, to the copy."""
 import argparse
 import json
 import os
@@ -23,7 +23,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True)
-    parser.add_argument("patches", nargs="+")
+    parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
     design = json.load(open(args.design))

@@ -1,5 +1,5 @@
 // CASE FILES
-localparam int CASE_COUNT = 6;
+localparam int CASE_COUNT = 7;
 localparam int CASE_HEADER = 26;
 localparam int MAX_LINES = 64;
 localparam int MAX_LINE_WORDS = 256;
@@ -14,8 +14,10 @@ localparam int CASE_ROLL = 2;
 localparam int CASE_EDGES = 3;
 localparam int CASE_POSE_A = 4;
 localparam int CASE_POSE_B = 5;
+localparam int CASE_NEAR_UNDER_FAR = 6;
 
-string case_names [CASE_COUNT] = '{"warp_scale", "warp_small", "warp_roll", "warp_edges", "warp_pose_a", "warp_pose_b"};
+string case_names [CASE_COUNT] = '{"warp_scale", "warp_small", "warp_roll", "warp_edges", "warp_pose_a", "warp_pose_b",
+                                   "warp_near_under_far"};
 
 bit          case_loaded [CASE_COUNT];
 logic [31:0] case_active [CASE_COUNT];
@@ -27,7 +29,7 @@ logic [31:0] case_words [CASE_COUNT][MAX_LINES * MAX_LINE_WORDS];
 logic [31:0] load_buffer [CASE_WORDS];
 
 // POSES
-// Poses 0 to 5 are the case files' own, the rest are built by the runs.
+// Poses 0 to 6 are the case files' own, the rest are built by the runs.
 localparam int POSES = 16;
 
 logic [31:0] pose_far [POSES][9];
