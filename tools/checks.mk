@@ -140,8 +140,8 @@ rate-switch-sdf: $(RATE_SWITCH_NETLIST) $(CELL_MODEL_LIST) sim/fakeram7_256x256.
 # Every plusargs entry of a design file's bench in four states, with +period_ns of the first clock
 # added last as the sign-off bench adds it. The bench opens its case files at tests/cases below the
 # folder it runs in, so each run has a folder of its own where that path leads to the design file's
-# data folder (tests/cases for release 1.0, the copy's for release 1.1).
-BENCH_4STATE_DESIGN ?= $(ECO_DESIGN)
+# data folder.
+BENCH_4STATE_DESIGN ?= design.json
 BENCH_4STATE_DIR ?= $(CHECKS_DIR)/bench_4state
 BENCH_4STATE_JOBS ?= 4
 BENCH_4STATE_LIMIT_S ?= 300
@@ -191,14 +191,14 @@ bench-4state: $(BENCH_4STATE_DESIGN) scripts/bench_runs.py
 	exit $$status
 
 # ASSERTION FAULTS
-# Each patch plants a fault in a copy of release 1.1's sources that one concurrent assertion must
+# Each patch plants a fault in a copy of the sources that one concurrent assertion must
 # catch. Its first line names the assertion below the design and its second the bench run:
 #   deliberate test bug: u_span_sched.head_rows_held must fire
 #   run: +test=roll
 # The run must fail, and fail that assertion later than the second core clock edge (1.5 periods,
 # as the clock starts low), because assertions that do not hold off while the reset is unknown fail
 # at the first two edges in every run. Every assertion of ASSERTION_FAULT_SCOPES needs a patch.
-ASSERTION_FAULT_SOURCE ?= $(ECO_SRC)
+ASSERTION_FAULT_SOURCE ?= $(BUILD)/src
 ASSERTION_FAULT_PATCHES ?= $(sort $(wildcard tests/cases/assertion_faults/*.patch))
 ASSERTION_FAULT_SCOPES ?= u_span_sched.head_rows_held u_span_sched.release_latency \
     u_span_setup.a_numerators_ready u_span_setup.a_fifo_room u_span_setup.a_release_ready \
