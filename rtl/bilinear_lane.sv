@@ -1,7 +1,5 @@
 // Two-row word window and bilinear luma and chroma filter of one lane.
-module bilinear_lane #(
-  parameter int LANE = 0
-) (
+module bilinear_lane (
   input  logic          clk,
   input  logic          px_fill,
   input  logic [7:0]    px_fu,
@@ -10,8 +8,8 @@ module bilinear_lane #(
   input  logic [19:0]   px_col,
   input  logic [3:0]    win_load,
   input  logic [1023:0] rd_data,
-  input  logic [23:0]   cfg_fill,
-  output logic [15:0]   pix
+  output logic [15:0]   pix,
+  output logic          pix_fill
 );
 
   // PIXEL DELAY
@@ -141,12 +139,11 @@ module bilinear_lane #(
   end
 
   // OUTPUT
-  logic [7:0] fill_chroma;
-
-  assign fill_chroma = LANE == 0 ? cfg_fill[15:8] : cfg_fill[23:16];
-
+  // A fill pixel is only marked here. The display puts in its own copy of the fill colour, so
+  // that every fill of a frame has the colour that the frame started with.
   always_ff @(posedge clk) begin
-    pix <= blend_fill ? {fill_chroma, cfg_fill[7:0]} : {blend_chroma, blend_luma};
+    pix <= {blend_chroma, blend_luma};
+    pix_fill <= blend_fill;
   end
 
 endmodule

@@ -4,7 +4,7 @@ module disp_fifo (
     input  logic        clk_core,
     input  logic        core_rst,
     input  logic        fifo_wr_valid,
-    input  logic [31:0] fifo_wr_data,
+    input  logic [33:0] fifo_wr_data,
     input  logic        fifo_wr_first,
     input  logic [19:0] fifo_wr_tag,
     output logic        fifo_credit_ok,
@@ -15,7 +15,7 @@ module disp_fifo (
     output logic        head_valid,
     output logic [19:0] head_tag,
     output logic        head_complete,
-    output logic [31:0] rd_data,
+    output logic [33:0] rd_data,
     input  logic        rd_word,
     input  logic        rd_discard
 );
@@ -25,7 +25,7 @@ module disp_fifo (
     localparam int SPAN_WORDS = 32;
     localparam int IN_FLIGHT = 10;          // words the lanes may start before the flag drops
 
-    logic [31:0] word_mem [DEPTH];
+    logic [33:0] word_mem [DEPTH];
     logic [19:0] tag_mem [2];               // one tag for each half of the store
 
     // CORE SIDE

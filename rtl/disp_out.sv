@@ -12,7 +12,7 @@ module disp_out (
     input  logic        head_valid,
     input  logic [19:0] head_tag,
     input  logic        head_complete,
-    input  logic [31:0] rd_data,
+    input  logic [33:0] rd_data,
     output logic        rd_word,
     output logic        rd_discard,
     output logic        sel_b,
@@ -31,7 +31,8 @@ module disp_out (
     // CORE DOMAIN
     input  logic        clk_core,
     input  logic        core_rst,
-    input  logic        sched_late,
+    input  logic        cfg_enable,
+    input  logic        bind_point,
     output logic [10:0] disp_pos_line,
     output logic [3:0]  disp_pos_frame,
     output logic [10:0] disp_pos_total_lines,
@@ -78,6 +79,7 @@ module disp_out (
 
     // OUTPUT
     logic [31:0] fill_word;
+    logic [31:0] span_word;
 
     sync_2ff u_sync_shadow_req (
         .clk (clk_pix),
@@ -125,6 +127,8 @@ module disp_out (
     assign rd_discard = head_valid & head_complete & head_late & ~showing_q;
 
     assign fill_word = {sh_fill_q[23:16], sh_fill_q[7:0], sh_fill_q[15:8], sh_fill_q[7:0]};
+    assign span_word = {rd_data[33] ? fill_word[31:16] : rd_data[31:16],
+                        rd_data[32] ? fill_word[15:0] : rd_data[15:0]};
 
     // RASTER AND SPAN STATE
     // A pixel reset starts the raster at the first line of the reset size's vertical blank.
@@ -174,7 +178,7 @@ module disp_out (
 
     always_ff @(posedge clk_pix) begin
         if (load && active) begin
-            disp_tdata <= rd_word ? rd_data : fill_word;
+            disp_tdata <= rd_word ? span_word : fill_word;
         end
     end
 
@@ -190,11 +194,11 @@ module disp_out (
     end
 
     // SHADOW LOAD
-    // A pixel reset takes the request as already served, so the values from before the reset
-    // are not loaded again and the rate changes only on a new write.
+    // A pixel reset clears the acknowledge, and the core's request follows it, so the values from
+    // before the reset are not loaded again and the rate changes only on a new write.
     always_ff @(posedge clk_pix) begin
         if (pix_rst) begin
-            shadow_ack_q      <= shadow_req_pix;
+            shadow_ack_q      <= 1'b0;
             sh_active_words_q <= 10'd960;
             sh_active_lines_q <= 11'd1920;
             sh_total_words_q  <= 11'd1000;
@@ -222,30 +226,22 @@ module disp_out (
     assign sel_b      = sh_rate_b_q;
 
     // FRAME REPORT
-    // Each frame end sends whether a span was shown and whether one was discarded. The core adds
-    // the spans that the scheduler dropped, which never reach the display.
+    // Each frame end sends whether a span was shown.
     logic shown_any_q;
-    logic late_any_q;
     logic report_shown_q;
-    logic report_late_q;
     logic report_toggle_q;
 
     always_ff @(posedge clk_pix) begin
         if (pix_rst) begin
             shown_any_q     <= 1'b0;
-            late_any_q      <= 1'b0;
             report_shown_q  <= 1'b0;
-            report_late_q   <= 1'b0;
             report_toggle_q <= 1'b0;
         end else if (load && frame_end) begin
             shown_any_q     <= 1'b0;
-            late_any_q      <= 1'b0;
             report_shown_q  <= shown_any_q;
-            report_late_q   <= late_any_q | rd_discard;
             report_toggle_q <= ~report_toggle_q;
         end else begin
             shown_any_q <= shown_any_q | show_start;
-            late_any_q  <= late_any_q | rd_discard;
         end
     end
 
@@ -282,7 +278,7 @@ module disp_out (
     logic pos_req_core;
     logic report_core;
     logic report_seen_q;
-    logic sched_late_q;
+    logic [1:0] bind_enabled_q;
 
     sync_2ff u_sync_pos_req (
         .clk (clk_core),
@@ -324,20 +320,29 @@ module disp_out (
         end
     end
 
+    // ALL LATE
+    // A frame counts when ENABLE was 1 at its own binding point and still is at its end. Its report
+    // comes after the next binding point, in the frame's last line, so the enable of the one
+    // before that is the frame's own.
+    always_ff @(posedge clk_core) begin
+        if (core_rst || core_flush) begin
+            bind_enabled_q <= '0;
+        end else if (bind_point) begin
+            bind_enabled_q <= {bind_enabled_q[0], cfg_enable};
+        end
+    end
+
     // The toggle returns to 0 in a pixel reset, which the core must not count. core_flush always
     // arrives first, because the toggle clears one pixel clock after the reset rises. The report
-    // bits are read only once the toggle has crossed, and they hold until the next frame end.
+    // bit is read only once the toggle has crossed, and it holds until the next frame end.
     always_ff @(posedge clk_core) begin
         if (core_rst || core_flush) begin
             report_seen_q <= report_core;
-            sched_late_q  <= 1'b0;
             flag_all_late <= 1'b0;
         end else if (report_core != report_seen_q) begin
             report_seen_q <= report_core;
-            sched_late_q  <= sched_late;
-            flag_all_late <= ~report_shown_q & (report_late_q | sched_late_q);
+            flag_all_late <= ~report_shown_q & bind_enabled_q[1] & cfg_enable;
         end else begin
-            sched_late_q  <= sched_late_q | sched_late;
             flag_all_late <= 1'b0;
         end
     end

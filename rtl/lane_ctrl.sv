@@ -46,10 +46,11 @@ module lane_ctrl (
   output logic [39:0] px_col,
   output logic [7:0]  win_load,
   input  logic [31:0] lane_pix,
+  input  logic [1:0]  lane_pix_fill,
 
   input  logic        fifo_credit_ok,
   output logic        fifo_wr_valid,
-  output logic [31:0] fifo_wr_data,
+  output logic [33:0] fifo_wr_data,       // fill marks of both pixels, then the pixels
   output logic        fifo_wr_first,
   output logic [19:0] fifo_wr_tag
 );
@@ -367,7 +368,7 @@ module lane_ctrl (
   assign fifo_wr_valid = out_valid[7];
   assign fifo_wr_first = out_first[7];
   assign fifo_wr_tag = out_tag;
-  assign fifo_wr_data = lane_pix;
+  assign fifo_wr_data = {lane_pix_fill, lane_pix};
   assign span_done = out_last[2];
 
   // CHECKS

@@ -129,7 +129,6 @@ module nevara_wrp #(
     logic [10:0]         cfg_active_lines;
     logic [11:0]         cfg_total_width;
     logic [10:0]         cfg_total_lines;
-    logic [23:0]         cfg_fill;
     logic [15:0]         cfg_perf_words;
 
     // POSE TABLES
@@ -193,6 +192,8 @@ module nevara_wrp #(
     logic [15:0]         bound_base;
     logic [10:0]         bad_from;
     logic                frame_bind;
+    logic                bind_point;
+    logic                next_row_started;
 
     // BOUNDS QUEUE
     logic                bq_push;
@@ -257,17 +258,18 @@ module nevara_wrp #(
     logic [LANES*20-1:0]       px_col;
     logic [LANES*4-1:0]        win_load;
     logic [LANES*16-1:0]       lane_pix;
+    logic [LANES-1:0]          lane_pix_fill;
 
     // DISPLAY FIFO AND RASTER
     logic                fifo_wr_valid;
-    logic [31:0]         fifo_wr_data;
+    logic [33:0]         fifo_wr_data;
     logic                fifo_wr_first;
     logic [19:0]         fifo_wr_tag;
     logic                fifo_credit_ok;
     logic                fifo_head_valid;
     logic [19:0]         fifo_head_tag;
     logic                fifo_head_complete;
-    logic [31:0]         fifo_rd_data;
+    logic [33:0]         fifo_rd_data;
     logic                fifo_rd_word;
     logic                fifo_rd_discard;
     logic [10:0]         disp_pos_line;
@@ -292,6 +294,7 @@ module nevara_wrp #(
         .clk                 (clk_core_g),
         .rst                 (core_rst),
         .rst_early           (core_rst_early),
+        .pix_flush           (core_flush),
         .pose_tdata          (pose_tdata),
         .pose_tvalid         (pose_tvalid),
         .pose_tlast          (pose_tlast),
@@ -304,7 +307,6 @@ module nevara_wrp #(
         .cfg_active_lines    (cfg_active_lines),
         .cfg_total_width     (cfg_total_width),
         .cfg_total_lines     (cfg_total_lines),
-        .cfg_fill            (cfg_fill),
         .cfg_perf_words      (cfg_perf_words),
         .hom_coef            (hom_coef),
         .hom_valid           (hom_valid),
@@ -376,6 +378,7 @@ module nevara_wrp #(
         .frame_bind           (frame_bind),
         .retire_ptr           (retire_ptr),
         .arrived_abs          (arrived_abs),
+        .next_row_started     (next_row_started),
         .slot_bad             (slot_bad),
         .cam_frame_valid      (cam_frame_valid),
         .bound_ready          (bound_ready),
@@ -430,6 +433,7 @@ module nevara_wrp #(
         .bound_base       (bound_base),
         .arrived_abs      (arrived_abs),
         .frame_bind       (frame_bind),
+        .bind_point       (bind_point),
         .flag_bound       (flag_bound),
         .bq_push          (bq_push),
         .bq_tag           (bq_tag),
@@ -469,6 +473,7 @@ module nevara_wrp #(
         .frame_bind       (frame_bind),
         .set_busy         (set_busy),
         .arrived_abs      (arrived_abs),
+        .next_row_started (next_row_started),
         .bound_base       (bound_base),
         .bad_from         (bad_from),
         .retire_ptr       (retire_ptr),
@@ -609,9 +614,7 @@ module nevara_wrp #(
             .cf_fc          (cf_fc[k*8 +: 8])
         );
 
-        bilinear_lane #(
-            .LANE (k)
-        ) u_lane (
+        bilinear_lane u_lane (
             .clk      (clk_core_g),
             .px_fill  (px_fill[k]),
             .px_fu    (px_fu[k*8 +: 8]),
@@ -620,8 +623,8 @@ module nevara_wrp #(
             .px_col   (px_col[k*20 +: 20]),
             .win_load (win_load[k*4 +: 4]),
             .rd_data  (rd_data),
-            .cfg_fill (cfg_fill),
-            .pix      (lane_pix[k*16 +: 16])
+            .pix      (lane_pix[k*16 +: 16]),
+            .pix_fill (lane_pix_fill[k])
         );
     end
 
@@ -672,6 +675,7 @@ module nevara_wrp #(
         .px_col         (px_col),
         .win_load       (win_load),
         .lane_pix       (lane_pix),
+        .lane_pix_fill  (lane_pix_fill),
         .fifo_credit_ok (fifo_credit_ok),
         .fifo_wr_valid  (fifo_wr_valid),
         .fifo_wr_data   (fifo_wr_data),
@@ -742,7 +746,8 @@ module nevara_wrp #(
         .shadow_ack           (shadow_ack),
         .clk_core             (clk_core_g),
         .core_rst             (core_rst),
-        .sched_late           (flag_late),
+        .cfg_enable           (cfg_enable),
+        .bind_point           (bind_point),
         .disp_pos_line        (disp_pos_line),
         .disp_pos_frame       (disp_pos_frame),
         .disp_pos_total_lines (disp_pos_total_lines),

@@ -3,6 +3,7 @@ module pose_rx (
     input  logic                 clk,
     input  logic                 rst,
     input  logic                 rst_early,
+    input  logic                 pix_flush,    // the pixel domain is in reset
 
     // PORT
     input  logic [63:0]          pose_tdata,
@@ -19,7 +20,6 @@ module pose_rx (
     output logic [10:0]          cfg_active_lines,
     output logic [11:0]          cfg_total_width,
     output logic [10:0]          cfg_total_lines,
-    output logic [23:0]          cfg_fill,
     output logic [15:0]          cfg_perf_words,
 
     // HOMOGRAPHY SETS AND DEPTH SLOTS
@@ -326,6 +326,7 @@ module pose_rx (
 
     // REGISTERS
     logic [8:0] irq_mask_q;
+    logic [23:0] cfg_fill;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -412,16 +413,25 @@ module pose_rx (
     logic config_open;
 
     assign config_open = ((state_q == P_BODY) & (kind_q == K_CONFIG)) | config_valid_q;
-    assign shadow_send = shadow_dirty_q & (shadow_req == shadow_ack_core) & ~config_open;
+    assign shadow_send = shadow_dirty_q & (shadow_req == shadow_ack_core) & ~config_open & ~pix_flush;
+
+    // The pixel side resets its acknowledge to 0, and in either reset the request follows the
+    // acknowledge, so that no reset leaves a request open and the display never takes an old copy
+    // again. Writes made during a pixel reset are sent after it.
+    always_ff @(posedge clk) begin
+        if (rst || pix_flush) begin
+            shadow_req <= shadow_ack_core;
+        end else begin
+            shadow_req <= shadow_req ^ shadow_send;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            shadow_req        <= 1'b0;
             shadow_dirty_q    <= 1'b0;
             rate_dirty_q      <= 1'b0;
             shadow_rate_write <= 1'b0;
         end else begin
-            shadow_req     <= shadow_req ^ shadow_send;
             shadow_dirty_q <= (shadow_dirty_q & ~shadow_send) | write_shadowed;
             rate_dirty_q   <= (rate_dirty_q & ~shadow_send) | write_control;
             if (shadow_send) begin

@@ -26,6 +26,7 @@ module ring_ctrl (
   input  logic         frame_bind,
   input  logic [15:0]  retire_ptr,
   output logic [15:0]  arrived_abs,
+  output logic         next_row_started,  // a word of row arrived_abs has been taken
   output logic [31:0]  slot_bad,
   output logic         cam_frame_valid,   // a camera frame has started since reset
   output logic         bound_ready,       // the bound frame's base is known
@@ -67,7 +68,8 @@ module ring_ctrl (
   logic out_go;
   assign out_valid = |sl_wr_valid;
   assign out_go = out_valid && !(|(sl_wr_valid & sl_wr_stall));
-  assign wr_ready = !rst && !out_valid && !held;
+  // No word is taken in the binding cycle, so the scheduler's view of the next row holds for it.
+  assign wr_ready = !rst && !out_valid && !held && !frame_bind;
 
   logic accept;
   logic accept_word;
@@ -121,6 +123,14 @@ module ring_ctrl (
       arrived_abs <= arrived_abs + 16'd1;
       old_abs <= old_abs + 16'd1;
       slot_bad[arrived_abs[4:0]] <= out_row_bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (out_go && out_row_end)) begin
+      next_row_started <= 1'b0;
+    end else if (accept_word) begin
+      next_row_started <= 1'b1;
     end
   end
 

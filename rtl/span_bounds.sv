@@ -31,6 +31,7 @@ module span_bounds (
   input  logic [15:0]        bound_base,
   input  logic [15:0]        arrived_abs,
   output logic               frame_bind,
+  output logic               bind_point,
   output logic               flag_bound,
 
   // SCHEDULER
@@ -70,8 +71,6 @@ module span_bounds (
   logic        floor_zero;        // the floor being computed is line 0's
   logic [6:0]  drain_row;         // next region row of an abandoned frame
   logic        drain_rows_done;
-  logic        bind_pending;
-  logic [3:0]  pending_tag;
   logic        fa_valid;
   logic [10:0] fa_row;
   logic        fb_valid;
@@ -116,7 +115,7 @@ module span_bounds (
   logic        frame_end;
   logic        region_end;
   assign trigger = disp_pos_new && disp_pos_valid && (disp_pos_line == cfg_total_lines - 11'd1);
-  assign can_bind = cfg_enable && cam_frame_valid && !core_flush;
+  assign can_bind = cfg_enable && !core_flush;
   // A pixel reset abandons the frame, but the pose source goes on with that frame's DEPTH packets,
   // so the frame's remaining region rows are still taken in order and dropped. A disable restarts
   // the packet order instead, and drops the slots at once.
@@ -129,7 +128,9 @@ module span_bounds (
   assign drain_match[1] = (state == F_DRAIN) && drain_hit[1] && !(drain_hit[0] && !slot_older);
   assign drain_exit = (state == F_DRAIN) && cfg_enable && drain_rows_done
                     && hom_valid[set_sel] && !hom_done[set_sel];
-  assign bind_now = (state == F_IDLE) && can_bind && (trigger || bind_pending);
+  // A binding point that finds span bounding still at work binds nothing, so the frame shown
+  // next is fill and the pose stream keeps its own order.
+  assign bind_now = (state == F_IDLE) && can_bind && trigger;
   assign last_span = cfg_active_width[10:6] - 5'd1;
   assign last_line = cfg_active_lines - 11'd1;
   assign region_row = line_y[10:4];
@@ -179,8 +180,6 @@ module span_bounds (
       line_y <= '0;
       span_s <= '0;
       floor_zero <= 1'b0;
-      bind_pending <= 1'b0;
-      pending_tag <= '0;
       fa_valid <= 1'b0;
       fb_valid <= 1'b0;
       fa_row <= '0;
@@ -191,26 +190,18 @@ module span_bounds (
       if (!cfg_enable) begin
         set_next <= 1'b0;
       end
-      if (trigger && state != F_IDLE) begin
-        bind_pending <= 1'b1;
-        pending_tag <= disp_pos_frame + 4'd1;
-      end
       if (abandon) begin
         state <= drain_entry ? F_DRAIN : F_IDLE;
         drain_row <= region_row;
         drain_rows_done <= 1'b0;
-        bind_pending <= 1'b0;
         fa_valid <= 1'b0;
         fb_valid <= 1'b0;
       end else begin
         case (state)
           F_IDLE: begin
-            if (!can_bind) begin
-              bind_pending <= 1'b0;
-            end else if (bind_now) begin
+            if (bind_now) begin
               frame_bind <= 1'b1;
-              bind_pending <= 1'b0;
-              frame_tag <= trigger ? disp_pos_frame + 4'd1 : pending_tag;
+              frame_tag <= disp_pos_frame + 4'd1;
               set_sel <= set_next;
               set_next <= !set_next;
               line_y <= '0;
@@ -343,6 +334,19 @@ module span_bounds (
     end
   end
 
+  // NO CAMERA FRAME
+  // A frame bound before any camera frame has started goes out as fill spans with no floor.
+  logic frame_no_camera;
+  logic frame_fill;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_no_camera <= 1'b0;
+    end else if (bind_now) begin
+      frame_no_camera <= !cam_frame_valid;
+    end
+  end
+  assign frame_fill = frame_stale || frame_no_camera;
+
   // QUEUE ENTRY
   logic [15:0] weight_mid;
   assign weight_mid = 16'(({1'b0, job_wa} + {1'b0, job_wb}) >> 1);
@@ -350,11 +354,11 @@ module span_bounds (
     if ((state == F_SPAN) && job_done) begin
       bq_tag <= {frame_tag, line_y, span_s};
       bq_base <= base_q;
-      bq_first <= (res_any_neg || frame_stale) ? 11'd0 : clamp_first;
-      bq_last <= (res_any_neg || frame_stale) ? 11'd0 : clamp_last;
+      bq_first <= (res_any_neg || frame_fill) ? 11'd0 : clamp_first;
+      bq_last <= (res_any_neg || frame_fill) ? 11'd0 : clamp_last;
       bq_wc <= weight_mid;
       bq_set <= set_sel;
-      bq_fill <= res_any_neg || frame_stale;
+      bq_fill <= res_any_neg || frame_fill;
     end
   end
 
@@ -375,7 +379,7 @@ module span_bounds (
       line_floor_valid <= 1'b0;
       line_floor_abs <= '0;
     end else begin
-      line_floor_valid <= (fa_valid || fb_valid) && bound_ready && !frame_stale;
+      line_floor_valid <= (fa_valid || fb_valid) && bound_ready && !frame_fill;
       line_floor_abs <= bound_base + {5'd0, floor_row};
     end
   end
@@ -392,8 +396,10 @@ module span_bounds (
       hom_in_use <= '0;
       hom_done <= '0;
       flag_bound <= 1'b0;
+      bind_point <= 1'b0;
     end else begin
       flag_bound <= bind_now;
+      bind_point <= trigger;
       for (int s = 0; s < 2; s++) begin
         if (!hom_valid[s]) begin
           hom_done[s] <= 1'b0;

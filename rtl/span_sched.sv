@@ -23,6 +23,7 @@ module span_sched (
 
   // RING
   input  logic [15:0]  arrived_abs,
+  input  logic         next_row_started,
   input  logic [15:0]  bound_base,
   input  logic [10:0]  bad_from,
   output logic [15:0]  retire_ptr,
@@ -335,19 +336,22 @@ module span_sched (
   // A binding moves the pointer back to the oldest row held, which it lies
   // above only in the first 31 rows after a core reset, or once it has fallen
   // 2^15 rows behind, where the wrap-safe compare reads it as ahead. It also
-  // raises a pointer that lies more than 32 rows below the arrived count. Only
+  // raises a pointer that lies more than 32 rows below the arrived count, or
+  // exactly 32 once ingest has started the next row in that row's slot. Only
   // rows of a camera frame newer than the bound one, written without
   // retirement, leave it there: a row at or above the pointer that a span of
   // the bound frame may read is never overwritten. Every row it passes is
   // therefore overwritten, and the newly bound frame's spans are clamped
   // instead of reading them.
   logic [15:0] below_held;
+  logic [15:0] raise_below;
   assign below_held = oldest_held - 16'd1;
+  assign raise_below = next_row_started ? oldest_held : below_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_ptr <= '0;
-    end else if (frame_bind && (older(oldest_held, retire_ptr) || older(retire_ptr, below_held))) begin
+    end else if (frame_bind && (older(oldest_held, retire_ptr) || older(retire_ptr, raise_below))) begin
       retire_ptr <= oldest_held;
     end else if (step) begin
       retire_ptr <= retire_ptr + 16'd1;

@@ -68,8 +68,8 @@ reason = "raster line and frame tag, held by the display from its request until 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_disp_out.report_late_q", "u_disp_out.report_shown_q"]
-reason = "end-of-frame report bits, held until the next report, and read by the core on the synchronised report toggle"
+from = ["u_disp_out.report_shown_q"]
+reason = "end-of-frame report bit, held until the next report, and read by the core on the synchronised report toggle"
 
 [[crossing]]
 scheme = "qualified"

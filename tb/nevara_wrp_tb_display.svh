@@ -93,6 +93,8 @@ int          frame_override [int];
 int          frame_need_fill [int];
 int          frame_need_shown [int];
 int          frame_max_fill [int];
+int          frame_unbound [int];         // display frames whose binding point binds nothing
+int          pose_frame_shift = 0;        // such frames since the last enable
 int          last_bound_camera = -1;
 
 // Rises of pose_irq, and their count at each binding.
@@ -178,6 +180,11 @@ function automatic void decide_binding(int d);
   end
   else if (!core_enable) begin
     frame_mode[slot] = MODE_FILL;
+  end
+  else if (frame_unbound.exists(d)) begin
+    frame_mode[slot] = MODE_FILL;
+    frame_note[slot] = "not bound, span bounding still at the previous frame";
+    pose_frame_shift++;
   end
   else begin
     k = enable_fresh ? 0 : enable_frames + 1;

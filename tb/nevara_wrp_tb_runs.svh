@@ -999,8 +999,9 @@ task automatic run_late();
   event_cut_row = 0;
   event_cut_beat = 1;
   event_mode = MODE_FILL;
-  event_next_mode = MODE_LENIENT;
-  event_next_need_shown = 64;
+  // The next frame is not bound: its binding point comes while span bounding is still at the
+  // stalled frame's spans.
+  event_next_unbound = 1;
 
   log_until(stalled);
   expect_flag(FLAG_LATE, 1, "spans dropped behind a stalled camera");
@@ -1017,7 +1018,9 @@ task automatic run_late();
   log_until(starved + 1);
   expect_flag(FLAG_ALL_LATE, 1, "no span of a frame in time");
   clear_flags(9'h1FF);
-  expect_recovery(starved + 2, "frames after the all-late frame");
+  // The frame after the all-late one is not bound, and the camera frame planned for it is bound
+  // one frame later with more rows in than the ring holds.
+  expect_recovery(starved + 3, "frames after the all-late frame");
 
   scenario = "dropped camera frame";
   take_events(dropped);

@@ -200,12 +200,12 @@ task automatic pose_stream(int generation);
   k = 0;
   forever begin
     for (int r = 1; r < region_rows; r++) begin
-      wait_line(first + k, 16 * (r - 1) + 1);
+      wait_line(first + k + pose_frame_shift, 16 * (r - 1) + 1);
       if (pose_generation != generation) return;
       send_depth(r, pose_for(k));
     end
-    if (pose_late_frame == k + 1) wait_line(first + k + 1, pose_late_line);
-    else wait_line(first + k, homography_line);
+    if (pose_late_frame == k + 1) wait_line(first + k + pose_frame_shift + 1, pose_late_line);
+    else wait_line(first + k + pose_frame_shift, homography_line);
     if (pose_generation != generation) return;
     send_homography((k + 1) % 2, pose_for(k + 1));
     send_depth(0, pose_for(k + 1));
@@ -216,6 +216,7 @@ endtask
 // Enable at the current raster line, with frame 0's homography and first depth row behind it.
 task automatic enable_display(int rate_b);
   pose_generation++;
+  pose_frame_shift = 0;
   config_write(REG_CONTROL, 32'(1 + 2 * rate_b));
   send_homography(0, pose_for(0));
   send_depth(0, pose_for(0));
@@ -273,6 +274,7 @@ int  event_need_fill = 0;
 int  event_need_shown = 0;
 int  event_next_mode = -1;
 int  event_next_need_shown = 0;
+bit  event_next_unbound = 0;
 int  event_frames [$];
 int  cam_processes = 0;
 bit  trace_camera = 0;
@@ -479,6 +481,7 @@ task automatic camera_frame(int generation, inout bit start_now);
   int          need_shown;
   int          next_mode;
   int          next_need_shown;
+  bit          next_unbound;
   bit          marked;
   bit          restarted;
   bit          first;
@@ -507,8 +510,9 @@ task automatic camera_frame(int generation, inout bit start_now);
   need_shown = event_need_shown;
   next_mode = event_next_mode;
   next_need_shown = event_next_need_shown;
+  next_unbound = event_next_unbound;
   marked = short_row >= 0 || long_row >= 0 || cut_row >= 0 || reset_row >= 0 || extra_row || stall_row >= 0
-           || pre_rows >= 0 || lead_rows > 0 || skip || mode >= 0 || next_mode >= 0;
+           || pre_rows >= 0 || lead_rows > 0 || skip || mode >= 0 || next_mode >= 0 || next_unbound;
   event_short_row = -1;
   event_long_row = -1;
   event_long_open = 0;
@@ -527,15 +531,16 @@ task automatic camera_frame(int generation, inout bit start_now);
   event_need_shown = 0;
   event_next_mode = -1;
   event_next_need_shown = 0;
+  event_next_unbound = 0;
 
   while (raster_state != 2) @(line_tick);
   m = disp_frame + 1;
   if (start_now && disp_pos > bind_pos(m) - steps_for(bind_guard_ns * 1.5)) m++;
-  pose = enable_display_frame >= 0 && m >= enable_display_frame ? pose_for(m - enable_display_frame) : pose_default;
+  pose = enable_display_frame >= 0 && m >= enable_display_frame ? pose_for(m - enable_display_frame - pose_frame_shift) : pose_default;
   plan_frame(m, pose, pre_rows, lead_rows, frame_rows);
   if (!start_now && plan_tuser < disp_pos) begin
     m++;
-    pose = enable_display_frame >= 0 && m >= enable_display_frame ? pose_for(m - enable_display_frame) : pose_default;
+    pose = enable_display_frame >= 0 && m >= enable_display_frame ? pose_for(m - enable_display_frame - pose_frame_shift) : pose_default;
     plan_frame(m, pose, pre_rows, lead_rows, frame_rows);
   end
   cam_last_target = m;
@@ -545,6 +550,7 @@ task automatic camera_frame(int generation, inout bit start_now);
     if (need_shown > 0) frame_need_shown[m] = need_shown;
     if (next_mode >= 0) frame_override[m + 1] = next_mode;
     if (next_need_shown > 0) frame_need_shown[m + 1] = next_need_shown;
+    if (next_unbound) frame_unbound[m + 1] = 1;
     event_frames.push_back(m);
     $display("camera: events taken by the camera frame for display frame %0d", m);
   end

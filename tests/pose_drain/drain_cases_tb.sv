@@ -13,7 +13,6 @@ module drain_cases_tb;
   logic cfg_enable, cfg_rate_b;
   logic [10:0] cfg_cam_rows, cfg_active_width, cfg_active_lines, cfg_total_lines;
   logic [11:0] cfg_total_width;
-  logic [23:0] cfg_fill;
   logic [15:0] cfg_perf_words;
   logic [2*2*9*32-1:0] hom_coef;
   logic [1:0] hom_valid, hom_free, depth_valid, depth_free, set_busy;
@@ -24,9 +23,9 @@ module drain_cases_tb;
   logic [10:0] shadow_active_lines, shadow_total_words, shadow_total_lines;
   logic [23:0] shadow_fill;
 
-  pose_rx u_pose (.clk, .rst, .rst_early(1'b0), .pose_tdata, .pose_tvalid, .pose_tlast, .pose_tready, .pose_irq,
+  pose_rx u_pose (.clk, .rst, .rst_early(1'b0), .pix_flush(1'b0), .pose_tdata, .pose_tvalid, .pose_tlast, .pose_tready, .pose_irq,
     .cfg_enable, .cfg_rate_b, .cfg_cam_rows, .cfg_active_width, .cfg_active_lines, .cfg_total_width, .cfg_total_lines,
-    .cfg_fill, .cfg_perf_words, .hom_coef, .hom_valid, .hom_free, .depth_wa, .depth_wb, .depth_row, .depth_valid,
+    .cfg_perf_words, .hom_coef, .hom_valid, .hom_free, .depth_wa, .depth_wb, .depth_row, .depth_valid,
     .depth_free, .flag_set(9'd0), .shadow_req, .shadow_ack(shadow_req), .shadow_rate_b, .shadow_rate_write,
     .shadow_active_words, .shadow_active_lines, .shadow_total_words, .shadow_total_lines, .shadow_fill);
 
@@ -41,7 +40,7 @@ module drain_cases_tb;
   span_bounds u_sb (.clk, .rst, .core_flush(core_flush), .cfg_enable, .cfg_cam_rows, .cfg_active_width, .cfg_active_lines,
     .cfg_total_lines(cfg_total_lines), .hom_coef, .hom_valid, .hom_free, .depth_wa, .depth_wb, .depth_row, .depth_valid,
     .depth_free, .disp_pos_line, .disp_pos_frame, .disp_pos_valid, .disp_pos_new, .cam_frame_valid(1'b1),
-    .bound_ready(1'b1), .bound_base(16'd0), .arrived_abs(arrived_abs), .frame_bind, .flag_bound, .bq_push, .bq_tag, .bq_base, .bq_first,
+    .bound_ready(1'b1), .bound_base(16'd0), .arrived_abs(arrived_abs), .frame_bind, .bind_point(), .flag_bound, .bq_push, .bq_tag, .bq_base, .bq_first,
     .bq_last, .bq_wc, .bq_set, .bq_fill, .bq_full, .line_floor_abs, .line_floor_valid, .set_busy);
   assign set_busy = 2'b00;
 
@@ -200,7 +199,7 @@ module drain_cases_tb;
           end
           if (stallcyc != 0) begin
             repeat (stallcyc) @(negedge clk);
-            $display("%0t source resumes: state %0d drain_row %0d bind_pending %b", $time, u_sb.state, u_sb.drain_row, u_sb.bind_pending);
+            $display("%0t source resumes: state %0d drain_row %0d", $time, u_sb.state, u_sb.drain_row);
             stall = 0;
           end
         end
