@@ -117,7 +117,7 @@ raster-stop: $(RELEASE_DESIGN) $(wildcard tb/*.sv tb/*.svh) tests/raster_stop/ra
 # first. A scenario passes on exit 0 with a PASS verdict line of its own.
 RING_ROWS_DIR ?= $(CHECKS_DIR)/ring_rows
 RING_ROWS_SCENARIOS ?= stop_lag baseline late_depth free_run near_floor near_floor_lead10 wide_baseline \
-	fast_bind reset_bind lag
+	fast_bind reset_bind lag bind_exact_32
 RING_ROWS_JOBS ?= 4
 RING_ROWS_THREADS ?= 4
 RING_ROWS_LIMIT_S ?= 300
@@ -161,14 +161,3 @@ ring-rows: $(RELEASE_DESIGN) tests/ring_rows/ring_rows_tb.sv tests/ring_rows/rin
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict ring-rows: $$passed of $$runs scenarios pass, built in $$((built - start)) s, run in $$(( $$(date +%s) - built )) s, $(RING_ROWS_JOBS) at a time, design $(RELEASE_DESIGN)"; \
 	exit $$status
-
-# OPEN RING ROW SCENARIOS
-# Scenarios of hazards that the release still has. They stay out of the landing check, and this
-# target fails for as long as a hazard is there.
-RING_ROWS_OPEN_SCENARIOS ?= bind_exact_32
-RING_ROWS_OPEN_DIR ?= $(CHECKS_DIR)/ring_rows_open
-
-.PHONY: ring-rows-open
-ring-rows-open:
-	$(MAKE) --no-print-directory ring-rows RING_ROWS_SCENARIOS="$(RING_ROWS_OPEN_SCENARIOS)" \
-	    RING_ROWS_DIR=$(RING_ROWS_OPEN_DIR)

@@ -28,6 +28,80 @@ task automatic pose_stream(plane_t far_plane, plane_t near_plane);
   end
 endtask
 
+// LAST REGION ROW
+// Once its DEPTH packet is sent, span bounding takes a fixed number of core cycles for a region row,
+// and binding points follow the raster, so the last DEPTH packet of a frame can be timed to end the
+// frame's bounding a chosen number of cycles before a binding point. Region row 2 is timed in the
+// run, from its packet to span bounding waiting for row 3. Row 3 takes two line floors less, because
+// line 63 has no floor to compute and the frame ends at its last push instead of in a floor.
+localparam int F_FLOOR = 3;
+localparam int F_DEPTH = 4;
+localparam int ROW_CYCLES = 1080;     // one camera row at the full rate
+
+longint region_cycles = 0;
+int floor_cycles = 0;
+
+task automatic wait_depth_wait(int line);
+  do @(negedge clk_core);
+  while (!(dut.u_span_bounds.state == 3'(F_DEPTH) && dut.u_span_bounds.line_y == 11'(line)));
+endtask
+
+task automatic time_region_row(int row);
+  longint sent;
+  int floors = 0;
+  int floor_total = 0;
+  bit in_floor = 0;
+  wait_depth_wait(16 * row);
+  @(negedge clk_core);
+  sent = core_cycle;
+  fork send_depth(row, 16'h0); join_none
+  do begin
+    @(negedge clk_core);
+    if (dut.u_span_bounds.state == 3'(F_FLOOR)) begin
+      floor_total++;
+      if (!in_floor) floors++;
+      in_floor = 1;
+    end else begin
+      in_floor = 0;
+    end
+  end while (!(dut.u_span_bounds.state == 3'(F_DEPTH) && dut.u_span_bounds.line_y == 11'(16 * row + 16)));
+  region_cycles = core_cycle - sent;
+  floor_cycles = floors > 0 ? floor_total / floors : 0;
+  $display("ring_rows [%s] region row %0d bounded in %0d cycles from its DEPTH packet, %0d line floors of %0d cycles",
+           scenario, row, region_cycles, floors, floor_cycles);
+  require(floors == 16 && floor_total == 16 * floor_cycles,
+          $sformatf("region row %0d took %0d floor cycles in %0d floors, 16 equal floors expected", row, floor_total,
+                    floors));
+endtask
+
+// The first binding point after the given cycle. A raster frame lasts 154,687.5 core cycles, so
+// the binding points are stepped two frames at a time from the last two seen.
+function automatic longint next_trigger(longint after);
+  longint pair;
+  longint before_last;
+  longint last;
+  pair = trigger_cycles[$] - trigger_cycles[$-2];
+  before_last = trigger_cycles[$-1];
+  last = trigger_cycles[$];
+  forever begin
+    before_last += pair;
+    if (before_last > after) return before_last;
+    last += pair;
+    if (last > after) return last;
+  end
+endfunction
+
+task automatic send_last_depth(int row, longint trigger, int lead);
+  longint send;
+  send = trigger - lead - (region_cycles - 2 * floor_cycles - 1);
+  require(send > core_cycle, $sformatf("DEPTH packet of region row %0d due at cycle %0d, already at %0d", row, send,
+                                       core_cycle));
+  while (core_cycle < send) @(negedge clk_core);
+  fork send_depth(row, 16'h0); join_none
+  $display("ring_rows [%s] DEPTH packet of region row %0d sent to end the frame %0d cycles before the binding point at cycle %0d (at %0.3f us)",
+           scenario, row, lead, trigger, now_us());
+endtask
+
 // One camera row a display line of 640 pixels, starting lead rows ahead of the display.
 task automatic paced_start(int lead);
   camera_gap = 149;
@@ -220,17 +294,23 @@ task automatic run_scenario();
       require(camera_held == 0, $sformatf("camera held %0d cycles inside the lead window", camera_held));
     end
 
-    // Frame 0 has only fill spans, and its DEPTH packets come after the next binding point while the
-    // camera runs at its full rate into a newer camera frame. Frame 0's floor holds the pointer while
-    // ingest overwrites the rows that the next bound frame needs, so that frame's spans must clamp.
+    // Frame 0 has only fill spans, and its DEPTH packets come after the next binding point. Its floor
+    // holds the pointer while the camera runs its last 40 rows before a binding point into a newer
+    // camera frame without retirement. The camera waits before that, so that the binding finds the
+    // newest camera frame 81 rows in. Frame 0's last DEPTH packet is timed to end its bounding 3
+    // cycles before that binding point. The floor is withdrawn at the frame end and the pointer then
+    // gains one row a cycle, so the lag of 71 rows leaves the binding about 38 cycles of margin. The
+    // next frame's spans need rows that the raise passes, and must clamp.
     "lag": begin
       plane_t fill_far;
       plane_t fill_near;
       plane_t roll;
-      int predicted;
-      int base;
+      logic [15:0] pointer;
+      logic [15:0] base;
+      longint binding_point;
+      int expected;
       int offset;
-      int clamps_before;
+      int tag;
       boot(128, 320, 64, 1000, 66);
       hold_allowed = 1;
       region_rows = 4;
@@ -247,43 +327,86 @@ task automatic run_scenario();
       wait_line(2);
       $display("ring_rows [%s] next binding point passed with frame 0 still waiting for DEPTH row 0 (at %0.3f us)",
                scenario, now_us());
+
+      // camera stopped 40 rows into a newer frame
       do @(negedge clk_core);
       while (!(dut.u_ring_ctrl.in_newer && distance(dut.u_ring_ctrl.arrived_abs, dut.u_ring_ctrl.wf_base) == 40));
-      predicted = int'(dut.u_ring_ctrl.arrived_abs) - 30;
-      base = int'(dut.u_ring_ctrl.wf_base);
-      offset = predicted - base + 1;
-      $display("ring_rows [%s] camera 40 rows into the frame at %0d, arrived %0d, pointer %0d, next frame reads from row %0d",
-               scenario, base, dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr, offset);
+      camera_run = 0;
+      do @(negedge clk_core);
+      while (cam_tvalid || dut.u_ring_ctrl.arrived_abs != 16'(camera_rows_sent)
+             || distance(dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr) != 31);
+      pointer = dut.u_span_sched.retire_ptr;
+      base = dut.u_ring_ctrl.wf_base;
+
+      // frame 0's floor holds the pointer
+      send_depth(0, 16'h0);
+      send_depth(1, 16'h0);
+      time_region_row(2);
+      require(dut.u_span_sched.retire_ptr == pointer && dut.u_span_bounds.line_floor_valid,
+              $sformatf("pointer %0d, not held at %0d by frame 0's floor", dut.u_span_sched.retire_ptr, pointer));
+
+      // 40 more rows without retirement
+      // The camera starts half a row early, so that the 40th row has arrived at the binding point.
+      binding_point = next_trigger(core_cycle + 41 * ROW_CYCLES);
+      while (core_cycle < binding_point - 40 * ROW_CYCLES - ROW_CYCLES / 2) @(negedge clk_core);
+      camera_run = 1;
+      expected = int'(pointer) + 31 + 40;
+      offset = expected - 31 - 20 - int'(base);
+      $display("ring_rows [%s] camera on at arrived %0d, pointer %0d, arrived %0d expected at the binding point, next frame reads from row %0d",
+               scenario, dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr, expected, int'(base) + offset);
+      send_last_depth(3, binding_point, 3);
       roll = affine(1.0, 0.0, 100.0, 6.0 / 64.0, 0.0, real'(offset));
       fork
         begin
-          for (int row = 0; row < 4; row++) send_depth(row, 16'h0);
+          while (bounds_end_cycle < 0) @(negedge clk_core);
           send_homography(1, roll, roll);
           for (int row = 0; row < 4; row++) send_depth(row, 16'h0);
         end
       join_none
+
       wait_bindings(2);
-      clamps_before = clamps;
+      @(negedge clk_core);
       figures("at the second binding");
+      $display("ring_rows [%s] binding point at cycle %0d (%0d predicted), frame 0 bounded %0d cycles before it, binding %0d cycles after it, %0d rows behind, pointer raised to %0d",
+               scenario, trigger_cycles[$], binding_point, trigger_cycles[$] - bounds_end_cycle,
+               binding_cycles[1] - trigger_cycles[$], behind_at_binding[1],
+               pointer_after_binding.size() > 1 ? pointer_after_binding[1] : 16'h0);
+      require(pointer_at_bounds_end == pointer,
+              $sformatf("pointer %0d at frame 0's last push, not held at %0d", pointer_at_bounds_end, pointer));
+      require(behind_at_binding[1] > 32,
+              $sformatf("pointer %0d rows behind at the second binding, more than 32 expected", behind_at_binding[1]));
+      require(binding_cycles[1] == trigger_cycles[$] + 1 && trigger_cycles[$] - binding_point <= 1
+              && binding_point - trigger_cycles[$] <= 1,
+              $sformatf("second binding at cycle %0d, not at the binding point predicted at %0d", binding_cycles[1],
+                        binding_point));
+      require(pointer_after_binding.size() > 1 && pointer_after_binding[1] == arrived_at_binding[1] - 16'd31,
+              "pointer not raised to the arrived count minus 31 at the second binding");
+      tag = bound_tags[1];
       #(150000.0);
-      require(clamps > clamps_before, "no clamp in the frame bound after frame 0");
+      $display("ring_rows [%s] frame bound second (tag %0d): %0d clamps", scenario, tag, clamps_of_frame[tag]);
+      require(clamps_of_frame[tag] > 0, "no clamp in the frame bound after frame 0");
       require(late_spans > 0, "no late span in frame 0");
     end
 
-    // Frame 0 comes late as in lag, but its lines below line 2 hold rows of its own camera frame,
-    // so its floor and its last span hold the pointer at row P of a newer camera frame. The camera
-    // stops with rows up to P + 31 written and starts row P + 32 while frame 0's last line is
-    // bounded, so frame 1 is bound in the row time in which the first words of row P + 32 are
-    // written over row P. Span 0 of each line of frame 1 starts at row P. The pointer lies exactly
-    // 32 rows below the arrived count at that binding, which release 1.1 does not raise.
+    // Frame 0 comes late as in lag, but its lines below line 2 hold rows of its own camera frame, so
+    // its floor and its last span hold the pointer at row P of a newer camera frame. The camera stops
+    // with rows up to P + 31 written. Frame 0's last DEPTH packet is timed so that its last span is
+    // pushed 3 cycles before a binding point, and row P + 32 starts 450 cycles before that point. The
+    // span is clamped to P and dropped as late, and holds the pointer in a binding that comes 2 to 6
+    // cycles after its push, which leads of 1 to 5 cycles give. The row takes 1,080 cycles, so frame 1
+    // is bound with the pointer at P while the first words of row P + 32 are in P's slot. Span 0 of
+    // each line of frame 1 starts at row P. Release 1.1 leaves a pointer exactly 32 rows behind where
+    // it lies.
     "bind_exact_32": begin
       plane_t ledge;
       plane_t roll;
       logic [15:0] pointer;
       logic [15:0] base;
       logic [15:0] arrived;
+      longint binding_point;
       bit started;
-      realtime last_line_time;
+      bit bound_in_row;
+      int tag;
       int new_words = 0;
       int old_words = 0;
       boot(128, 320, 64, 1000, 66);
@@ -311,20 +434,12 @@ task automatic run_scenario();
       base = dut.u_ring_ctrl.wf_base;
       $display("ring_rows [%s] camera stopped at arrived %0d, pointer %0d, writing base %0d, span 0 of frame 1 reads from row %0d",
                scenario, dut.u_ring_ctrl.arrived_abs, pointer, base, pointer);
-      roll = affine(1.0, 0.0, 100.0, 4.0 / 64.0, 0.0, real'(distance(pointer, base)) + 0.5);
-      fork
-        begin
-          for (int row = 0; row < 4; row++) send_depth(row, 16'h0);
-          send_homography(1, roll, roll);
-          for (int row = 0; row < 4; row++) send_depth(row, 16'h0);
-        end
-      join_none
 
       // pointer held at P by frame 0
-      do @(negedge clk_core);
-      while (!(dut.u_span_bounds.line_floor_valid && distance(dut.u_span_bounds.line_floor_abs, pointer) <= 0));
-      repeat (20) @(negedge clk_core);
-      require(dut.u_span_sched.retire_ptr == pointer,
+      send_depth(0, 16'h0);
+      send_depth(1, 16'h0);
+      time_region_row(2);
+      require(dut.u_span_sched.retire_ptr == pointer && dut.u_span_bounds.line_floor_valid,
               $sformatf("pointer %0d, not held at %0d by frame 0's floor", dut.u_span_sched.retire_ptr, pointer));
 
       // row P + 31
@@ -340,33 +455,50 @@ task automatic run_scenario();
               $sformatf("arrived %0d and pointer %0d before row %0d, 32 rows apart at %0d expected",
                         dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr, pointer + 16'd32, pointer));
 
-      // row P + 32 starts while frame 0's last line is bounded
-      do @(negedge clk_core);
-      while (!(dut.u_span_bounds.line_y == 11'd63 && dut.u_span_bounds.span_s == 5'd2));
-      last_line_time = $realtime;
+      // frame 0's last region row, then row P + 32
+      binding_point = next_trigger(core_cycle + region_cycles + 1000);
+      send_last_depth(3, binding_point, 3);
+      roll = affine(1.0, 0.0, 100.0, 4.0 / 64.0, 0.0, real'(distance(pointer, base)) + 0.5);
+      fork
+        begin
+          while (bounds_end_cycle < 0) @(negedge clk_core);
+          send_homography(1, roll, roll);
+          for (int row = 0; row < 4; row++) send_depth(row, 16'h0);
+        end
+      join_none
+      while (core_cycle < binding_point - 450) @(negedge clk_core);
       camera_run = 1;
       started = 0;
+      bound_in_row = 0;
       while (bindings < 2) begin
         @(negedge clk_core);
         if (dut.u_ring_ctrl.accept_word && dut.u_ring_ctrl.arrived_abs == pointer + 16'd32) started = 1;
         if (dut.u_span_sched.frame_bind) begin
           arrived = dut.u_ring_ctrl.arrived_abs;
-          $display("ring_rows [%s] binding %0.3f us after the camera went on, arrived %0d, pointer %0d, row %0d started %b, slot %0d holds row %0d with %0d words",
-                   scenario, now_us() - last_line_time / 1000.0, arrived, dut.u_span_sched.retire_ptr,
-                   pointer + 16'd32, started || dut.u_ring_ctrl.accept_word, pointer[4:0], slot_row[pointer[4:0]],
+          $display("ring_rows [%s] binding point at cycle %0d (%0d predicted), binding %0d cycles after it and %0d after frame 0's last push, arrived %0d, pointer %0d, row %0d started %b, slot %0d holds row %0d with %0d words",
+                   scenario, trigger_cycles[$], binding_point, core_cycle - trigger_cycles[$],
+                   core_cycle - bounds_end_cycle, arrived,
+                   dut.u_span_sched.retire_ptr, pointer + 16'd32, started, pointer[4:0], slot_row[pointer[4:0]],
                    slot_words[pointer[4:0]]);
-          require(arrived == pointer + 16'd32 && dut.u_span_sched.retire_ptr == pointer,
-                  $sformatf("binding at arrived %0d with the pointer at %0d, missed the row time of row %0d",
-                            arrived, dut.u_span_sched.retire_ptr, pointer + 16'd32));
-          require(started || dut.u_ring_ctrl.accept_word,
-                  $sformatf("binding before the first word of row %0d", pointer + 16'd32));
           $display("ring_rows [%s] pointer held in the binding cycle by head %b (span %h, rows %0d to %0d), queue %b, floor %b, flight %b",
                    scenario, dut.u_span_sched.head_block, dut.u_span_sched.h_tag, dut.u_span_sched.h_first_abs,
                    dut.u_span_sched.h_last_abs, |dut.u_span_sched.q_block, dut.u_span_sched.floor_block,
                    |dut.u_span_sched.fl_block);
+          require(arrived == pointer + 16'd32 && dut.u_span_sched.retire_ptr == pointer,
+                  $sformatf("binding at arrived %0d with the pointer at %0d, missed the row time of row %0d",
+                            arrived, dut.u_span_sched.retire_ptr, pointer + 16'd32));
+          require(started, $sformatf("binding before the first word of row %0d", pointer + 16'd32));
+          require(dut.u_span_sched.head_block || (|dut.u_span_sched.q_block) || (|dut.u_span_sched.fl_block),
+                  "no span of frame 0 holds the pointer in the binding cycle");
+          bound_in_row = arrived == pointer + 16'd32 && started;
         end
       end
+      @(negedge clk_core);
       figures("at the second binding");
+      require(pointer_after_binding.size() > 1 && pointer_after_binding[1] == arrived_at_binding[1] - 16'd31,
+              $sformatf("pointer %0d after the second binding, not raised to the arrived count minus 31",
+                        pointer_after_binding.size() > 1 ? pointer_after_binding[1] : 16'h0));
+      tag = bound_tags[1];
 
       // words read from slot P
       fork
@@ -388,6 +520,9 @@ task automatic run_scenario();
       #(150000.0);
       $display("ring_rows [%s] reads of slot %0d after the binding: %0d of words of row %0d, %0d of words still of row %0d",
                scenario, pointer[4:0], new_words, pointer + 16'd32, old_words, pointer);
+      $display("ring_rows [%s] frame bound second (tag %0d): %0d clamps", scenario, tag, clamps_of_frame[tag]);
+      require(bound_in_row, "frame 1 not bound in the row time of row P + 32");
+      require(clamps_of_frame[tag] > 0, "no clamp in frame 1, whose spans need row P");
       require(releases > releases_filled, "no span with rows released after the binding");
     end
 

@@ -285,7 +285,20 @@ module ring_rows_tb;
   int late_spans = 0;
   logic [15:0] arrived_at_binding [$];
   logic [15:0] pointer_after_binding [$];
+  int behind_at_binding [$];            // arrived count less the pointer, as the binding sees them
+  longint binding_cycles [$];
+  logic [3:0] bound_tags [$];
+  int clamps_of_frame [16];
   bit binding_seen = 0;
+
+  // CORE CYCLES
+  // Counted on the rising edge, so that every block sampling on the falling edge reads one value.
+  longint core_cycle = 0;
+  longint trigger_cycles [$];           // binding points, as span bounding sees them
+  longint bounds_end_cycle = -1;        // last span of a frame pushed
+  logic [15:0] pointer_at_bounds_end;
+
+  always @(posedge clk_core) core_cycle++;
 
   // The first ten cases of each kind are printed.
   function automatic void detail(int count, string message);
@@ -364,6 +377,7 @@ module ring_rows_tb;
     if (dut.u_span_sched.clamp_now) begin
       head_clamped = 1;
       clamps++;
+      clamps_of_frame[dut.u_span_sched.h_tag[19:16]]++;
       if (dut.u_span_sched.c_ret && !dut.u_span_sched.c_wide) begin
         logic [15:0] given_up;
         given_up = dut.u_span_sched.retire_ptr - 16'd1;
@@ -434,14 +448,23 @@ module ring_rows_tb;
         void'(in_flight.pop_front());
       if (dut.u_span_sched.core_flush) in_flight.delete();
       if (dut.u_span_sched.flag_late) late_spans++;
+      if (dut.u_span_bounds.trigger) trigger_cycles.push_back(core_cycle);
+      if (dut.u_span_bounds.frame_end) begin
+        bounds_end_cycle = core_cycle;
+        pointer_at_bounds_end = dut.u_span_sched.retire_ptr;
+      end
       if (dut.u_span_sched.frame_bind) begin
         bindings++;
         binding_seen = 1;
         binding_time = $realtime;
         arrived_at_binding.push_back(dut.u_ring_ctrl.arrived_abs);
-        $display("ring_rows [%s] binding %0d: arrived %0d, pointer %0d, writing base %0d, newer frame %b (at %0.3f us)",
+        behind_at_binding.push_back(distance(dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr));
+        binding_cycles.push_back(core_cycle);
+        bound_tags.push_back(dut.u_span_bounds.frame_tag);
+        $display("ring_rows [%s] binding %0d: arrived %0d, pointer %0d (%0d behind), writing base %0d, newer frame %b, tag %0d (at %0.3f us)",
                  scenario, bindings, dut.u_ring_ctrl.arrived_abs, dut.u_span_sched.retire_ptr,
-                 dut.u_ring_ctrl.wf_base, dut.u_ring_ctrl.in_newer, now_us());
+                 behind_at_binding[$], dut.u_ring_ctrl.wf_base, dut.u_ring_ctrl.in_newer,
+                 dut.u_span_bounds.frame_tag, now_us());
       end
     end
   end
