@@ -91,14 +91,14 @@ run pipe_long_frames sched_pipeline.m stuttering pass \
 run pipe_long_fill sched_pipeline.m stuttering pass \
     FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true
 
-# CANDIDATE BINDING RULE
-# Not in the RTL. The binding also raises a pointer exactly SLOTS rows below the arrived count once
-# the next row has started in that slot.
-run cand_bind_queued sched_pipeline.m stuttering pass \
-    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_RAISES_STARTED=true
-run cand_bind_lost_head sched_pipeline.m stuttering pass \
-    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true LOST_HEAD_READS=true \
-    BIND_RAISES_STARTED=true
+# BINDING BEHIND A CLAIM
+# A queued span of the earlier display frame, or a lost head in flight, holds the pointer while
+# ingest runs into a newer camera frame. The binding raises a pointer exactly SLOTS rows below the
+# arrived count once the next row has started in its slot.
+run pipe_bind_queued sched_pipeline.m stuttering pass \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1
+run pipe_bind_lost_head sched_pipeline.m stuttering pass \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true LOST_HEAD_READS=true
 
 # RULES AS FIRST WRITTEN
 # Each of these must fail, with the counterexample in its log. A binding that moves the pointer
@@ -122,17 +122,14 @@ run cex_pipe_no_margin sched_pipeline.m stuttering "fetch of a row that was over
 run cex_pipe_eager_retire sched_pipeline.m stuttering "clamp of a row the ring still holds" \
     RETIRE_ON_DEMAND=false
 run cex_pipe_no_raise sched_pipeline.m stuttering "fetch of a row that was overwritten" \
-    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_RAISES_STARTED=true BIND_RAISES_POINTER=false
-
-# OPEN POINT
-# The binding rule of the RTL leaves a pointer exactly SLOTS rows below the arrived count, where
-# ingest may already have started the next row over a row of a newer camera frame. Bound to that
-# frame, its span reads the row unclamped. The pointer is held there by a queued span of the
-# earlier display frame, or by a lost head in flight.
-run open_bind_behind_queue sched_pipeline.m stuttering "fetch of a row that was overwritten" \
-    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1
-run open_bind_lost_head sched_pipeline.m stuttering "fetch of a row that was overwritten" \
-    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true LOST_HEAD_READS=true
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_RAISES_POINTER=false
+# A raise only beyond SLOTS rows leaves a pointer exactly SLOTS rows below, where ingest may
+# already have started the next row over it, and the newly bound frame's span reads it unclamped.
+run cex_pipe_raise_beyond sched_pipeline.m stuttering "fetch of a row that was overwritten" \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_RAISES_STARTED=false
+run cex_pipe_raise_beyond_lost sched_pipeline.m stuttering "fetch of a row that was overwritten" \
+    FRAME_ROWS=5 FLIGHT_DEPTH=1 RUN_AHEAD=1 BIND_QUEUE_EMPTY=true LOST_HEAD_READS=true \
+    BIND_RAISES_STARTED=false
 
 if [ "$failures" -ne 0 ]; then
     echo "model: $failures run(s) did not give the expected result" >&2

@@ -27,7 +27,7 @@ const
   HELD_MARGIN: 1;              -- rows below the arrived count taken as overwritten at binding
   RETIRE_ON_DEMAND: true;      -- retire up to the arrived count minus SLOTS-1, not the arrived count
   BIND_RAISES_POINTER: true;   -- binding raises a pointer more than SLOTS rows below the arrived count
-  BIND_RAISES_STARTED: false;  -- also one exactly SLOTS rows below once the next row has started (candidate, not in the RTL)
+  BIND_RAISES_STARTED: true;   -- also one exactly SLOTS rows below once the next row has started
   LOST_HEAD_READS: false;      -- a head with every row lost reads the row at the pointer, as the RTL does
 
 type
