@@ -195,7 +195,7 @@ These cases held: the head's escape with one line over 34 rows and near regions 
      - medium
      - Ingest writes rows of a camera frame newer than the bound one without retirement, so a claim of the bound frame can hold the pointer while the rows above it are overwritten. The pointer now stands at the arrived count minus 31, so the first such row already overwrites a row that the pointer counts as held, and a binding does not move a lagging pointer. Display frame 0 (``ACTIVE`` 320 x 64, ``TOTAL`` 1000 x 66, ``CAM_ROWS`` 128, camera at full rate) had no floor on lines 0 and 1 and only fill spans, and its DEPTH packets came 170 us late, after the next binding point. The camera ran 40 rows into the camera frame that starts at row 384, and then frame 0's late floor held the pointer at row 393 while ingest wrote up to row 452. The pending binding to that frame followed as soon as frame 0's last span was bounded, with the pointer 59 rows behind the arrived count, the new frame's floor kept it there, and 150 spans needing rows 395 to 425 were released unclamped onto slots holding rows 427 to 451, with ``CLAMP`` never raised. Release 1.0 moved the pointer back to row 421 at that binding and clamped all 320 such spans.
      - As proposed: a binding raises a pointer that lies more than 32 rows below the arrived count to the arrived count minus 31 (patch 01, specification, section Frame binding). A span in flight never holds a row there, because a row at or above the pointer that a span of the bound frame may read is never overwritten, while every row 33 or more below the arrived count has been. With it the case clamps all 320 spans and releases none onto an overwritten row. A first form of the fix that chose between minus 31 and minus 32 by the spans in flight was dropped, because that choice never arises.
-     - ``ring-rows`` (``lag``), which fails on the first form of patch 01 and passes on release 1.0 and on the fixed patch; in the pipeline model, ``cex_pipe_no_raise`` fails without the raise and every pass run passes with it, while the raise leaves a pointer exactly 32 rows below the arrived count where it lies, which ``open_bind_behind_queue`` and ``open_bind_lost_head`` still fail; the ring-rows scenario ``bind_exact_32`` reproduces it in the RTL (``make ring-rows-open``, see Open after release 1.1 below)
+     - ``ring-rows`` (``lag``), which fails on the first form of patch 01 and passes on release 1.0 and on the fixed patch; in the pipeline model, ``cex_pipe_no_raise`` fails without the raise and every pass run passes with it, while the raise left a pointer exactly 32 rows below the arrived count where it lay, which release 1.2 settles (R12-6)
    * - R11-2
      - medium
      - The same lag arises without a late packet once it outgrows what the pointer, at one row a cycle, catches up between the frame's last claim and the binding, and then release 1.0 fails as well. The raster stopped for 216 us on line 2 of an ``ACTIVE`` 1920 x 2032 frame whose lines 0 to 9 are fill, so the camera ran 40 rows into a newer frame. Lines 10 on then held the pointer while ingest ran on at full rate, and the next binding found it 3,686 rows behind the arrived count (3,655 on release 1.0). The new frame's floor stopped the pointer, still catching up, at that frame's row 0, and 2,760 spans of the new frame's first 92 lines were released unclamped onto overwritten rows on both releases. The only ``CLAMP`` came from the stopped frame's own spans. This is the path of W-5, on which the specification reports no wrong pixel without a flag.
@@ -212,8 +212,46 @@ These cases held: the head's escape with one line over 34 rows and near regions 
      - The ``cam_tready`` table of the interface note and the specification (section Retirement) now list it, with the hold lasting until span bounding has passed that line.
      - ``ring-rows`` (``late_depth``) measures the hold; documents only
 
-Open after release 1.1
-~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2
+-----------
 
-The pipeline model with the binding raise still fails when the pointer lies exactly 32 rows below the arrived count at a binding (model-check note, section Open points), and the ring-rows scenario ``bind_exact_32`` reproduces the case in the RTL of release 1.1. The last span of display frame 0, just loaded at the head, holds the pointer at row 394 of a camera frame newer than the bound one, and ingest has written 20 words of row 426 into that row's slot when frame 1 is bound. The raise needs the pointer more than 32 rows behind, so it stays at row 394, and 29 spans of frame 1 that need row 394 are released without a clamp and read words of row 426. ``CLAMP`` is not raised for them. The binding must happen within the one row time in which ingest writes that row, which the scenario arranges by pausing the camera. A scratch copy whose binding also raises a pointer exactly 32 rows behind passes the scenario, but that rule can pass a row that a span in flight still reads unless the scheduler knows whether the next row has started in the slot, which needs a signal from the ring control. No fix is in release 1.1. The case is listed among the integration notes' known limitations.
+Release 1.1 was simulated at its ports against the interface note and the specification, and six faults were found. Release 1.2 repairs them in one RTL change. Each test fails on release 1.1's RTL and passes on release 1.2's.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R12-1
+     - high
+     - A display frame whose binding point came before any camera frame had started was not bound, so ``BOUND`` stayed 0 and the HOMOGRAPHY header of the third frame was held on the port until a camera frame came, with every CONFIG write behind it. The first frame bound afterwards used pose frame 0.
+     - Span bounding binds without a camera frame and pushes that frame's spans as fill spans with no floor (specification, section Frame binding).
+     - ``port-faults`` (``bind_no_camera``)
+   * - R12-2
+     - high
+     - After a pose packet late by more than a frame, no span of any later frame was shown. A binding point that passed while span bounding waited was kept, and the next frame was bound as soon as span bounding was idle, in the middle of a display frame, so each later frame's DEPTH packet, sent at its binding point, came after its lines.
+     - Span bounding binds only at the binding point, and one that finds it at work binds nothing and takes no number (interface note, sections Pose and control port and Display port).
+     - ``port-faults`` (``late_pose_recovery``)
+   * - R12-3
+     - medium
+     - ``ALL_LATE`` stayed 0 for a display frame whose spans all waited for a late DEPTH packet, because only spans discarded by the display or dropped by the scheduler counted.
+     - A frame counts when ``ENABLE`` was 1 at its binding point and at its end, and raises ``ALL_LATE`` when it showed no span (interface note, flag table).
+     - ``port-faults`` (``all_late_waiting``)
+   * - R12-4
+     - medium
+     - A FILL write changed the fill colour that the lanes make in the middle of the frame on screen, a line or two ahead of the raster, while the display's own fill changed at the blank.
+     - The lanes mark fill pixels, the display FIFO carries the marks, and the display puts in the fill colour of its own copy.
+     - ``port-faults`` (``fill_mid_frame``)
+   * - R12-5
+     - medium
+     - A core reset alone reset the shadow request to 0 while the pixel side kept its acknowledge, so after an odd number of copies the display took the copy registers again. After a pixel reset, a core reset brought back the raster and fill written before both resets.
+     - In a core reset the request follows the synchronised acknowledge. The other handshakes across the domains were read for the same fault: the raster publication and the frame report resend at most one true word after either reset, and the FIFO flushes are level handshakes that each reset drives.
+     - ``port-faults`` (``core_reset_copy``)
+   * - R12-6
+     - medium
+     - The binding raised the pointer only when it lay more than 32 rows below the arrived count. With a claim of the previous frame holding it exactly 32 rows below while ingest wrote the next row of a newer camera frame into its slot, spans of the bound frame read words of that row without a clamp.
+     - The ring control tells the scheduler when a word of the next row has been taken, and takes no camera word in the binding cycle. The binding then also raises a pointer exactly 32 rows below (specification, section Frame binding).
+     - ``ring-rows`` (``bind_exact_32``); in the pipeline model, ``pipe_bind_queued`` and ``pipe_bind_lost_head`` pass and ``cex_pipe_raise_beyond`` and ``cex_pipe_raise_beyond_lost`` fail with the rule of release 1.1

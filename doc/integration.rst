@@ -3,15 +3,13 @@ Integration notes
 
 These notes are for the SoC team that places two copies of ``nevara_wrp``, one per eye. The block is flat, about 190,700 placed cells (54,093 of them decap) and twelve 256x256 SRAMs in an L-shaped outline of 419.04 x 308.88 um with a notch of 209.52 x 155.52 um at the northeast corner. The ports, packets and registers are given in the interface note, and the internal rules in the specification.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is a functional ECO on release 1.0's routed database. For the SoC top it changes the following.
+Release 1.2 is a new layout of the repaired RTL in ``rtl/``. For the SoC top it changes the following.
 
-- Ports, pins, pin order, outline, notch, supply straps and feed points are those of release 1.0. The sign-off command's frozen check holds ports, pins, pin order, outline and the clock tree to release 1.0's final DEF, with no change. The pin-order table below is unchanged.
-- The timing models, constraints, netlist, SPEF, GDS and abstract are written again from the ECO layout, by the same rules as release 1.0's. Replace all of release 1.0's views, since the netlist and the SPEF differ in the patched logic and its wires. The constraints by mode are the same files.
-- Behaviour: the scheduler now keeps every camera row in the ring until the next row needs its slot, so ``CLAMP`` rises only when a span needs a row that the ring no longer holds or its rows are more than 30 apart (interface note, section Camera port). One binding case can still read an overwritten row without ``CLAMP`` (see Known limitations). Inside the camera lead window below nothing changes at the ports, and a frame bound after the camera has run more than 32 rows into it now has its first spans clamped, where release 1.0 could release some of them onto overwritten rows after a long raster stop. Outside it, or while the raster is stopped, the camera can now be held by ``cam_tready`` for spans that release 1.0 would have clamped.
-- The RTL for the SoC's own simulation is release 1.0's files with the patches of ``eco/patches`` applied (``make eco-src`` writes them to ``build/eco/src``). Its concurrent assertions now hold off while the core reset is unknown, so a four-state simulator no longer fails them in the first two core clock edges.
+- Ports, pins, pin order, outline, notch, supply straps and feed points are those of release 1.1. The sign-off command's frozen check holds ports, pins, pin order and outline to release 1.1's final DEF. The clock tree and the placement are new, so replace every view of release 1.1: timing models, constraints as written, netlist, SPEF, GDS and abstract.
+- Behaviour at the ports (interface note): a frame is bound only at its binding point and only once span bounding has finished the previous frame, so after a late packet the display recovers with the next frame of the stream; a frame is bound, and takes its homography set and its ``DEPTH`` packets, before any camera frame has started; ``ALL_LATE`` counts every enabled frame that shows no span; every fill pixel of a frame has the fill colour of the display's copy; a core reset alone no longer makes the display load the copy registers again; and a binding with the pointer exactly 32 rows behind while ingest writes the next row over it clamps the spans that need that row.
 
 Clocks
 ------
@@ -55,13 +53,13 @@ All five input clocks are asynchronous to each other. The pixel domain runs on `
 Camera lead
 -----------
 
-The ring holds 32 rows. The camera must lead the display by at least the warp's vertical reach, so that each span's rows have arrived when its line is due, and by no more than the ring allows. With camera rows mapped one to one onto display lines and a span spread of ``s`` rows, the usable lead is about ``s + 2`` to ``30 - s`` rows ahead of the line being shown. When the camera runs ahead further, ``cam_tready`` stalls it, so no row is lost, but a stall longer than the ISP's own buffering drops data upstream. From release 1.1 on the ring keeps each row until the next row needs its slot, and outside the window the camera waits for the spans that need the ring's oldest row instead of losing that row to them. Two things hold the camera inside the window as well, in both releases: the line floor takes the near and the far plane at the line ends whatever the regions' weights, so the window shrinks by the rows between the two planes there, and a late ``DEPTH`` or ``HOMOGRAPHY`` packet holds the camera 32 rows past the floor of the line that span bounding waits at (interface note, section Camera port).
+The ring holds 32 rows. The camera must lead the display by at least the warp's vertical reach, so that each span's rows have arrived when its line is due, and by no more than the ring allows. With camera rows mapped one to one onto display lines and a span spread of ``s`` rows, the usable lead is about ``s + 2`` to ``30 - s`` rows ahead of the line being shown. When the camera runs ahead further, ``cam_tready`` stalls it, so no row is lost, but a stall longer than the ISP's own buffering drops data upstream. The ring keeps each row until the next row needs its slot, and outside the window the camera waits for the spans that need the ring's oldest row instead of losing that row to them. Two things hold the camera inside the window as well: the line floor takes the near and the far plane at the line ends whatever the regions' weights, so the window shrinks by the rows between the two planes there, and a late ``DEPTH`` or ``HOMOGRAPHY`` packet holds the camera 32 rows past the floor of the line that span bounding waits at (interface note, section Camera port).
 
 Pose stream
 -----------
 
 - Send packets in frame order: the homography for a frame, then the depth packets of its region rows in order, then the next frame's homography. ``pose_tready`` paces the stream, holding each packet until its homography set or depth slot is free.
-- A frame's homography must arrive before the frame is bound, which happens at word time 0 of the display's last blank line. The ``BOUND`` flag, enabled in ``IRQ_MASK``, tells the source when a frame has been bound and the next one's set becomes the one to fill.
+- A frame's homography must arrive before the frame is bound, which happens at word time 0 of the display's last blank line. The ``BOUND`` flag, enabled in ``IRQ_MASK``, tells the source when a frame has been bound and the next one's set becomes the one to fill. A binding point that comes while span bounding still waits for a late packet binds nothing, so the frames of the stream stay in order, and a source that sends one frame's packets at each binding point, or at each ``BOUND``, is back in step once the late packet has come.
 - A late homography or depth packet makes span bounding wait, and the spans it then produces are shown as fill where they are late. Lines are never shifted.
 - Status is read through ``pose_irq`` only. Software enables one flag at a time in ``IRQ_MASK`` to find which one is set, and clears it through ``FLAG_CLEAR``.
 
@@ -186,4 +184,3 @@ Known limitations
 - The rate-switch simulation sends no camera data, so every word is the fill colour, and a repeated line is caught by its raster position, not by its content. The RTL testbench's ``rate_switch`` run compares the warped frames exactly, on the RTL only. The simulation with routed delays rests on an SDF that cuts the mux's enable arcs (section Pixel clock mux and rate switch), which the clock gating checks justify; it does not model an enable that breaks those checks with its own delay.
 - After a long raster stop during which the camera has run more than 2^14 rows past the bound frame, the rest of that display frame is fill without a flag (specification, section Raster stop and stale frames). Spans already queued against the bound frame when the camera moves into a newer frame can fall more than 2^15 rows behind in a stop of about 30 ms; they have then been clamped or marked bad and are dropped as late.
 - The pipeline model of the ring's rules is not checked with camera aborts (model-check note).
-- Release 1.1 can release spans unclamped onto an overwritten row, without ``CLAMP``, when a display frame is bound while a claim of the previous display frame holds the retirement pointer exactly 32 rows below the arrived count and ingest is writing the next row of a newer camera frame over the row at the pointer. This needs the display to lag the camera by a whole camera frame (a late pose packet or a raster stop) and a binding inside one camera row time. The ring-rows scenario ``bind_exact_32`` shows it in simulation (design review, section Open after release 1.1). No fix is in release 1.1.

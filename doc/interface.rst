@@ -230,10 +230,10 @@ Coefficients are in the order ``a_x, b_x, c_x, a_y, b_y, c_y, a_d, b_d, c_d`` (s
 
 Ordering rules, which hold packets back with ``pose_tready`` rather than drop them:
 
-- Display frame ``n`` (counted from the first frame after enable, from 0) uses homography set ``n mod 2``. A HOMOGRAPHY packet must name the set of the next frame that has none yet, else it sets ``PKT_ERR``. Its header is accepted only when no span of the frame that last used that set is still to be bounded or warped.
+- Display frame ``n`` uses homography set ``n mod 2``, where frames are numbered by their bindings from the first one after enable, from 0 (section Display port). A HOMOGRAPHY packet must name the set of the next frame that has none yet, else it sets ``PKT_ERR``. Its header is accepted only when no span of the frame that last used that set is still to be bounded or warped.
 - Clearing ``ENABLE`` restarts the packet order: the next HOMOGRAPHY must name set 0 and the next DEPTH packet region row 0.
 - DEPTH packets come in region row order within a frame (0, 1, 2 and so on, up to ``ACTIVE_LINES``/16 - 1, then 0 for the next frame). A packet for the wrong row sets ``PKT_ERR``. Its header is accepted only when span bounding has moved past region row ``R - 2`` of the same frame (or into the next frame, for rows 0 and 1).
-- A frame's HOMOGRAPHY packet must arrive before that frame is bound and its DEPTH packets before span bounding reaches each region row. If one is late, span bounding waits for it and the spans that it then produces are late (the display shows fill).
+- A frame's HOMOGRAPHY packet must arrive before that frame is bound and its DEPTH packets before span bounding reaches each region row. If one is late, span bounding waits for it and the spans that it then produces are late (the display shows fill). Binding points that pass meanwhile bind nothing, so the next frame of the stream is bound at the first binding point after span bounding has finished the late one.
 
 The source can simply send the stream ``H(0) D(0) D(1) ... D(last) H(1) D(0) ...`` and let ``pose_tready`` pace it. ``pose_tready`` is driven by a flop. It is 0 in core reset and from the cycle before it takes effect, and it is 0 for two cycles at each header while the block decides whether the packet's set or slot is free.
 
@@ -282,7 +282,7 @@ Written by CONFIG beats. A write to an unknown address sets ``PKT_ERR`` and chan
      - 0
      - ``PERF`` event period in display words, 0 turns the events off
 
-``CAM_ROWS``, ``ACTIVE`` and ``TOTAL`` may be written only while ``ENABLE`` is 0. The rate select, ``ACTIVE``, ``TOTAL`` and ``FILL`` are copied into the pixel domain by a request and acknowledge handshake that each CONFIG write of ``CONTROL``, ``ACTIVE``, ``TOTAL`` or ``FILL`` starts. The copy is made at the next word time at which the raster is in vertical blank: at the start of the next blank while a frame is active, or at once when the raster is already in blank. A copy that changes ``ACTIVE`` or ``TOTAL`` in the middle of a blank restarts the blank at its new first line. Until then the display runs with the values it has. A core reset leaves the pixel copies alone, and a pixel reset returns them to their reset values.
+``CAM_ROWS``, ``ACTIVE`` and ``TOTAL`` may be written only while ``ENABLE`` is 0. The rate select, ``ACTIVE``, ``TOTAL`` and ``FILL`` are copied into the pixel domain by a request and acknowledge handshake that each CONFIG write of ``CONTROL``, ``ACTIVE``, ``TOTAL`` or ``FILL`` starts. The copy is made at the next word time at which the raster is in vertical blank: at the start of the next blank while a frame is active, or at once when the raster is already in blank. A copy that changes ``ACTIVE`` or ``TOTAL`` in the middle of a blank restarts the blank at its new first line. Until then the display runs with the values it has. Every fill pixel, whether the display fills a missing span or the warp looks outside the camera image, takes the colour of the display's copy, so a frame has one fill colour. A core reset leaves the pixel copies alone, and a pixel reset returns them to their reset values.
 
 Flags and interrupt
 -------------------
@@ -315,7 +315,7 @@ Flags and interrupt
      - the scheduler dropped a span whose display line had passed
    * - 6
      - ALL_LATE
-     - a display frame ended in which no span arrived in time
+     - a display frame ended in which no span was shown, and ``ENABLE`` was 1 at its binding point and is 1 at its end (a frame that its binding point did not bind counts too, and the fill spans of a frame bound with no camera frame count as shown)
    * - 7
      - BOUND
      - a display frame was bound to a camera frame
@@ -332,7 +332,7 @@ The display runs a raster of ``TOTAL_WIDTH``/2 word times by ``TOTAL_LINES`` lin
 
 Every active word position belongs to a span (64 pixels, 32 words). Display pixel ``(x, y)`` is the warp of the camera frame that the display frame was bound to. The display shows a span's words only if that span was complete in the display FIFO when its first word was due. Otherwise it shows the fill colour for the whole span and discards the span when it comes. Lines are never shifted by a late or missing span.
 
-Frame binding happens at word time 0 of line ``TOTAL_LINES`` - 1, one line before line 0. The display frame is bound to the newest camera frame whose ``cam_tuser`` beat had entered the core domain by then. When ``ENABLE`` is 0, or before any camera frame has started, every active word is fill. A display frame bound while no camera frame has started still counts in the frame numbering (it uses its homography set) and shows fill. A ``cam_tuser`` beat enters the core domain a few camera and core cycles after it is accepted, through the camera FIFO, so a start of frame close to a binding point may or may not count for that binding.
+Frame binding happens at word time 0 of line ``TOTAL_LINES`` - 1, one line before line 0. The display frame is bound to the newest camera frame whose ``cam_tuser`` beat had entered the core domain by then, and takes the next number in the frame numbering of section Pose and control port. A binding point at which span bounding has not finished the previous frame binds nothing. This happens while a packet of that frame is late, while its spans fill the bounds queue waiting for the camera, and while its packets are taken and dropped after a pixel reset. The display frame that follows shows fill, takes no number and uses no homography set. When ``ENABLE`` is 0 every active word is fill. A display frame bound while no camera frame has started is bound as usual (it takes its number, uses its homography set and its ``DEPTH`` packets, and raises ``BOUND``) and shows fill. A ``cam_tuser`` beat enters the core domain a few camera and core cycles after it is accepted, through the camera FIFO, so a start of frame close to a binding point may or may not count for that binding.
 
 The raster may stop for any time, with ``disp_tready`` held at 0 in active time or with the pixel clock stopped. Spans that need camera rows then hold those rows, and ``cam_tready`` stops the camera once the ring is full, so the frame continues unchanged when the raster moves again. Where the spans around the stop need no camera rows (the warp looks outside the image there), the camera runs on. Once it is 2^14 rows past the first row of the camera frame the display frame was bound to (15.7 ms at the fastest camera rate), the rest of that display frame is fill without a flag, and the next display frame is bound and shown as usual.
 

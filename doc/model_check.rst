@@ -159,10 +159,11 @@ properties are these:
 Results
 -------
 
-Figures are from one run of ``make model`` on 2026-12-22, at commit
-``6334bcf``, with rumur 2025.02.02, 4 threads, on the project's build machine,
-with the rules of release 1.1 and its binding raise. Seconds are wall time of
-the checker alone.
+Figures are from one run of ``make model`` on 2026-12-23, at commit
+``a0a58c0``, with rumur 2025.02.02, 4 threads, on the project's build machine,
+with the rules of release 1.2, whose binding also raises a pointer exactly N
+rows below the arrived count once the next row has started in its slot.
+Seconds are wall time of the checker alone.
 
 .. list-table::
    :header-rows: 1
@@ -178,115 +179,115 @@ the checker alone.
      - pass
      - 1,950,326
      - 4,712,450
-     - 32
+     - 39
    * - ``ring_abort``
      - messages, 3 rows a frame, aborts, raster free, run-ahead 1, fill lines
      - pass
      - 8,625,290
      - 31,092,152
-     - 188
+     - 221
    * - ``pipe_normal``
      - pipeline, 3 rows a frame, 2 in flight, raster waits, fill lines
      - pass
-     - 323,314
-     - 11,282,464
-     - 66
+     - 317,910
+     - 11,095,536
+     - 81
    * - ``pipe_long_frames``
      - pipeline, 5 rows a frame, 1 in flight, run-ahead 1, no fill lines
      - pass
      - 207,586
      - 13,948,960
-     - 70
+     - 95
    * - ``pipe_long_fill``
      - pipe_long_frames with fill lines, binding with nothing queued
      - pass
      - 100,877
      - 7,242,544
-     - 35
-   * - ``cand_bind_queued``
-     - pipe_long_fill binding whatever is queued, candidate raise at exactly N (not in the RTL)
+     - 45
+   * - ``pipe_bind_queued``
+     - pipe_long_fill binding whatever is queued
      - pass
      - 261,554
      - 18,608,608
-     - 93
-   * - ``cand_bind_lost_head``
-     - pipe_long_fill with the lost head's read, candidate raise at exactly N (not in the RTL)
+     - 137
+   * - ``pipe_bind_lost_head``
+     - pipe_long_fill with the lost head's read
      - pass
      - 111,593
      - 8,040,796
-     - 37
+     - 57
    * - ``cex_no_head_window``
      - ring_normal without the head window
      - deadlock
-     - 396,491
-     - 762,148
-     - 5
+     - 627,182
+     - 1,256,058
+     - 10
    * - ``cex_release_frees``
      - ring_normal, span leaves the minimum at release
      - retirement of a row still to be fetched
-     - 15,108
-     - 18,587
-     - 0
+     - 120,331
+     - 181,445
+     - 2
    * - ``cex_older_frame_free``
      - ring_normal, rows of older frames free
      - fetch of an overwritten row
-     - 98,906
-     - 160,813
-     - 1
+     - 377,210
+     - 759,443
+     - 7
    * - ``cex_bind_moves_pointer``
      - ring_normal, binding sets the pointer
      - fetch of an overwritten row
-     - 499,802
-     - 936,782
-     - 6
+     - 91,726
+     - 145,715
+     - 2
    * - ``cex_eager_retire``
      - ring_normal, pointer capped at the arrived count (release 1.0)
      - clamp of a row the ring still holds
-     - 25,160
-     - 32,743
-     - 0
+     - 24,659
+     - 31,737
+     - 1
    * - ``cex_pipe_bind_pointer``
      - pipe_normal, binding sets the pointer
      - clamp of a row the ring still holds
-     - 12,364
-     - 128,304
-     - 1
+     - 33,097
+     - 622,800
+     - 7
    * - ``cex_pipe_release_frees``
      - pipe_normal, span leaves the minimum at release
      - retirement of a row still to be fetched
-     - 37,960
-     - 600,320
-     - 3
+     - 39,138
+     - 640,016
+     - 4
    * - ``cex_pipe_no_margin``
      - pipe_long_frames, oldest row held is arrived count minus N
      - fetch of an overwritten row
-     - 109,205
-     - 4,273,760
-     - 22
+     - 95,498
+     - 3,732,832
+     - 24
    * - ``cex_pipe_eager_retire``
      - pipe_normal, pointer capped at the arrived count (release 1.0)
      - clamp of a row the ring still holds
-     - 96,042
-     - 1,608,608
-     - 9
+     - 160,669
+     - 2,589,376
+     - 18
    * - ``cex_pipe_no_raise``
-     - cand_bind_queued without the raise of release 1.1
+     - pipe_bind_queued without the raise beyond N
      - fetch of an overwritten row
-     - 263,908
-     - 18,578,518
-     - 99
-   * - ``open_bind_behind_queue``
-     - pipe_long_fill binding whatever is queued, rule of release 1.1
-     - fetch of an overwritten row (open point)
-     - 263,816
-     - 18,324,640
-     - 91
-   * - ``open_bind_lost_head``
-     - pipe_long_fill with the lost head's read, rule of release 1.1
-     - fetch of an overwritten row (open point)
-     - 105,595
-     - 7,537,562
-     - 35
+     - 257,575
+     - 16,748,468
+     - 111
+   * - ``cex_pipe_raise_beyond``
+     - pipe_bind_queued with the raise beyond N only (release 1.1)
+     - fetch of an overwritten row
+     - 257,967
+     - 18,173,238
+     - 126
+   * - ``cex_pipe_raise_beyond_lost``
+     - pipe_bind_lost_head with the raise beyond N only (release 1.1)
+     - fetch of an overwritten row
+     - 113,464
+     - 8,126,714
+     - 50
 
 Every run that must pass passed, and every run of a rule as first written
 failed with the expected error. The ``cex`` runs are kept in ``run.sh`` as
@@ -295,22 +296,19 @@ before the error and change from run to run with the order of the threads. A
 binding that moves the pointer forward retires rows that a queued span still
 needs as well as rows in flight, so ``run.sh`` takes either error from the two
 ``bind`` runs. In this run the message model reported the overwrite and the
-pipeline model the clamp. The two ``open`` runs fail by design until the open
-point below is settled, and the two ``cand`` runs check a rule that the RTL
-does not have. The whole script took about 15 minutes, the longest run being
-``ring_abort`` at 188 seconds, inside the five-minute limit of each run.
+pipeline model the clamp. The models bind whenever span bounding has come
+within the run-ahead of the display, which includes a binding at the binding
+point alone. The whole script took about 20 minutes, the longest run being
+``ring_abort`` at 221 seconds, inside the five-minute limit of each run.
 Earlier rounds saw ``run.sh`` fail, with exit status 1, on a run that
 expected a pass from a broken rule, on an override of a constant that does
 not exist, and while ``cex_pipe_bind_pointer`` still expected the overwrite
 alone, and with exit status 2 when rumur was not on the path.
 
-The message model explored the same states as in the round before the
-raise, and ``ring_normal`` the same again without the raise in a trial, so
-neither the raise nor ingest held on every word changes a state there.
-``pipe_long_frames`` and ``pipe_long_fill`` also kept their counts.
-``pipe_normal`` went from 325,631 to 323,314 states. It passed without the
-raise in a trial as well (324,994 states), so at three rows a frame the raise
-is reached but not needed.
+The message model and ``pipe_long_frames``, ``pipe_long_fill``,
+``pipe_bind_queued`` and ``pipe_bind_lost_head`` explored the same states as
+with the rule of release 1.1 (the last two as its candidate runs), and
+``pipe_normal`` went from 323,314 to 317,910 states.
 
 Each passing run must also reach the cases below, which rumur checks as cover
 properties and reports as errors when missed. A case that the configuration
@@ -337,13 +335,13 @@ count then equals the state count.
    * - head below the retirement pointer
      - 228,274
      - 489,560
-     - 27,206
+     - 22,880
      - 27,270
      - 13,890
    * - span behind a fill line whose first row has arrived
      - 50,173
      - 333,496
-     - 10,257
+     - 10,232
      - trivial
      - 484
    * - span in flight from an earlier camera frame than the one being bounded
@@ -373,9 +371,8 @@ count then equals the state count.
 
 The binding case is written to hold trivially without fill lines. In a trial
 with that term taken out, ``pipe_long_frames`` failed on the missed case, so
-it is not reached there. The ``cand`` runs reach every case, the binding
-case in 62 states (``cand_bind_queued``) and 8 states
-(``cand_bind_lost_head``).
+it is not reached there. ``pipe_bind_queued`` and ``pipe_bind_lost_head``
+reach every case, the binding case in 62 and 8 states.
 
 What the models leave out
 -------------------------
@@ -527,8 +524,8 @@ Eager retirement (release 1.0)
 
 Binding without the raise (R11-1)
     Run ``cex_pipe_no_raise`` (pipeline model, five rows a frame, lines of
-    fill spans, bindings whatever is queued), with the candidate raise at
-    exactly N switched on so that only the raise of release 1.1 is missing.
+    fill spans, bindings whatever is queued), with the raise at exactly N
+    left on, so that only the raise beyond N is missing.
     Display frame 1 is bound again to camera frame A, which has ended, and
     camera frame B starts. Line 1 of display frame 1 is bounded against row 0
     of A, which is long overwritten, and its least row and then its queued
@@ -539,6 +536,24 @@ Binding without the raise (R11-1)
     row 0, is not clamped, and it reads row 4. With the raise the pointer
     goes to row 2, and the spans of rows 1 and 0 are clamped and flagged.
     Changed in release 1.1 (specification, section Frame binding).
+
+Binding with the raise beyond N only (R12-6)
+    Run ``cex_pipe_raise_beyond`` (the same configuration with the rule of
+    release 1.1). A queued span of display frame 1, bound against rows of
+    camera frame A that are long overwritten, holds the pointer at row 0 of
+    camera frame B. Ingest writes rows 0 to 3 of B, and in the cycle of the
+    binding of display frame 2 to B it writes the first word of row 4 over
+    row 0, because B is newer than the bound frame. The pointer lies exactly
+    N rows below the arrived count and is not raised, and the span of line 1,
+    which needs row 0, is released unclamped and reads the word of row 4.
+    ``cex_pipe_raise_beyond_lost`` binds only with the queue empty but lets a
+    lost head in flight read the row at the pointer as the RTL does, and
+    fails the same way. With the raise at exactly N once the next row has
+    started, both configurations pass (``pipe_bind_queued``,
+    ``pipe_bind_lost_head``). A raise at exactly N before the next row has
+    started would pass a row that a span in flight may still read, so the
+    ring control tells the scheduler when a word of that row has been taken.
+    Changed in release 1.2 (specification, section Frame binding).
 
 Tests for the testbench
 -----------------------
@@ -574,8 +589,8 @@ ring is full in each unless stated.
   first words of the next row, a row of the newly bound frame, over the row
   at the pointer. A span of that frame that needs the row at the pointer must
   be clamped and flagged, never read the new row's words. Release 1.1 fails
-  this test in the models and in the RTL (``bind_exact_32``, see open
-  points).
+  this test in the models and in the RTL, release 1.2 passes it
+  (``bind_exact_32``).
 - Lines of fill spans, which publish no line floor, followed by a line whose
   rows arrived while the fill lines were bounded, with the camera's usual
   lead. No ``CLAMP``, and every pixel of that line must match the reference
@@ -601,47 +616,4 @@ Open points
   the display line) is not modelled. Under the new rule a least row only
   decides whether the camera waits for a row, never whether a row that the
   ring holds is clamped.
-- The binding raise of release 1.1 closes the path of a span that holds the
-  pointer with its own rows already lost while ingest writes a newer frame
-  without the pointer, as long as the pointer lies more than N rows below the
-  arrived count at the binding (``cex_pipe_no_raise``). It leaves the pointer
-  where it lies exactly N rows below, and the models still fail there. In
-  ``open_bind_behind_queue`` (pipeline model, five rows a frame, lines of fill
-  spans, bindings whatever is queued) a queued span of display frame 1, bound
-  against rows of camera frame A that are long overwritten, holds the pointer
-  at row 0 of camera frame B. Ingest writes rows 0 to 3 of B, and in the
-  cycle of the binding of display frame 2 to B it writes the first word of
-  row 4 over row 0, because B is newer than the bound frame. The pointer now
-  lies exactly N rows below the arrived count and is not raised, the hold on
-  every word then stops row 4, and the span of line 1, which needs row 0, is
-  released unclamped and reads the word of row 4. ``open_bind_lost_head``
-  binds only with the queue empty, as ``pipe_long_fill`` does, but lets a
-  lost head read the row at the pointer as the RTL does. The lost head of
-  display frame 1 is still in flight at the binding and holds the pointer at
-  row 0 of B in the same way, and the span of line 0, which needs row 0 of B,
-  reads row 4.
-  The specification's case for the raise (section Frame binding) takes every
-  row at or above the pointer that a span of the bound frame may read as
-  whole, which this row is not. The RTL fails in the same way. It needs a
-  binding in the one row time in which a claim holds the pointer 32 rows below
-  the arrived count and ingest writes the next row of a newer frame over that
-  row, and the ring-rows scenario ``bind_exact_32`` (``make ring-rows-open``
-  at commit ``467b5f6``) makes that row time. Display frame 0 is bounded late,
-  as in ``lag``, and in the binding cycle its last span, just loaded at the
-  head with rows 132 and 133 of its own camera frame, holds the pointer at row
-  394 of the newest camera frame. Frame 1 is bound with 426 rows arrived and
-  20 words of row 426 already written into the slot of row 394, and the
-  pointer is still at 394 when frame 1's spans are released. Span 0 of every
-  later line of frame 1 starts at row 394. We saw 29 of them released without
-  a clamp, and each of their 29 reads of that slot found a word of row 426. On
-  a scratch copy of the RTL whose binding also raises a pointer exactly 32
-  rows below, the scenario passes with those spans clamped. That copy is only
-  a probe, because of the next point.
-- A rule that also raises a pointer exactly N rows below the arrived count
-  once the next row has started in that slot (``BIND_RAISES_STARTED``, not in
-  the RTL) passes both configurations (``cand_bind_queued``,
-  ``cand_bind_lost_head``). Raising such a pointer while the next row has not
-  started would pass a row that a span in flight may still read. The
-  scheduler does not see whether that row has started, so this rule needs a
-  signal from the ring control, and it has not been written in the RTL.
 - The pipeline model with camera aborts is not checked (see above).

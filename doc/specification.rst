@@ -177,7 +177,7 @@ Scheduler
 Frame binding
 ~~~~~~~~~~~~~
 
-Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. Every row of that camera frame still in the ring is then held, because the retirement pointer never passes the oldest row held, the arrived count minus 31 (see Retirement). The binding moves the pointer back to that row when the pointer lies above it, which happens in the first 31 rows after a core reset, while the pointer still stands at row 0, and once the pointer has fallen 2^15 rows behind, where the wrap-safe compare reads it as ahead. The binding also raises a pointer that lies more than 32 rows below the arrived count to the arrived count minus 31. Only ingest of a camera frame newer than the bound one, which writes without retirement, can leave the pointer there, while a claim of the bound frame holds it: a row at or above the pointer that a span of the bound frame may read is never overwritten, and every row 33 or more below the arrived count has been. The rows that the raise passes are therefore overwritten, or rows of the newer frame whose slots ingest may be writing, and no span in flight reads them. Spans that need rows below the pointer are clamped and raise ``CLAMP``. In release 1.0 the pointer was never moved forward at a binding, and in release 1.1's first form of the change a lagging pointer let the newly bound frame's spans read overwritten rows without a flag (design review, R11-1 and R11-2).
+Span bounding stops after the last span of a frame. At word time 0 of line ``TOTAL_LINES - 1``, as published by the display, it binds the next display frame to the newest camera frame whose start had arrived, raises ``BOUND``, and starts the frame's line floor and spans. It binds only there, and only when it has finished the previous frame (interface note, section Display port), so that a source timed by the binding points stays in step with the frames bound. With no camera frame started yet, every span of the bound frame is pushed as a fill span and no line floor is published. Every row of that camera frame still in the ring is then held, because the retirement pointer never passes the oldest row held, the arrived count minus 31 (see Retirement). The binding moves the pointer back to that row when the pointer lies above it, which happens in the first 31 rows after a core reset, while the pointer still stands at row 0, and once the pointer has fallen 2^15 rows behind, where the wrap-safe compare reads it as ahead. The binding also raises a pointer that lies more than 32 rows below the arrived count to the arrived count minus 31, and one that lies exactly 32 rows below once ingest has taken a word of the next row, which goes into the slot of the row at the pointer. The ring control takes no camera word in the binding cycle, so its registered record of that word is exact at the binding. Only ingest of a camera frame newer than the bound one, which writes without retirement, can leave the pointer there, while a claim of the bound frame holds it: a row at or above the pointer that a span of the bound frame may read is never overwritten, and every row 33 or more below the arrived count has been. The rows that the raise passes are therefore overwritten, or rows of the newer frame whose slots ingest may be writing, and no span in flight reads them. Spans that need rows below the pointer are clamped and raise ``CLAMP`` (design review, R11-1, R11-2 and R12-6).
 
 A pixel reset abandons the frame being bounded. The pose source goes on with that frame's packets, so span bounding then takes the frame's remaining region rows in order as their ``DEPTH`` packets arrive, and its ``HOMOGRAPHY`` if that was late, and drops them. Only then can the next frame be bound. A disable drops the depth slots at once instead, because it also restarts the packet order.
 
@@ -202,7 +202,7 @@ Rows are retired on demand. The pointer moves one row a cycle, and it advances p
 
 Every row therefore stays in the ring until ingest needs its slot, whether or not a span or a line floor has claimed it yet. A span loses rows to retirement only when its ``first`` row lies at least 32 rows below the arrived count at the head's check, so ``CLAMP`` for retirement means that the ring no longer holds the row or has given its slot to the next row. The head's rows always fit, because its ``last`` row minus 31 lets the pointer pass the claims of queued spans and line floors, and the spans so passed are clamped when they reach the head (design review, DR-1). Spans in flight are never passed (DR-2), and they finish without waiting for the camera.
 
-Holding rows until their slot is needed costs no ring space. It costs ingest one core cycle at the start of each row: when the arrived count steps, the next row's slot is still held for one cycle while the pointer steps past its old row. A row takes 384 camera beats, 960 ns or about 1,080 core cycles at the fastest camera rate, and the 16-beat camera FIFO absorbs the cycle, so ``cam_tready`` does not drop for it. The camera is held only while the ring is full and its oldest row is still claimed by a span in flight, at the head or queued, or by a published line floor, until those spans are done or the head's ``last`` row minus 31 passes the row. That lasts until the lanes have produced the claiming span into the display FIFO, or as long as the raster is stopped (section Raster stop and stale frames). Inside the lead window of the interface note no span claims a row that old. A line floor can, because it takes both planes at the line ends whatever the regions' weights: with the near plane 20 rows above the far one and the camera 20 rows ahead, ``cam_tready`` was 0 for 35.6 us at a stretch (design review, R11-3), the same in both releases. The window is therefore narrowed by the rows between the two planes at the line ends. A floor also stays published while span bounding waits for a late ``DEPTH`` or ``HOMOGRAPHY`` packet, so a late packet holds the camera 32 rows past that floor for as long as it is late (R11-4). Outside the window, release 1.1 holds the camera for a span that release 1.0 would have clamped.
+Holding rows until their slot is needed costs no ring space. It costs ingest one core cycle at the start of each row: when the arrived count steps, the next row's slot is still held for one cycle while the pointer steps past its old row. A row takes 384 camera beats, 960 ns or about 1,080 core cycles at the fastest camera rate, and the 16-beat camera FIFO absorbs the cycle, so ``cam_tready`` does not drop for it. The camera is held only while the ring is full and its oldest row is still claimed by a span in flight, at the head or queued, or by a published line floor, until those spans are done or the head's ``last`` row minus 31 passes the row. That lasts until the lanes have produced the claiming span into the display FIFO, or as long as the raster is stopped (section Raster stop and stale frames). Inside the lead window of the interface note no span claims a row that old. A line floor can, because it takes both planes at the line ends whatever the regions' weights: with the near plane 20 rows above the far one and the camera 20 rows ahead, ``cam_tready`` was 0 for 35.6 us at a stretch (design review, R11-3), the same in both releases. The window is therefore narrowed by the rows between the two planes at the line ends. A floor also stays published while span bounding waits for a late ``DEPTH`` or ``HOMOGRAPHY`` packet, so a late packet holds the camera 32 rows past that floor for as long as it is late (R11-4). Outside the window the camera is held for such a span, which is not clamped.
 
 Rows of a camera frame newer than the bound one are written without retirement once their slot holds a row of that frame (section Ring memory), and the pointer follows them under the same rule. These rules were model-checked (see the model-check note).
 
@@ -213,7 +213,7 @@ The display may stop its raster for any time, by holding ``disp_tready`` at 0 in
 
 A frame whose spans around the stop are all fill spans (the warp looks outside the camera image there) holds no row, so the pointer follows the arrived count, 31 rows behind it, and the camera runs on. The frame's later lines would then be bounded against the first row of a camera frame that the ring left long ago, and after 2^15 rows the wrap-safe compares with that index change sign. Span bounding therefore compares the arrived count with the bound frame's first row, and from 2^14 rows on it pushes every further span of the frame as a fill span and publishes no line floor for it. The display shows fill for the rest of that frame, and the next frame is bound at its start to the newest camera frame, as usual. No flag is raised for these fill spans, because the rows they would have read were overwritten in any case.
 
-Every other row index in use stays close to the arrived count as long as the bound camera frame is still being written, because a span that holds rows keeps the camera within 32 rows of its first row, and the pointer stands at the arrived count minus 31 whenever nothing holds it. Once ingest is 32 rows into a newer camera frame, its rows are written without retirement, and spans already queued against the bound frame can then fall further behind. Their rows are overwritten by then, so each of them has been clamped or marked bad, and after 2^15 rows such a head reads as not arrived and is dropped as late. Such claims, and the frame's own spans after a long raster stop, hold the pointer below rows of the newer frame that ingest overwrites. Release 1.0 then released the next frame's early spans onto overwritten rows without a flag (design review, R11-2, 2,760 spans after a stop of 216 us). Release 1.1 raises the lagging pointer at the binding (section Frame binding), so those spans are clamped. The pipeline model of the ring found the same path (model-check note). The flag that turns spans into fill holds until the next binding, because the distance itself wraps after 2^16 rows. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
+Every other row index in use stays close to the arrived count as long as the bound camera frame is still being written, because a span that holds rows keeps the camera within 32 rows of its first row, and the pointer stands at the arrived count minus 31 whenever nothing holds it. Once ingest is 32 rows into a newer camera frame, its rows are written without retirement, and spans already queued against the bound frame can then fall further behind. Their rows are overwritten by then, so each of them has been clamped or marked bad, and after 2^15 rows such a head reads as not arrived and is dropped as late. Such claims, and the frame's own spans after a long raster stop, hold the pointer below rows of the newer frame that ingest overwrites. The binding raises the lagging pointer (section Frame binding), so the next frame's early spans are clamped and none is released onto an overwritten row (design review, R11-2). The pipeline model of the ring found the same path (model-check note). The flag that turns spans into fill holds until the next binding, because the distance itself wraps after 2^16 rows. At the fastest camera row rate, 384 beats at 400 MHz or 960 ns a row, 2^14 rows take 15.7 ms.
 
 Latency
 ~~~~~~~
@@ -223,7 +223,7 @@ From the write of the final word of the head's last row to its first word in the
 Late spans
 ~~~~~~~~~~
 
-The display shows a span only at its raster position, fills where the span at that position is missing or incomplete, and discards a late span at once (the read pointer moves past its 32 words). Tags compare as frame tag difference modulo 16 (1 to 7 is older, 8 to 15 newer), then line, then span index. A display frame in which no span was shown raises ``ALL_LATE``.
+The display shows a span only at its raster position, fills where the span at that position is missing or incomplete, and discards a late span at once (the read pointer moves past its 32 words). Tags compare as frame tag difference modulo 16 (1 to 7 is older, 8 to 15 newer), then line, then span index. A display frame in which no span was shown raises ``ALL_LATE``, under the rule of the interface note's flag table, which the display's end-of-frame report and the enable at the last two binding points decide.
 
 Throughput
 ~~~~~~~~~~
@@ -681,11 +681,10 @@ The RTL is frozen at commit ``01f149f``, the last change to ``rtl/``, which gave
 
 One change has been made since the freeze. Commit ``8703717`` fills the rest of a display frame once the camera has run 2^14 rows past the frame's first row (section Scheduler), because a frame whose spans hold no rows, with the raster stopped or slow, could otherwise be bounded against row indices 2^15 rows old, where the wrap-safe compares change sign. It adds a 16-bit compare to ``span_bounds``. An earlier form of the change (commit ``dcaf59c``, a count of cycles without a raster line) was withdrawn after review (see the design review). Commit ``d21b971`` holds the stale flag until the next binding. The review of these changes found that a pixel reset in mid-frame locked span bounding and the pose port when a frame has three or more region rows, and commits ``19724e7`` and ``91b1a7a`` add the drain of the abandoned frame's pose packets (section Frame binding). The outline stays as frozen.
 
-Release 1.1
-~~~~~~~~~~~
+Changes after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 leaves the RTL files of release 1.0 as they are. Its changes are patches that the build applies to a copy of them, and the layout takes them as an ECO on release 1.0's routed database.
+Each change has its reason in the design review, and the outline stays as frozen.
 
-The first patch changes retirement in ``span_sched``. In release 1.0 the pointer stepped whenever nothing held the row, up to the arrived count, so a row that no span or published line floor claimed at that moment was retired although the ring still held it for up to 31 more rows. A span that needed it later was clamped, showed wrong pixels and raised ``CLAMP`` although nothing was late. That happened behind lines that publish no floor (all four floor points with ``D <= 0``, as in the horizon pose of the ``raster_stop`` run, whose line 16 did not match with the camera's usual lead of 4 rows, as the verification note records), and wherever a later line needs rows below the floors of the two lines being bounded. Where the source row grows with the display line at both line ends and on both planes, the floor of the next line lies at or below every later line's rows, so a near region below a far one (the depth step of ``ring_full``) did not clamp in release 1.0. Release 1.1 retires a row only when the next row needs its slot (section Retirement). Its review (design review, section Release 1.1 retirement) found that the pointer, which now stands 31 rows below the arrived count, could lag further at a binding after ingest had written rows of a newer camera frame without retirement, so that the newly bound frame's spans were released onto overwritten rows without a flag (R11-1, and R11-2 on both releases). A binding therefore also raises a lagging pointer (section Frame binding). The change is a 16-bit subtraction and a changed compare for retirement, and four compares with the in-flight list and a choice of the pointer at a binding. It adds no register.
-
-The second patch changes only simulation code: the nine concurrent assertions of ``span_sched``, ``span_setup`` and ``lane_ctrl`` hold off while the core reset is still unknown, so that a four-state simulation does not fail them in the first two core clock edges. Synthesis of the copy gives the same netlist, byte for byte, with and without it.
+- Release 1.1: retirement on demand in ``span_sched``, so a row leaves the ring only when the next row needs its slot, and the binding raise of a lagging pointer (sections Retirement and Frame binding; design review, section Release 1.1 retirement). The concurrent assertions of ``span_sched``, ``span_setup`` and ``lane_ctrl`` hold off while the core reset is still unknown.
+- Release 1.2: span bounding binds a frame with no camera frame started, and binds only at the binding point (section Frame binding). ``ALL_LATE`` counts the frames of the interface note's rule. The lanes mark fill pixels and the display puts in its own copy of the fill colour, so the display FIFO's words carry two more bits. A core reset takes the pixel side's acknowledge as the shadow request. The binding raise also acts at exactly 32 rows once the next row has started (design review, section Release 1.2).
