@@ -83,7 +83,7 @@ The three resets are asynchronous inputs, each synchronised inside and released 
 - Every clock runs while its reset is asserted, including both pixel clocks while ``rst_pix_n`` is low.
 - ``rst_pix_n`` is held low for at least 8 cycles of ``clk_pix_b`` (44 ns). The mux keeps its b side off for seven ``clk_pix_b`` cycles after the reset and starts to force its a side on five ``clk_pix_a`` cycles after it, and both margins rest on this length.
 - The specification sets no order between the three resets. A crossing FIFO is reset when either of its domains is reset, because each reset is also synchronised into the other side. The rate-switch testbench asserts all three for 24 cycles of ``clk_pix_b`` with every clock running, then releases ``rst_pix_n``, ``rst_cam_n`` and ``rst_core_n`` in that order.
-- After the pixel reset the mux runs on ``clk_pix_a`` (120 Hz) until ``RATE_B`` is written again.
+- After the pixel reset the mux runs on ``clk_pix_a`` (120 Hz) until a new ``CONTROL`` write.
 
 The outcome of each reset alone is given in the interface note, section Resets.
 

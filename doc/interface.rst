@@ -192,19 +192,21 @@ The ring holds the 31 complete rows below the row being written. A row leaves it
 
    * - ``cam_tready`` is 0
      - Until
-   * - the camera or the core domain is in reset, and from the cycle before the camera reset takes effect
+   * - the camera or the core domain is in reset, and from just after the second ``clk_cam`` edge after ``rst_cam_n`` falls (a beat can still move at that edge, which belongs to the row that the reset completes as bad, and none at the third)
      - the reset has ended
+   * - a short row, or a row cut by ``cam_tuser`` or by a camera reset, is being padded to its 96 words while the camera FIFO is full
+     - the padding is done, at most about 56 camera cycles at the full camera rate
    * - the ring is full and its oldest row is still needed by a span that is queued, at the head or being read, or by the least row that span bounding has published for the lines it is bounding
      - those spans have been read into the display FIFO, or the span at the head needs a row 32 or more rows above the held one (the span that held it is then clamped)
    * - the ring is full and its oldest row is the published least row of a line at which span bounding waits for a late ``DEPTH`` or ``HOMOGRAPHY`` packet
      - the packet has come and span bounding has passed that line
 
-A core reset reaches the camera side two or three camera cycles late, and beats accepted in that window are discarded with the rest of the interrupted frame. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler). Inside the window no span needs a row that old. The line floor can still hold the camera inside it, because it takes the near and the far plane at the line ends whatever the regions' weights: the window is narrowed by the rows between the two planes there. A ``DEPTH`` or ``HOMOGRAPHY`` packet that is late holds the camera too, 32 rows past the floor of the line that span bounding waits at, until the packet has come. Outside it, and while the raster is stopped, the camera waits for the spans that need the ring's oldest row instead of losing that row to them. At the start of each row the core takes one more cycle for the slot, which the camera FIFO absorbs, so ``cam_tready`` does not drop for it at the full camera rate.
+A core reset reaches the camera side two or three camera cycles late, and beats accepted in that window are discarded with the rest of the interrupted frame. The camera must lead the display by less than the ring allows. With rows of the camera frame mapped one to one onto display lines the lead window is 2 to 28 rows ahead of the display line being shown, less the warp's vertical reach (specification, section Scheduler). Inside the window no span needs a row that old. The line floor can still hold the camera inside it, because it takes the near and the far plane at the line ends whatever the regions' weights: the window is narrowed by the rows between the two planes there. A ``DEPTH`` or ``HOMOGRAPHY`` packet that is late holds the camera too, 32 rows past the floor of the line that span bounding waits at, until the packet has come. Outside it, and while the raster is stopped, the camera waits for the spans that need the ring's oldest row instead of losing that row to them. At the start of each row the core takes one more cycle for the slot, which the camera FIFO absorbs, so ``cam_tready`` does not drop for it at the full camera rate. Padding writes one word every two core cycles, up to 192 core cycles for a row cut in its first word, and a lane read to the same slice delays a padding write by a cycle. The camera FIFO takes 16 beats meanwhile, which leaves the bound of the table at the full camera rate with no lane reads.
 
 Pose and control port
 ---------------------
 
-The port carries packets. Beat 0 of a packet is its header, bits 63:56 give its type, and ``pose_tlast`` marks its last beat. A HOMOGRAPHY or DEPTH packet of the right length takes effect when its last beat is accepted, and any other such packet is dropped whole and sets flag ``PKT_ERR``. A CONFIG packet acts beat by beat: each beat writes its register when it is accepted, and a beat with an unknown address, or a raster register written while enabled, is dropped alone with ``PKT_ERR``. A packet of unknown type is dropped whole with ``PKT_ERR``.
+The port carries packets. Beat 0 of a packet is its header, bits 63:56 give its type, and ``pose_tlast`` marks its last beat. A HOMOGRAPHY or DEPTH packet of the right length takes effect when its last beat is accepted, and any other such packet is dropped whole and sets flag ``PKT_ERR``. A CONFIG packet acts beat by beat: each beat writes its register when it is accepted, and a beat with an unknown address, or a write of ``CAM_ROWS``, ``ACTIVE`` or ``TOTAL`` while enabled, is dropped alone with ``PKT_ERR``. A CONFIG packet with no body beat is dropped with ``PKT_ERR``. Bits that no field uses are ignored: bits 55:1 of a HOMOGRAPHY header, 55:11 of a DEPTH header, 63:32 of a DEPTH beat and 63:48 of a CONFIG beat. A packet of unknown type is dropped whole with ``PKT_ERR``.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +237,7 @@ Ordering rules, which hold packets back with ``pose_tready`` rather than drop th
 - DEPTH packets come in region row order within a frame (0, 1, 2 and so on, up to ``ACTIVE_LINES``/16 - 1, then 0 for the next frame). A packet for the wrong row sets ``PKT_ERR``. Its header is accepted only when span bounding has moved past region row ``R - 2`` of the same frame (or into the next frame, for rows 0 and 1).
 - A frame's HOMOGRAPHY packet must arrive before that frame is bound and its DEPTH packets before span bounding reaches each region row. If one is late, span bounding waits for it and the spans that it then produces are late (the display shows fill). Binding points that pass meanwhile bind nothing, so the next frame of the stream is bound at the first binding point after span bounding has finished the late one.
 
-The source can simply send the stream ``H(0) D(0) D(1) ... D(last) H(1) D(0) ...`` and let ``pose_tready`` pace it. ``pose_tready`` is driven by a flop. It is 0 in core reset and from the cycle before it takes effect, and it is 0 for two cycles at each header while the block decides whether the packet's set or slot is free.
+The source can simply send the stream ``H(0) D(0) D(1) ... D(last) H(1) D(0) ...`` and let ``pose_tready`` pace it. ``pose_tready`` is driven by a flop. It is 0 in core reset and from just after the second ``clk_core`` edge after ``rst_core_n`` falls (a beat can still move at that edge, none at the third), and it is 0 for two cycles at each header while the block decides whether the packet's set or slot is free.
 
 Registers
 ---------
@@ -282,7 +284,7 @@ Written by CONFIG beats. A write to an unknown address sets ``PKT_ERR`` and chan
      - 0
      - ``PERF`` event period in display words, 0 turns the events off
 
-``CAM_ROWS``, ``ACTIVE`` and ``TOTAL`` may be written only while ``ENABLE`` is 0. The rate select, ``ACTIVE``, ``TOTAL`` and ``FILL`` are copied into the pixel domain by a request and acknowledge handshake that each CONFIG write of ``CONTROL``, ``ACTIVE``, ``TOTAL`` or ``FILL`` starts. The copy is made at the next word time at which the raster is in vertical blank: at the start of the next blank while a frame is active, or at once when the raster is already in blank. A copy that changes ``ACTIVE`` or ``TOTAL`` in the middle of a blank restarts the blank at its new first line. Until then the display runs with the values it has. Every fill pixel, whether the display fills a missing span or the warp looks outside the camera image, takes the colour of the display's copy, so a frame has one fill colour. A core reset leaves the pixel copies alone, and a pixel reset returns them to their reset values.
+``CAM_ROWS``, ``ACTIVE`` and ``TOTAL`` may be written only while ``ENABLE`` is 0. The rate select, ``ACTIVE``, ``TOTAL`` and ``FILL`` are copied into the pixel domain by a request and acknowledge handshake that each CONFIG write of ``CONTROL``, ``ACTIVE``, ``TOTAL`` or ``FILL`` starts. The copy is made at the next word time at which the raster is in vertical blank: at the start of the next blank while a frame is active, or at once when the raster is already in blank. A copy that changes ``ACTIVE`` or ``TOTAL`` in the middle of a blank restarts the blank at its new first line. Until then the display runs with the values it has. The writes of one CONFIG packet form one copy, with the registers as they are when it is sent, and a copy carries the rate select only when it holds a ``CONTROL`` write. Writes made while a copy is pending form one more copy, which is sent once the pending one has been taken, so two copies can act in one blank, one after the other. Each that changes ``ACTIVE`` or ``TOTAL`` restarts the blank, and each that changes the rate switches the clock. Every fill pixel, whether the display fills a missing span or the warp looks outside the camera image, takes the colour of the display's copy, so a frame has one fill colour. A core reset leaves the pixel copies alone, and a pixel reset returns them to their reset values.
 
 Flags and interrupt
 -------------------
@@ -297,7 +299,7 @@ Flags and interrupt
      - Set when
    * - 0
      - PKT_ERR
-     - a packet is dropped (unknown type, wrong length, wrong set or region row, bad address)
+     - a packet is dropped (unknown type, wrong length, wrong set or region row, bad address), or a CONFIG beat writes ``CAM_ROWS``, ``ACTIVE`` or ``TOTAL`` while ``ENABLE`` is 1
    * - 1
      - CAM_SHORT
      - a camera row ended early
@@ -321,9 +323,9 @@ Flags and interrupt
      - a display frame was bound to a camera frame
    * - 8
      - PERF
-     - one cycle after every ``PERF_WORDS`` display words enter the display FIFO
+     - one cycle after every ``PERF_WORDS`` display words enter the display FIFO. The word count runs across frames from the core reset and is not restarted by a write of ``PERF_WORDS``, so the first event after such a write comes after 1 to ``PERF_WORDS`` words
 
-The ``PERF`` event has a fixed latency from the FIFO write to ``pose_irq``, so the time between two events is exactly the time in which ``PERF_WORDS`` words were written.
+The ``PERF`` event has a fixed latency from the FIFO write to ``pose_irq``, so the time between two events is exactly the time in which ``PERF_WORDS`` words were written. The delay from any other event to its flag is not fixed. ``PKT_ERR``, ``CLAMP``, ``LATE`` and ``BOUND`` reach ``pose_irq`` two core cycles after the core acts on the event, and ``ALL_LATE`` a few core cycles after the frame's last word time. A camera flag is set when the core takes the beat that shows the event, behind up to 16 beats in the camera FIFO and the padding of an earlier short or cut row, so up to about 200 ns after the beat at the port at the full camera rate with no lane reads.
 
 Display port
 ------------
@@ -332,7 +334,7 @@ The display runs a raster of ``TOTAL_WIDTH``/2 word times by ``TOTAL_LINES`` lin
 
 Every active word position belongs to a span (64 pixels, 32 words). Display pixel ``(x, y)`` is the warp of the camera frame that the display frame was bound to. The display shows a span's words only if that span was complete in the display FIFO when its first word was due. Otherwise it shows the fill colour for the whole span and discards the span when it comes. Lines are never shifted by a late or missing span.
 
-Frame binding happens at word time 0 of line ``TOTAL_LINES`` - 1, one line before line 0. The display frame is bound to the newest camera frame whose ``cam_tuser`` beat had entered the core domain by then, and takes the next number in the frame numbering of section Pose and control port. A binding point at which span bounding has not finished the previous frame binds nothing. This happens while a packet of that frame is late, while its spans fill the bounds queue waiting for the camera, and while its packets are taken and dropped after a pixel reset. The display frame that follows shows fill, takes no number and uses no homography set. When ``ENABLE`` is 0 every active word is fill. A display frame bound while no camera frame has started is bound as usual (it takes its number, uses its homography set and its ``DEPTH`` packets, and raises ``BOUND``) and shows fill. A ``cam_tuser`` beat enters the core domain a few camera and core cycles after it is accepted, through the camera FIFO, so a start of frame close to a binding point may or may not count for that binding.
+Frame binding happens at word time 0 of line ``TOTAL_LINES`` - 1, one line before line 0. The display frame is bound to the newest camera frame whose ``cam_tuser`` beat had entered the core domain by then, and takes the next number in the frame numbering of section Pose and control port. A binding point at which span bounding has not finished the previous frame binds nothing. This happens while a packet of that frame is late, while its spans fill the bounds queue waiting for the camera, and while its packets are taken and dropped after a pixel reset. The display frame that follows shows fill, takes no number and uses no homography set. When ``ENABLE`` is 0 every active word is fill. A display frame bound while no camera frame has started is bound as usual (it takes its number, uses its homography set and its ``DEPTH`` packets, and raises ``BOUND``) and shows fill. Line 0's first span needs two line floors and its own bounds from span bounding, about 240 core cycles (213 ns), and then its production, after the binding one line earlier, so with lines shorter than about 300 ns (``TOTAL_WIDTH`` under about 144 pixels at 120 Hz) the first spans of a frame may be late. A ``cam_tuser`` beat enters the core domain a few camera and core cycles after it is accepted, through the camera FIFO, so a start of frame close to a binding point may or may not count for that binding.
 
 The raster may stop for any time, with ``disp_tready`` held at 0 in active time or with the pixel clock stopped. Spans that need camera rows then hold those rows, and ``cam_tready`` stops the camera once the ring is full, so the frame continues unchanged when the raster moves again. Where the spans around the stop need no camera rows (the warp looks outside the image there), the camera runs on. Once it is 2^14 rows past the first row of the camera frame the display frame was bound to (15.7 ms at the fastest camera rate), the rest of that display frame is fill without a flag, and the next display frame is bound and shown as usual.
 
@@ -356,7 +358,7 @@ Each reset is synchronised into its own domain, asserted and released on its own
    * - camera
      - the row in progress is completed as bad, the frame counts as aborted (``CAM_ABORT``), and beats are dropped until the next ``cam_tuser``. ``cam_tready`` is 0 during the reset.
    * - pixel
-     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at the first line of vertical blank, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``RATE_B`` write. A pixel reset in the middle of a frame does not disturb the pose stream: the core takes the rest of that frame's ``DEPTH`` packets (and its ``HOMOGRAPHY``, if it was late) as they come and drops them, and binds the next display frame only after them.
+     - rate, size and fill colour return to reset values (120 Hz, clk_pix_a), the raster restarts at the first line of vertical blank, and the core side drops every span in the queue, lanes and display FIFO. Output resumes with the next display frame that is bound after the reset ends. The rate changes again only on a new ``CONTROL`` write. The core keeps its ``ACTIVE`` and ``TOTAL``, which it bounds spans for, so until software clears ``ENABLE``, writes ``ACTIVE`` and ``TOTAL`` again and sets ``ENABLE``, the core's frame appears at the top left of the 1920 x 1920 reset raster with fill elsewhere. A pixel reset in the middle of a frame does not disturb the pose stream: the core takes the rest of that frame's ``DEPTH`` packets (and its ``HOMOGRAPHY``, if it was late) as they come and drops them, and binds the next display frame only after them.
 
 Where requests meet
 -------------------
@@ -364,7 +366,7 @@ Where requests meet
 - A lane read and an ingest write to the same slice in one cycle: the read wins and the write waits one cycle. Neither is lost.
 - A span that still needs the ring's oldest row and the next camera row that needs its slot: the row is kept and the camera waits, unless the span at the head needs that next row, in which case the row is given up and the waiting span is clamped with ``CLAMP``.
 - Reads of two lanes to one slice: the same address is served once to both. Different addresses are served one per cycle and the lanes stall together, so pixel order is kept.
-- A CONFIG write while a frame is in flight: ``CONTROL``, ``IRQ_MASK``, ``FLAG_CLEAR`` and ``PERF_WORDS`` act at once, ``FILL`` and the rate at the next vertical blank, and the raster registers only while disabled.
+- A CONFIG write while a frame is in flight: ``CONTROL``, ``IRQ_MASK``, ``FLAG_CLEAR`` and ``PERF_WORDS`` act at once, ``FILL`` and the rate at the next vertical blank, and ``CAM_ROWS``, ``ACTIVE`` and ``TOTAL`` only while disabled.
 - A rate switch against a line in progress: it waits for the vertical blank, so a line is never split between rates.
 - A flag that is set and cleared in the same cycle stays set.
 - A HOMOGRAPHY or DEPTH packet and the frame or region row that would overwrite its set or slot: the packet waits.

@@ -158,7 +158,7 @@ The lanes use the blend at ``w_c``, whose rows can differ from the four points b
 Line floor
 ~~~~~~~~~~
 
-Before it bounds the spans of line ``y``, span bounding computes the line floor of line ``y + 1``: the least ``first`` over the two ends of that line (``x = 0`` and ``x = ACTIVE_WIDTH - 1``) at weights 0 and 65,535 (no clamp to the region's range, so the floor never lies above any span of that line). A point with ``D <= 0`` is left out, and a line whose four points all have ``D <= 0`` has no floor (it needs no rows). Retirement passes neither the floor of the line that is being bounded nor that of the next one, except through the head's escape (see Retirement). Since rows are retired only when the ring needs their slot, a floor matters only with the ring full, where it holds the camera for rows that the next lines need. A floor can be a row off through rounding, and the lanes' row clamp covers that.
+Before it bounds the spans of line ``y``, span bounding computes the line floor of line ``y + 1``: the least ``first`` over the two ends of that line (``x = 0`` and ``x = ACTIVE_WIDTH - 1``) at weights 0 and 65,535 (no clamp to the region's range, so the floor never lies above any span of that line). A point with ``D <= 0`` is left out, and a line whose four points all have ``D <= 0`` has no floor (it needs no rows). Retirement passes neither the floor of the line that is being bounded nor that of the next one, except through the head's escape (see Retirement). Since rows are retired only when the ring needs their slot, a floor matters only with the ring full, where it holds the camera for rows that the next lines need. A floor can be a row off through rounding, and the lanes' row clamp covers that. A floor takes one job of the span bounding engine, as a span's bounds do (section Throughput).
 
 Ring memory
 -----------
@@ -186,7 +186,7 @@ The display publishes its line and frame tag to the core as one word, held stabl
 Release
 ~~~~~~~
 
-The bounds queue holds 32 spans. Each entry carries the span tag (frame tag of four bits, line, span index), ``first`` and ``last`` as absolute rows, ``w_c``, the homography set, and a fill-span bit. The release decision takes one cycle. The head is released when the arrived count has passed its ``last`` row and ``first`` is not below the retirement pointer. A head whose ``first`` was retired is clamped to the rows held and raises ``CLAMP``, and so is a span whose rows are more than 30 apart (``first`` is raised to ``last - 30``). A span of the display frame being shown whose line the display has already passed (line below the published line) is dropped with ``LATE`` and never released. Spans of the line being shown are still released, because the display FIFO holds only two spans and the later spans of a line can only enter it once the line has started. While ``ENABLE`` is 0 the scheduler drops ready heads without raising ``LATE``.
+The bounds queue holds 32 spans. Each entry carries the span tag (frame tag of four bits, line, span index), ``first`` and ``last`` as absolute rows, ``w_c``, the homography set, and a fill-span bit. The release decision takes one cycle. The head is released when the arrived count has passed its ``last`` row and ``first`` is not below the retirement pointer. A head whose ``first`` was retired is clamped to the rows held and raises ``CLAMP``, and so is a span whose rows are more than 30 apart (``first`` is raised to ``last - 30``). When its ``last`` row was retired too, both are raised to the pointer, so the span reads the oldest row held, and when the rows held lie past the end of its own camera frame (after a long raster stop) the span shows fill. A span of the display frame being shown whose line the display has already passed (line below the published line) is dropped with ``LATE`` and never released. Spans of the line being shown are still released, because the display FIFO holds only two spans and the later spans of a line can only enter it once the line has started. While ``ENABLE`` is 0 the scheduler drops ready heads without raising ``LATE``.
 
 A released span stays in flight until its last fetch has returned. The lanes compute the head's coordinates before release and wait at the fetch stage. The display FIFO grants credits for the words in flight and its almost-full flag stalls the lanes word by word, so release does not wait for room for a whole span.
 
@@ -202,7 +202,7 @@ Rows are retired on demand. The pointer moves one row a cycle, and it advances p
 
 Every row therefore stays in the ring until ingest needs its slot, whether or not a span or a line floor has claimed it yet. A span loses rows to retirement only when its ``first`` row lies at least 32 rows below the arrived count at the head's check, so ``CLAMP`` for retirement means that the ring no longer holds the row or has given its slot to the next row. The head's rows always fit, because its ``last`` row minus 31 lets the pointer pass the claims of queued spans and line floors, and the spans so passed are clamped when they reach the head (design review, DR-1). Spans in flight are never passed (DR-2), and they finish without waiting for the camera.
 
-Holding rows until their slot is needed costs no ring space. It costs ingest one core cycle at the start of each row: when the arrived count steps, the next row's slot is still held for one cycle while the pointer steps past its old row. A row takes 384 camera beats, 960 ns or about 1,080 core cycles at the fastest camera rate, and the 16-beat camera FIFO absorbs the cycle, so ``cam_tready`` does not drop for it. The camera is held only while the ring is full and its oldest row is still claimed by a span in flight, at the head or queued, or by a published line floor, until those spans are done or the head's ``last`` row minus 31 passes the row. That lasts until the lanes have produced the claiming span into the display FIFO, or as long as the raster is stopped (section Raster stop and stale frames). Inside the lead window of the interface note no span claims a row that old. A line floor can, because it takes both planes at the line ends whatever the regions' weights: with the near plane 20 rows above the far one and the camera 20 rows ahead, ``cam_tready`` was 0 for 35.6 us at a stretch (design review, R11-3), the same in both releases. The window is therefore narrowed by the rows between the two planes at the line ends. A floor also stays published while span bounding waits for a late ``DEPTH`` or ``HOMOGRAPHY`` packet, so a late packet holds the camera 32 rows past that floor for as long as it is late (R11-4). Outside the window the camera is held for such a span, which is not clamped.
+Holding rows until their slot is needed costs no ring space. It costs ingest one core cycle at the start of each row: when the arrived count steps, the next row's slot is still held for one cycle while the pointer steps past its old row. A row takes 384 camera beats, 960 ns or about 1,080 core cycles at the fastest camera rate, and the 16-beat camera FIFO absorbs the cycle, so ``cam_tready`` does not drop for it. The camera is held only while the ring is full and its oldest row is still claimed by a span in flight, at the head or queued, or by a published line floor, until those spans are done or the head's ``last`` row minus 31 passes the row, and while a short or cut row is padded with the camera FIFO full (interface note, section Camera port). That lasts until the lanes have produced the claiming span into the display FIFO, or as long as the raster is stopped (section Raster stop and stale frames). Inside the lead window of the interface note no span claims a row that old. A line floor can, because it takes both planes at the line ends whatever the regions' weights: with the near plane 20 rows above the far one and the camera 20 rows ahead, ``cam_tready`` was 0 for 35.6 us at a stretch (design review, R11-3), the same in both releases. The window is therefore narrowed by the rows between the two planes at the line ends. A floor also stays published while span bounding waits for a late ``DEPTH`` or ``HOMOGRAPHY`` packet, so a late packet holds the camera 32 rows past that floor for as long as it is late (R11-4). Outside the window the camera is held for such a span, which is not clamped.
 
 Rows of a camera frame newer than the bound one are written without retirement once their slot holds a row of that frame (section Ring memory), and the pointer follows them under the same rule. These rules were model-checked (see the model-check note).
 
@@ -223,12 +223,12 @@ From the write of the final word of the head's last row to its first word in the
 Late spans
 ~~~~~~~~~~
 
-The display shows a span only at its raster position, fills where the span at that position is missing or incomplete, and discards a late span at once (the read pointer moves past its 32 words). Tags compare as frame tag difference modulo 16 (1 to 7 is older, 8 to 15 newer), then line, then span index. A display frame in which no span was shown raises ``ALL_LATE``, under the rule of the interface note's flag table, which the display's end-of-frame report and the enable at the last two binding points decide.
+The display shows a span only at its raster position, fills where the span at that position is missing or incomplete, and discards a late span at once (the read pointer moves past its 32 words). The room that the core sees comes back one word a pixel clock, and late spans of the line being shown are still produced, so a span right behind late ones can be late too. Tags compare as frame tag difference modulo 16 (1 to 7 is older, 8 to 15 newer), then line, then span index. A display frame in which no span was shown raises ``ALL_LATE``, under the rule of the interface note's flag table, which the display's end-of-frame report and the enable at the last two binding points decide.
 
 Throughput
 ~~~~~~~~~~
 
-With two lanes the peak is one display word, two pixels, per core cycle. The figure ``pixels_per_kcycle`` counts the pixels that enter the display FIFO per 1,000 core cycles while the lanes produce a span and the FIFO has room. The testbench measures it from the time between two ``PERF`` events (16 words apart) in the first span of a frame, when the FIFO is empty after the vertical blank. The target is 2,000. Between spans the lanes take the next head without a bubble when it is already bounded. Across the first spans of a frame, span bounding sets the pace instead, at one span every 80 core cycles (800 pixels per 1,000 cycles), which the testbench reports as ``pixels_per_kcycle_across_spans``. That is still 1.9 times the 0.43 pixels per core cycle that 120 Hz scan-out needs, and bounding runs a line ahead of the raster.
+With two lanes the peak is one display word, two pixels, per core cycle. The figure ``pixels_per_kcycle`` counts the pixels that enter the display FIFO per 1,000 core cycles while the lanes produce a span and the FIFO has room. The testbench measures it from the time between two ``PERF`` events (16 words apart) in the first span of a frame, when the FIFO is empty after the vertical blank. The target is 2,000. Between spans the lanes take the next head without a bubble when it is already bounded. Across the first spans of a frame, span bounding sets the pace instead, at one span every 80 core cycles (800 pixels per 1,000 cycles), which the testbench reports as ``pixels_per_kcycle_across_spans``. Each line floor takes a job of the same engine, one before each line and two before line 0, so a line of ``SPANS`` spans takes ``(SPANS + 1) * 80`` core cycles of span bounding. That is still 1.9 times the 0.43 pixels per core cycle that 120 Hz scan-out needs, and bounding runs a line ahead of the raster.
 
 Clocks and modes
 ----------------
