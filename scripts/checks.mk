@@ -110,11 +110,55 @@ raster-stop: $(RELEASE_DESIGN) $(wildcard tb/*.sv tb/*.svh) tests/raster_stop/ra
 	if [ $$status -ne 0 ]; then echo "FAIL raster_stop: bench exit status $$status"; exit 1; fi; \
 	grep -q '^BENCH PASS' $(RASTER_STOP_DIR)/sim.log
 
+# SCENARIO BENCHES
+# Builds a testbench with Verilator, with the RTL assertions on, and runs each scenario as its own
+# process (+scenario=NAME), JOBS at a time, each stopped at LIMIT seconds. A scenario passes on exit 0
+# with a PASS verdict line of its own. Arguments: 1 verdict prefix of the log lines, 2 target name,
+# 3 folder, 4 top module, 5 include folder, 6 RTL files, 7 testbench files, 8 scenarios, 9 jobs,
+# 10 build threads, 11 time limit in seconds, 12 design named in the summary.
+define scenario_bench
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@start=$$(date +%s); \
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j $(10) --assert \
+	    --Mdir $(3)/obj --prefix Vbench --top-module $(4) -o bench \
+	    --x-initial unique --x-assign unique -I$(5) $(6) sim/asap7_cells.sv \
+	    sim/fakeram7_256x256.sv $(7) > $(3)/build.log 2>&1 \
+	    || { tail -30 $(3)/build.log; echo "FAIL $(2): the testbench does not build"; exit 1; }; \
+	built=$$(date +%s); \
+	echo $(8) | tr ' ' '\n' | xargs -P $(9) -I {} sh -c \
+	    'cd $(3) && begin=$$(date +%s%N); \
+	    timeout $(11) obj/bench +scenario={} > {}.log 2>&1; echo $$? > {}.status; \
+	    echo $$(( ($$(date +%s%N) - begin) / 1000000 )) > {}.wall_ms'; \
+	status=0; runs=0; passed=0; \
+	for scenario in $(8); do \
+	    runs=$$((runs + 1)); run=$(3)/$$scenario; \
+	    code=$$(cat $$run.status 2>/dev/null); \
+	    line=$$(grep -E "^$(1): (PASS|FAIL) $$scenario: " $$run.log 2>/dev/null | tail -1); \
+	    case "$$code" in \
+	        0) exit_text="exit 0" ;; \
+	        124) exit_text="stopped at the limit of $(11) s" ;; \
+	        "") exit_text="no exit status" ;; \
+	        *) if [ $$code -gt 128 ]; then exit_text="killed by signal $$((code - 128))"; \
+	           else exit_text="exit $$code"; fi ;; \
+	    esac; \
+	    if [ "$$code" = 0 ] && [ "$${line#$(1): PASS }" != "$$line" ]; then verdict=PASS; passed=$$((passed + 1)); \
+	    else verdict=FAIL; status=1; fi; \
+	    wall=$$(awk '{ printf "%.1f", $$1 / 1000 }' $$run.wall_ms 2>/dev/null); \
+	    result=$$(echo "$$line" | sed "s/^$(1): [A-Z]* $$scenario: //"); \
+	    echo "$$verdict $$scenario: $${result:-no verdict line}, $$exit_text, $${wall:-?} s"; \
+	done; \
+	if [ $$runs -eq 0 ]; then status=1; fi; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $(2): $$passed of $$runs scenarios pass, built in $$((built - start)) s, run in $$(( $$(date +%s) - built )) s, $(9) at a time, design $(12)"; \
+	exit $$status
+endef
+
 # RING ROWS
 # The ring_rows testbench follows the row held in each ring slot and judges every release, clamp and
-# slice read against it. It reads signals inside the block, so it is built here with Verilator, with
-# the RTL assertions on, and runs apart from the sign-off bench. stop_lag, by far the longest, starts
-# first. A scenario passes on exit 0 with a PASS verdict line of its own.
+# slice read against it. It reads signals inside the block, so it runs apart from the sign-off bench.
+# stop_lag, by far the longest, starts first.
 RING_ROWS_DIR ?= $(CHECKS_DIR)/ring_rows
 RING_ROWS_SCENARIOS ?= stop_lag baseline late_depth free_run near_floor near_floor_lead10 wide_baseline \
 	fast_bind reset_bind lag bind_exact_32
@@ -125,39 +169,4 @@ RING_ROWS_LIMIT_S ?= 300
 .PHONY: ring-rows
 ring-rows: $(RELEASE_DESIGN) tests/ring_rows/ring_rows_tb.sv tests/ring_rows/ring_rows_scenarios.svh \
 	sim/asap7_cells.sv sim/fakeram7_256x256.sv
-	@rm -rf $(RING_ROWS_DIR)
-	@mkdir -p $(RING_ROWS_DIR)
-	@start=$$(date +%s); \
-	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j $(RING_ROWS_THREADS) --assert \
-	    --Mdir $(RING_ROWS_DIR)/obj --prefix Vbench --top-module ring_rows_tb -o bench \
-	    --x-initial unique --x-assign unique -Itests/ring_rows $(RELEASE_RTL_FILES) sim/asap7_cells.sv \
-	    sim/fakeram7_256x256.sv tests/ring_rows/ring_rows_tb.sv > $(RING_ROWS_DIR)/build.log 2>&1 \
-	    || { tail -30 $(RING_ROWS_DIR)/build.log; echo "FAIL ring-rows: the testbench does not build"; exit 1; }; \
-	built=$$(date +%s); \
-	echo $(RING_ROWS_SCENARIOS) | tr ' ' '\n' | xargs -P $(RING_ROWS_JOBS) -I {} sh -c \
-	    'cd $(RING_ROWS_DIR) && begin=$$(date +%s%N); \
-	    timeout $(RING_ROWS_LIMIT_S) obj/bench +scenario={} > {}.log 2>&1; echo $$? > {}.status; \
-	    echo $$(( ($$(date +%s%N) - begin) / 1000000 )) > {}.wall_ms'; \
-	status=0; runs=0; passed=0; \
-	for scenario in $(RING_ROWS_SCENARIOS); do \
-	    runs=$$((runs + 1)); run=$(RING_ROWS_DIR)/$$scenario; \
-	    code=$$(cat $$run.status 2>/dev/null); \
-	    line=$$(grep -E "^ring_rows: (PASS|FAIL) $$scenario: " $$run.log 2>/dev/null | tail -1); \
-	    case "$$code" in \
-	        0) exit_text="exit 0" ;; \
-	        124) exit_text="stopped at the limit of $(RING_ROWS_LIMIT_S) s" ;; \
-	        "") exit_text="no exit status" ;; \
-	        *) if [ $$code -gt 128 ]; then exit_text="killed by signal $$((code - 128))"; \
-	           else exit_text="exit $$code"; fi ;; \
-	    esac; \
-	    if [ "$$code" = 0 ] && [ "$${line#ring_rows: PASS }" != "$$line" ]; then verdict=PASS; passed=$$((passed + 1)); \
-	    else verdict=FAIL; status=1; fi; \
-	    wall=$$(awk '{ printf "%.1f", $$1 / 1000 }' $$run.wall_ms 2>/dev/null); \
-	    result=$$(echo "$$line" | sed "s/^ring_rows: [A-Z]* $$scenario: //"); \
-	    echo "$$verdict $$scenario: $${result:-no verdict line}, $$exit_text, $${wall:-?} s"; \
-	done; \
-	if [ $$runs -eq 0 ]; then status=1; fi; \
-	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "$$verdict ring-rows: $$passed of $$runs scenarios pass, built in $$((built - start)) s, run in $$(( $$(date +%s) - built )) s, $(RING_ROWS_JOBS) at a time, design $(RELEASE_DESIGN)"; \
-	exit $$status
+	$(call scenario_bench,ring_rows,ring-rows,$(RING_ROWS_DIR),ring_rows_tb,tests/ring_rows,$(RELEASE_RTL_FILES),tests/ring_rows/ring_rows_tb.sv,$(RING_ROWS_SCENARIOS),$(RING_ROWS_JOBS),$(RING_ROWS_THREADS),$(RING_ROWS_LIMIT_S),$(RELEASE_DESIGN))
