@@ -304,8 +304,9 @@ task automatic run_scenario();
       figure($sformatf("frame with spans: ALL_LATE %0b, %0d image words", all_late_flag, frame_image[good]));
     end
 
-    // Word 0 of every line is fill made by the lanes. A FILL write in line 16 must show from the
-    // next frame on, and never in the frame in which it was written.
+    // Word 0 of every line is fill made by the lanes, and in the written frame whole lines from
+    // line 16 on are fill made by the display. A FILL write in line 16 must show from the next frame
+    // on, and never in the frame in which it was written.
     "fill_mid_frame": begin
       plane_t plane;
       int bound;
@@ -315,6 +316,7 @@ task automatic run_scenario();
       logic [31:0] new_fill;
       int old_lines [3];
       int new_lines [3];
+      int display_lines [2];
       boot(128, 32, 640, 34, 20, 24'h81E948);
       region_rows = 2;
       old_fill = fill_word(24'h81E948);
@@ -325,15 +327,25 @@ task automatic run_scenario();
       send_homography(0, plane);
       wait_frames(1);
       config_write(CONTROL, 32'h1);
+      // Region row 1's DEPTH packet of the written frame comes in line 20, so that the display
+      // fills the lines from 16 on whose spans are late.
+      target = frame + 4;
       fork
         for (int n = 0; ; n++) begin
           wait_binding_point(bound);
-          send_frame_depths();
-          send_homography(n + 1, plane);
+          if (bound == target) begin
+            send_depth(0);
+            send_homography(n + 1, plane);
+            wait_frame_start(target);
+            wait_line(20);
+            send_depth(1);
+          end else begin
+            send_frame_depths();
+            send_homography(n + 1, plane);
+          end
         end
       join_none
 
-      target = frame + 3;
       wait_frame_start(target);
       wait_line(16);
       repeat (40) @(negedge clk_pix_out);
@@ -356,6 +368,15 @@ task automatic run_scenario();
         require(frame_image[f] > 0 && frame_mixed[f] == 0 && frame_other[f] == 0 && frame_offset[f] == 232,
                 $sformatf("image shifted by 24 columns expected, %s", frame_text(f)));
       end
+      display_lines = '{0, 0};
+      foreach (lines[i])
+        if (lines[i].frame == target && lines[i].uniform && lines[i].words == 64)
+          display_lines[lines[i].first === new_fill]++;
+      note($sformatf("frame %0d: %0d lines of display fill in the old and %0d in the new colour", target,
+                     display_lines[0], display_lines[1]));
+      require(display_lines[0] > 0 && display_lines[1] == 0,
+              $sformatf("frame of the write: %0d lines of display fill in the old and %0d in the new colour, only old expected",
+                        display_lines[0], display_lines[1]));
       require(old_lines[0] == 32 && frame_fill[target - 1][1] == 0,
               $sformatf("frame before the write: word 0 old in %0d of 32 lines, %0d words new", old_lines[0],
                         frame_fill[target - 1][1]));
