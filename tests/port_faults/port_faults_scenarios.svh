@@ -14,8 +14,6 @@ task automatic clear_poses();
   foreach (pose_at_frame[i]) pose_at_frame[i] = -1;
 endtask
 
-real frame_ns;
-
 task automatic wait_frame_start(int index);
   while (frame < index) @(negedge clk_pix_out);
 endtask
@@ -192,7 +190,6 @@ task automatic run_scenario();
       int expected;
       string miss;
       boot(128, 16, 640, 18, 20, 24'h2A6B9C);
-      frame_ns = total_words * total_lines * 4.166667;
       send_camera_frame(20);
       send_homography(0, pose_plane(0));
       wait_frames(1);

@@ -357,6 +357,7 @@ module port_faults_tb;
   // TOTAL_LINES - 1 lines after word time 0 of line 0.
   int total_words = 1000;
   int total_lines = 2000;
+  real frame_ns;
 
   task automatic wait_frames(int count);
     int target;
@@ -405,6 +406,7 @@ module port_faults_tb;
     spans = active_width / 64;
     total_words = total_width / 2;
     total_lines = total_lines_;
+    frame_ns = total_words * total_lines * 4.166667;
     wait_frames(2);
   endtask
 
