@@ -194,6 +194,7 @@ task automatic run_scenario();
       send_homography(0, pose_plane(0));
       wait_frames(1);
       config_write(CONTROL, 32'h1);
+      port_stall_limit_ns = 4 * frame_ns;
 
       pose_next = 0;
       late_frame = -1;
@@ -254,6 +255,7 @@ task automatic run_scenario();
       send_homography(0, pose_plane(0));
       wait_frames(1);
       config_write(CONTROL, 32'h1);
+      port_stall_limit_ns = 4 * frame_ns;
       for (int n = 0; n < 2; n++) begin
         wait_binding_point(bound);
         pose_at_frame[bound] = n;
@@ -324,6 +326,7 @@ task automatic run_scenario();
       send_homography(0, plane);
       wait_frames(1);
       config_write(CONTROL, 32'h1);
+      port_stall_limit_ns = 2 * frame_ns;
       // Region row 1's DEPTH packet of the written frame comes in line 20, so that the display
       // fills the lines from 16 on whose spans are late.
       target = frame + 4;

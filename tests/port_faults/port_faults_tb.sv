@@ -422,7 +422,26 @@ module port_faults_tb;
   endtask
 
   // WATCHDOG
-  // The longest scenario ends at about 0.9 ms.
+  // A scenario whose source sends only at binding points sets a limit for a packet held on the pose
+  // port, so that a stalled port ends the run with its own message. The longest scenario ends at
+  // about 0.9 ms.
+  real port_stall_limit_ns = 0;
+
+  initial begin
+    realtime held_since;
+    held_since = 0;
+    forever begin
+      @(negedge clk_core);
+      if (!pose_tvalid || pose_tready === 1'b1) held_since = $realtime;
+      if (port_stall_limit_ns > 0 && $realtime - held_since > port_stall_limit_ns) begin
+        fail($sformatf("pose port held a packet with header %016h for %0.1f us", pose_tdata,
+                       port_stall_limit_ns / 1000.0));
+        verdict();
+        $fatal(1, "port_faults: pose port stalled");
+      end
+    end
+  end
+
   initial begin
     #(2.0e6);
     fail("no end within 2 ms of simulated time");
