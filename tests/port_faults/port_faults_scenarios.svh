@@ -128,10 +128,12 @@ task automatic run_scenario();
       for (int i = 0; i < 3; i++) begin
         wait_irq(1, 1.5 * frame_ns, seen);
         if (seen) bound_seen++;
-        note($sformatf("BOUND %s", seen ? "seen" : "not seen within 1.5 frames"));
+        if (seen) note("BOUND seen");
+        else note("BOUND not seen within 1.5 frames");
         config_write_within(FLAG_CLEAR, 32'(1) << BOUND, 1.5 * frame_ns, taken, took);
         if (took > clear_longest) clear_longest = took;
-        note($sformatf("FLAG_CLEAR %s after %0.2f us", taken ? "taken" : "still waiting", took / 1000.0));
+        if (taken) note($sformatf("FLAG_CLEAR taken after %0.2f us", took / 1000.0));
+        else note($sformatf("FLAG_CLEAR still waiting after %0.2f us", took / 1000.0));
         if (taken) begin
           clears_taken++;
           repeat (8) @(negedge clk_core);
