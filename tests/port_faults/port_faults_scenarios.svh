@@ -244,7 +244,8 @@ task automatic run_scenario();
     end
 
     // Pose frame 2's DEPTH packet comes only after its display frame has ended, so no span is shown
-    // in that frame and ALL_LATE must be set. A frame that shows spans must not set it.
+    // in that frame or in the next, which is not bound, and each must set ALL_LATE. A frame that
+    // shows spans must not set it.
     "all_late_waiting": begin
       int bound;
       int waiting;
@@ -284,6 +285,9 @@ task automatic run_scenario();
       require(all_late_flag == 1, "ALL_LATE not set by the frame in which no span was shown");
       figure($sformatf("frame without spans: BOUND %0b LATE %0b ALL_LATE %0b", bound_flag, late_flag, all_late_flag));
 
+      // The next frame's binding point passed while span bounding waited, so that frame is not bound
+      // and shows no span either.
+      config_write(FLAG_CLEAR, 32'hFF);
       send_depth(0);
       wait_binding_point(good);
       pose_at_frame[good] = 3;
@@ -291,6 +295,13 @@ task automatic run_scenario();
       send_homography(4, pose_plane(4));
       wait_frame_start(good);
       wait_line(1);
+      read_flag(ALL_LATE, all_late_flag);
+      note($sformatf("after frame %0d, not bound: ALL_LATE %0b", waiting + 1, all_late_flag));
+      require(frame_image[waiting + 1] == 0 && good == waiting + 2,
+              $sformatf("frame %0d shows %0d image words and frame %0d is the next bound, frame %0d expected",
+                        waiting + 1, frame_image[waiting + 1], good, waiting + 2));
+      require(all_late_flag == 1, "ALL_LATE not set by the frame that its binding point did not bind");
+      figure($sformatf("frame not bound: ALL_LATE %0b", all_late_flag));
       config_write(FLAG_CLEAR, 32'hFF);
       wait_frame_start(good + 1);
       wait_line(1);
