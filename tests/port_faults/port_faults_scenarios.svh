@@ -239,7 +239,7 @@ task automatic run_scenario();
       require(expected >= 5 && recovered == expected,
               $sformatf("%0d of %0d frames after the late packet show their own pose frame%s", recovered, expected,
                         miss));
-      figure($sformatf("%0d of %0d frames after the late packet show their own pose frame, the first %0d frames after the late one",
+      figure($sformatf("%0d of %0d frames after the late packet show their own pose frame, the first %0d frames after the late frame",
                        recovered, expected, first_recovered - late_frame));
     end
 

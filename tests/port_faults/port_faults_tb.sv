@@ -92,7 +92,6 @@ module port_faults_tb;
   bit pose_lock = 0;
   int config_waiting = 0;
   int homographies_taken = 0;
-  int depths_taken = 0;
 
   task automatic send_packet(input logic [63:0] beats [$], input bit ahead = 0);
     if (ahead) config_waiting++;
@@ -205,14 +204,11 @@ module port_faults_tb;
     beats = '{(64'h02 << 56) | 64'(region_row)};
     for (int s = 0; s < spans; s++) beats.push_back(64'h0);
     send_packet(beats, ahead);
-    depths_taken++;
   endtask
 
   // CAMERA
   // Luma is the column's low byte and chroma is 0x40 in even and 0xC0 in odd columns, so a warp by
   // a whole column offset gives back exactly the shifted column numbers.
-  int camera_frames_sent = 0;
-
   task automatic send_camera_frame(int rows);
     for (int row = 0; row < rows; row++) begin
       for (int beat = 0; beat < 384; beat++) begin
@@ -232,7 +228,6 @@ module port_faults_tb;
       cam_tuser = 0;
       cam_tlast = 0;
     end
-    camera_frames_sent++;
   endtask
 
   // DISPLAY MONITOR
@@ -248,7 +243,6 @@ module port_faults_tb;
   int line = 0;
   int word = 0;
   longint tuser_cycle = 0;
-  realtime tuser_time = 0;
 
   int frame_words [FRAMES];
   int frame_fill [FRAMES][2];         // words of the first and second fill colour
@@ -300,7 +294,6 @@ module port_faults_tb;
         line = 0;
         word = 0;
         tuser_cycle = pix_cycles;
-        tuser_time = $realtime;
         if (frame < FRAMES) begin
           frame_offset[frame] = -1;
           for (int y = 0; y < LINES; y++) line_first[frame][y] = 'x;
