@@ -15,7 +15,7 @@ RELEASE_LAYOUT = final views previous-layout
 RELEASE_VIEWS = views
 RELEASE_SCAN_NETLIST = $(BUILD)/place/$(TOP).place.v
 RELEASE_TESTS_DIR = tests
-RELEASE_CHECKS = bench-4state assertion-faults ring-rows
+RELEASE_CHECKS = bench-4state assertion-faults ring-rows port-faults
 RELEASE_STAMPS =
 
 # LAYOUT SETTINGS
@@ -143,12 +143,12 @@ early: $(PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(TOP).place.def --out $(BUILD)/signoff/early
 
 # LANDING CHECK
-# The README's test command: model self-checks, the four-state runs, assertion faults, ring-row
-# scenarios, the function checks, the flow through placement with the floorplan check,
+# The README's test command: model self-checks, the four-state runs, assertion faults, ring-row and
+# port-fault scenarios, the function checks, the flow through placement with the floorplan check,
 # equivalence of the placed netlist and the early constraint check. The pin-order script is tried on
 # its own small cases first.
 .PHONY: check
-check: model-test pose-drain pin-order-test bench-4state assertion-faults ring-rows function \
+check: model-test pose-drain pin-order-test bench-4state assertion-faults ring-rows port-faults function \
 	place-report check-floorplan pulse-width equivalence-place early
 
 # SOURCE COPY

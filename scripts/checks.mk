@@ -167,7 +167,7 @@ RING_ROWS_THREADS ?= 4
 RING_ROWS_LIMIT_S ?= 300
 
 .PHONY: ring-rows
-ring-rows: $(RELEASE_DESIGN) tests/ring_rows/ring_rows_tb.sv tests/ring_rows/ring_rows_scenarios.svh \
+ring-rows: $(RELEASE_DESIGN) tests/ring_rows/ring_rows_tb.sv tests/ring_rows/ring_rows_scenarios.svh tests/common/block_harness.svh \
 	sim/asap7_cells.sv sim/fakeram7_256x256.sv
 	$(call scenario_bench,ring_rows,ring-rows,$(RING_ROWS_DIR),ring_rows_tb,tests/ring_rows,$(RELEASE_RTL_FILES),tests/ring_rows/ring_rows_tb.sv,$(RING_ROWS_SCENARIOS),$(RING_ROWS_JOBS),$(RING_ROWS_THREADS),$(RING_ROWS_LIMIT_S),$(RELEASE_DESIGN))
 
@@ -183,7 +183,7 @@ PORT_FAULTS_THREADS ?= 4
 PORT_FAULTS_LIMIT_S ?= 120
 
 .PHONY: port-faults
-port-faults: $(RELEASE_DESIGN) tests/port_faults/port_faults_tb.sv tests/port_faults/port_faults_scenarios.svh \
+port-faults: $(RELEASE_DESIGN) tests/port_faults/port_faults_tb.sv tests/port_faults/port_faults_scenarios.svh tests/common/block_harness.svh \
 	sim/asap7_cells.sv sim/fakeram7_256x256.sv
 	@test -n "$(strip $(PORT_FAULTS_RTL_FILES))" || { echo "FAIL port-faults: no RTL files"; exit 1; }
 	$(call scenario_bench,port_faults,port-faults,$(PORT_FAULTS_DIR),port_faults_tb,tests/port_faults,$(PORT_FAULTS_RTL_FILES),tests/port_faults/port_faults_tb.sv,$(PORT_FAULTS_SCENARIOS),$(PORT_FAULTS_JOBS),$(PORT_FAULTS_THREADS),$(PORT_FAULTS_LIMIT_S),$(sort $(dir $(PORT_FAULTS_RTL_FILES))))
