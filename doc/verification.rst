@@ -116,7 +116,7 @@ Every run boots the block, writes the case's ``CAM_ROWS`` (289 in ``ring_full``)
      - 3.1 s
    * - ``+test=late``
      - homography of the second frame sent at its line 6, camera stalled before row 18 until line 16, a camera frame that sends nothing after its first beat until its display frame is over, a dropped camera frame
-     - fill only where late and other spans exact, ``LATE`` and ``ALL_LATE`` seen, the first frame bound to a new camera frame exact, the frame after a dropped camera frame bound to the previous one
+     - fill only where late and other spans exact, ``LATE`` and ``ALL_LATE`` seen, the frame after the all-late one not bound and all fill (its binding point comes while span bounding is still at the stalled frame's spans, and the bench's pose stream and camera plan follow it a frame later), the first frame bound to a new camera frame exact, the frame after a dropped camera frame bound to the previous one
      - 5.9 s
    * - ``+test=packets``
      - enabled after a binding without enable, then unknown type, unknown addresses, a bad beat ahead of a good one, raster registers while enabled, homography too long, too short and for a loaded set, depth for the wrong row and too short, then ``IRQ_MASK`` and ``FLAG_CLEAR``, one packet whose consecutive beats unmask ``PKT_ERR`` and clear it, then a set and a clear of ``CAM_LONG`` in the same cycle
@@ -287,6 +287,12 @@ Design review coverage
    * - rows of a newer camera frame (specification, Ring memory)
      - ``ring_full``
      - raster stopped while the camera runs into a newer frame, then spans claiming overwritten rows of the bound frame: ``cam_tready`` never 0, next frame exact (fails with ``bound_end_valid`` never set)
+   * - R12-1 to R12-5
+     - ``port-faults`` (one scenario each), ``late``
+     - see the ``port-faults`` row of Project checks; each scenario fails on release 1.1's sources
+   * - R12-6
+     - ``ring-rows`` (``bind_exact_32``)
+     - a binding with the pointer exactly 32 rows below the arrived count and the next row started: the spans that need the row at the pointer clamped, none reads the new row
 
 Figures
 -------
@@ -346,11 +352,11 @@ Besides the sign-off command, which judges the bench, coverage, mutants, gate-le
    * - ``bench-4state``
      - runs every plusargs entry of the testbench in the team's four-state simulator, four at a time, each with ``+period_ns`` of the first clock added last as the sign-off bench adds it, and each in a folder of its own where ``tests/cases`` leads to the design file's data folder (the patched copy's for release 1.1). A run passes on exit 0 with ``BENCH PASS`` as its last ``BENCH`` line, because the simulator exits 0 when the testbench fails. On release 1.0's sources (``RELEASE=1.0``) every run ends ``BENCH PASS`` and exits 1, with the nine assertions failing at 444 and 1,333 ps; on release 1.1 all twelve pass. The twelve take about 6 s. ``raster_stop`` and the netlist runs are not part of it
    * - ``assertion-faults``
-     - one deliberate fault for each of the nine concurrent assertions (``tests/cases/assertion_faults``), each applied to a copy of release 1.1's sources and run in the shortest testbench run in which it fires, in four states. The run must exit non-zero with a failure of the named assertion later than 1.5 core periods, so well after the core reset has acted, and an assertion without a fault patch fails the rule. All nine are caught, the first at 52 us and the last at 371 us, in about 12 s. The rule failed as intended on a fault that changes only a comment, on a patch that does not apply, on one without its header and on one that fails the testbench in another way only
+     - one deliberate fault for each of the nine concurrent assertions (``tests/cases/assertion_faults``), each applied to a copy of the sources and run in the shortest testbench run in which it fires, in four states. The run must exit non-zero with a failure of the named assertion later than 1.5 core periods, so well after the core reset has acted, and an assertion without a fault patch fails the rule. All nine are caught, the first at 52 us and the last at 371 us, in about 12 s. The rule failed as intended on a fault that changes only a comment, on a patch that does not apply, on one without its header and on one that fails the testbench in another way only
    * - ``ring-rows``
-     - builds the testbench in ``tests/ring_rows`` with Verilator against the release's sources, with the RTL assertions on, and runs its ten scenarios four at a time with a limit of 300 s each. The testbench drives the block at its ports, reads the scheduler and the ring control inside it, and follows from the SRAM writes which camera row each of the 32 ring slots holds. A scenario fails on a span released without a clamp onto a row that is not whole in its slot, on a row of such a span overwritten while the span is in flight, on a slice read of such a span that does not find the row of that span in the slot it reads, on a clamp that gives up a row that is whole and one of the 31 rows below the arrived count, and on its own expectations. These are the count of spans released, no clamp and no late span in the paced scenarios, clamps in ``fast_bind``, ``stop_lag`` and ``lag``, the 32 late spans of ``late_depth``, and the pointer at the arrived count minus 31 after a binding 13 rows after a core reset. Camera hold times are printed and judged as the specification states them. The camera must not wait inside the lead window, and it must wait in ``near_floor`` (R11-3, 39.8 us) and in ``late_depth`` (R11-4, 11.1 us, only in the frame with the late packet). In ``free_run`` it waited 60 ns after one of five bindings, while row 0 of the bound frame, 36 rows in, stood as the floor of line 0 until that floor was worked out, so that scenario allows holds in the first microsecond after a binding and none elsewhere. In one run of each on the shared machine, release 1.1 passes all ten in 88 s, with 12 s for the build, 76 s for ``stop_lag`` (18 ms simulated) and 1 to 5 s for each other scenario. On release 1.0 (``RELEASE=1.0``) ``stop_lag`` fails with 156 clamps of rows the ring still held and 2,790 spans released without a clamp onto overwritten rows (R11-2), and ``fast_bind`` fails with 4 clamps of row 59, which the ring still held just after a binding at 90 rows. The design review counted 149 and 2,760 with clocks whose half periods were rounded to the picosecond. On the first form of patch 01, ``lag`` fails with 150 spans released without a clamp onto overwritten rows (R11-1) and ``stop_lag`` as on release 1.0. The rule also failed on an unknown scenario, at a 2 s limit, on sources that do not build, and on a copy of release 1.1 whose ingest ignores the pointer. No scenario releases a span over 30 rows, so the 30-row check is not exercised
-   * - ``ring-rows-open``
-     - runs the ring-rows testbench, built as for ``ring-rows``, on the scenarios of hazards that the release still has, and fails while any of them fails. It is not part of ``make check``. Its one scenario, ``bind_exact_32``, binds a frame in the row time in which a claim of the earlier frame holds the pointer exactly 32 rows below the arrived count and ingest writes the next row of a newer camera frame over the row at the pointer. At commit ``467b5f6`` it fails on release 1.1 with 29 spans released without a clamp onto that row and 29 slice reads of the newer row (model-check note, section Open points). It passes on a scratch copy of the RTL whose binding also raises a pointer exactly 32 rows below.
+     - builds the testbench in ``tests/ring_rows`` with Verilator against the sources, with the RTL assertions on, and runs its eleven scenarios four at a time with a limit of 300 s each. The testbench drives the block at its ports, reads the scheduler and the ring control inside it, and follows from the SRAM writes which camera row each of the 32 ring slots holds. A scenario fails on a span released without a clamp onto a row that is not whole in its slot, on a row of such a span overwritten while the span is in flight, on a slice read of such a span that does not find the row of that span in the slot it reads, on a clamp that gives up a row that is whole and one of the 31 rows below the arrived count, and on its own expectations. These are the count of spans released, no clamp and no late span in the paced scenarios, clamps in ``fast_bind``, ``stop_lag``, ``lag`` and ``bind_exact_32``, the 32 late spans of ``late_depth``, and the pointer at the arrived count minus 31 after a binding 13 rows after a core reset. Camera hold times are printed and judged as the specification states them. The camera must not wait inside the lead window, and it must wait in ``near_floor`` (R11-3, 39.8 us) and in ``late_depth`` (R11-4, 11.1 us, only in the frame with the late packet). In ``free_run`` it waited 60 ns after one of five bindings, while row 0 of the bound frame, 36 rows in, stood as the floor of line 0 until that floor was worked out, so that scenario allows holds in the first microsecond after a binding and none elsewhere. ``lag`` and ``bind_exact_32`` hold frame 0's last DEPTH packet and time it from region row 2's bounding, measured in the run, so that frame 0's last push comes 3 cycles before a binding point that the bench predicts from the ones it has seen. In ``lag`` the binding sees the pointer held 69 rows behind by frame 0 while ingest runs into a newer camera frame, raises it and clamps 256 spans of frame 1 (R11-1). In ``bind_exact_32`` row P + 32 starts 450 cycles before the binding point, frame 0's last span holds the pointer at P, and the binding sees it exactly 32 rows behind with 39 words of row P + 32 in P's slot; it raises the pointer and the 64 spans of frame 1 that need row P are clamped (R12-6). Both require the case itself (the lag, the binding cycle, the row started, the claim), so that they cannot pass by missing it. On release 1.2's RTL at commit ``78b9f41`` all eleven pass in 95 s after a 21 s build, ``stop_lag`` taking most of it. ``bind_exact_32`` fails on a copy of release 1.2 with release 1.1's binding rule (the ``next_row_started`` raise taken out): 64 spans are released unclamped onto row P + 32 and 64 slice reads find it. With release 1.1's own sources both scenarios bind frame 1 right after frame 0's bounding and release nothing, so the copy is the evidence. On release 1.0 ``stop_lag`` fails with 156 clamps of rows the ring still held and 2,790 spans released without a clamp onto overwritten rows (R11-2), and ``fast_bind`` fails with 4 clamps of row 59, which the ring still held just after a binding at 90 rows. The rule also failed on an unknown scenario, at a 2 s limit, on sources that do not build, and on a copy of release 1.1 whose ingest ignores the pointer. No scenario releases a span over 30 rows, so the 30-row check is not exercised
+   * - ``port-faults``
+     - builds the testbench in ``tests/port_faults`` with Verilator as for ``ring-rows`` (the two share ``tests/common/block_harness.svh``) and runs its five scenarios four at a time with a limit of 120 s each. It drives and reads only the block's ports, and reads flags through ``pose_irq`` with one ``IRQ_MASK`` bit at a time. ``bind_no_camera``: three display frames with no camera beat, then a camera frame; ``BOUND`` seen and cleared in each, every word of them fill, the pose stream not held (5 HOMOGRAPHY packets taken before the camera, the longest ``FLAG_CLEAR`` wait 18.3 us), and the first camera frame shown with the pose frame that its number calls for (R12-1). ``late_pose_recovery``: a source timed by the binding points holds pose frame 3's DEPTH packet 67 us; the frames after it show their own pose frames again (R12-2). ``all_late_waiting``: a frame whose DEPTH packet is held shows no span and sets ``ALL_LATE``, so does the unbound frame after it, and a frame that shows spans does not (R12-3). ``fill_mid_frame``: FILL written in line 16, with the warp looking left of the camera image and display fill in lines 16 to 20; word 0 of every line of that frame has the old colour and of the next frame the new one (R12-4). ``core_reset_copy``: a pixel reset and then a core reset in the blank, after one copy and after two; the display keeps the reset raster of 960-word lines and fill 0x808010 (R12-5). Each pose frame shifts the image by its own number of columns, so a shown word names its pose frame. On release 1.1's sources all five fail (``PORT_FAULTS_RTL_FILES`` builds the bench against another file list); on release 1.2's RTL at ``78b9f41`` all pass in 7 s after a 30 s build. Four scratch faults in a copy of release 1.1 (fill kept through a pixel reset, fill bytes swapped, every homography into set 0, the set fixed at 0) were each caught by a check that passes on release 1.1. Checks never seen failing: that the late frame shows no image, that a frame is recovered within three frames (nearly given by the bench's own timing), the setup checks of ``all_late_waiting``, the unbound frame's ``ALL_LATE`` (release 1.1 also reads 1 there, for another reason), the frame before the write in ``fill_mid_frame``, and the line count within 420 us in ``core_reset_copy``. The bench computes the binding points from its own copy of the raster, never stalls the raster and runs at 120 Hz only, and its pose frames differ only by a column shift with equal planes
    * - ``result-modes``
      - setup and hold WNS and TNS and the narrowest pixel clock phase at the mux root and at ``clk_pix_out``, in every mode at SS, TT and FF, one session each on the final database with the route SPEF, after checking that the constraints as read carry the sign-off derates, and then ``mode-trees``; a figure that is missing, unreadable or negative fails it
 
