@@ -4,6 +4,10 @@ include tools/tools.mk
 # Release 1.2 is laid out from the sources as they stand. Releases 1.0 and 1.1 are built by make at
 # their own commits (README, Releases). Release 1.1's ECO patches and scripts (eco/, scripts/eco.mk)
 # run at that commit and are not part of this build.
+CTS_DIR ?= $(BUILD)/cts
+ROUTE_DIR ?= $(BUILD)/route
+FINAL_DIR ?= $(BUILD)/final
+VIEWS_DIR ?= $(BUILD)/views
 RELEASE_DESIGN = design.json
 RELEASE_RTL_FILES = $(RTL_FILES)
 RELEASE_TB_DIR = tb
@@ -180,10 +184,6 @@ $(PREVIOUS_DEF):
 previous-layout: $(PREVIOUS_DEF)
 
 # CLOCK TREE AND ROUTING
-CTS_DIR ?= $(BUILD)/cts
-ROUTE_DIR ?= $(BUILD)/route
-FINAL_DIR ?= $(BUILD)/final
-VIEWS_DIR ?= $(BUILD)/views
 STAGE_MODES ?= func_120 func_90 scan_shift
 STAGE_CORNERS ?= ss ff
 GDS_RUN ?= klayout -zz
