@@ -129,7 +129,7 @@ Pin order
 
 Camera pins are on the west edge, pose pins on the south edge, and the display, pixel clock, core clock and test pins on the two edges of the notch. Pins are 0.024 um wide and 0.288 um deep on M4 (vertical edges) and M5 (horizontal edges), at a pitch of 0.864 um, and stand 0.3 um inside the outline. The specification, section Pins, gives the reasons for the order. The supply pins are the M9 straps over the whole block.
 
-``scripts/pin_order.py`` reads the routed DEF and writes the table below as CSV and as reStructuredText. It fails on a DEF without a PINS section and on a pin that lies on no edge of the outline. Distances along an edge count from its south or west end. The table was generated from run 12's final DEF with ``make pin-order-doc`` (run 10's gave the same table). Run 08's gave the same pins.
+``scripts/pin_order.py`` reads the routed DEF and writes the table below as CSV and as reStructuredText. It fails on a DEF without a PINS section and on a pin that lies on no edge of the outline. Distances along an edge count from its south or west end. The table was generated from run 20's final DEF, release 1.2's layout, with ``make pin-order-doc``, and release 1.0's layout (runs 10 and 12) gave the same table. ``make feed-points`` on run 20's final DEF writes the sign-off configuration's feed points unchanged.
 
 .. include:: pin_order.rst
 
@@ -180,7 +180,7 @@ Known limitations
 
 - The SRAM has only a typical view. Its timing in every corner, its power and the IR figures are estimates, and the constraints give it 10% derates in place of slow and fast views.
 - The block is not signed off until the README says so. Its status, the sign-off verdict and the run it comes from are given there.
-- The SRAM clock lead over the registers that launch its inputs misses the window that the specification derives (18 to 210 ps) for six SRAMs at FF in run 12 (9.3 to 17.7 ps; all twelve are inside it at SS). Hold at the SRAM inputs is judged by the sign-off slack check.
+- The SRAM clock lead over the registers that launch its inputs misses the window that the specification derives (18 to 210 ps) for three SRAMs at FF in run 20, release 1.2's layout (17.1 to 17.6 ps; all twelve are inside it at SS). Hold at the SRAM inputs is judged by the sign-off slack check.
 - The rate-switch simulation sends no camera data, so every word is the fill colour, and a repeated line is caught by its raster position, not by its content. The RTL testbench's ``rate_switch`` run compares the warped frames exactly, on the RTL only. The simulation with routed delays rests on an SDF that cuts the mux's enable arcs (section Pixel clock mux and rate switch), which the clock gating checks justify; it does not model an enable that breaks those checks with its own delay.
 - After a long raster stop during which the camera has run more than 2^14 rows past the bound frame, the rest of that display frame is fill without a flag (specification, section Raster stop and stale frames). Spans already queued against the bound frame when the camera moves into a newer frame can fall more than 2^15 rows behind in a stop of about 30 ms; they have then been clamped or marked bad and are dropped as late.
 - The pipeline model of the ring's rules is not checked with camera aborts (model-check note).

@@ -632,7 +632,7 @@ The lower end takes the largest ``g`` with the shortest ``d_min``, although they
      - 134.0 / 3.2
      - 350 / 80
 
-Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. At SS every SRAM leads its launching flops by 19.7 to 34.6 ps. At FF nine lead by 18.6 to 25.1 ps, group 5's even slice by 16.7 ps and group 1's two by only 12.9 and 12.2 ps, so three fall below the window's lower end of 18 ps. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below the window at FF only. Two more trials on run 08's placement failed at the tree stage: the branch one level higher left group 1 at 5.2 and 15.7 ps at FF and raised the core tree's skew to 106 ps at SS, and the SRAM pin hung on its branch without a buffer left seven SRAMs below 18 ps and the skew at 168 ps. In run 10 (the current RTL) the leads moved with the placement: six SRAMs lead by 8.8 to 17.9 ps at FF and one by 17.4 ps at SS, and group 3, short in an earlier build of the same RTL, is inside the window. In run 12, the layout of the whole sign-off run, the same six lead by 9.3 to 17.7 ps at FF and every SRAM is inside the window at SS (18.2 to 41.0 ps). A buffer beside the branch driver, driving the long wire itself, was tried on run 08's placement and made every lead worse at the tree stage (-36.3 to +23.5 ps at FF, placement parasitics), so it was not kept. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
+Every skew and insertion target is met. ``test_clk`` in the core domain has 19.3 ps to spare at SS. At SS every SRAM leads its launching flops by 19.7 to 34.6 ps. At FF nine lead by 18.6 to 25.1 ps, group 5's even slice by 16.7 ps and group 1's two by only 12.9 and 12.2 ps, so three fall below the window's lower end of 18 ps. Their buffers sit at the SRAMs' clock pins on the north edge of the west arm, 75 and 85 um from the driver of their branch, and that wire takes about 34 ps at FF from the driver's input to the buffer's, against 23 to 32 ps at the other SRAMs (a probe of run 08's routed database at FF). Wire delay does not shrink from SS to FF as cell delay does, so their lead falls below the window at FF only. Two more trials on run 08's placement failed at the tree stage: the branch one level higher left group 1 at 5.2 and 15.7 ps at FF and raised the core tree's skew to 106 ps at SS, and the SRAM pin hung on its branch without a buffer left seven SRAMs below 18 ps and the skew at 168 ps. In run 10 (the current RTL) the leads moved with the placement: six SRAMs lead by 8.8 to 17.9 ps at FF and one by 17.4 ps at SS, and group 3, short in an earlier build of the same RTL, is inside the window. In run 12, the layout of the whole sign-off run, the same six lead by 9.3 to 17.7 ps at FF and every SRAM is inside the window at SS (18.2 to 41.0 ps). In run 20, release 1.2's new layout with the same tree rules, three lead by 17.1 to 17.6 ps at FF (group 1's two slices and group 5's odd slice) and every SRAM is inside the window at SS (27.7 to 37.8 ps). A buffer beside the branch driver, driving the long wire itself, was tried on run 08's placement and made every lead worse at the tree stage (-36.3 to +23.5 ps at FF, placement parasitics), so it was not kept. Hold at the SRAM inputs is judged by the sign-off slack check. In run 03, with LVT trees, ``clk_core`` came to 368.6 ps and ``test_clk`` to 383.2 ps at SS.
 
 Scan
 ~~~~
