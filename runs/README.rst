@@ -206,3 +206,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - not run
      - as run 18
      - PASS in all four (partial run); coverage 98.2% / 97.7%, mutants 100% / 95%, survivor 98 as expected; ``raster-stop`` and ``bench-4state`` pass
+   * - `20 <20-whole-run-1.2/record.rst>`_
+     - release 1.2, a new layout of the repaired RTL (sources of ``1371618``), and the whole sign-off run with ``--record`` at ``9289739``
+     - 101,238 (synthesis), 123,105 placed standard cells, 62,179 decap
+     - +25.1 (sign-off)
+     - 0
+     - +6.35 (sign-off, scan_shift at FF)
+     - 2 tracks on 2 gcell edges (global route)
+     - 0 router violations; DRC and LVS pass
+     - 18,937 (sign-off)
+     - SIGNOFF PASS, 29 passed, figures recorded; frozen ports, pins, pin order and outline against release 1.1; own checks fail on the SRAM lead at FF (three SRAMs) and, before ``c43204f``, the rate-switch rules
