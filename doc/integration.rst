@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places two copies of ``nevara_wrp``, one per eye. The block is flat, about 190,700 placed cells (54,093 of them decap) and twelve 256x256 SRAMs in an L-shaped outline of 419.04 x 308.88 um with a notch of 209.52 x 155.52 um at the northeast corner. The ports, packets and registers are given in the interface note, and the internal rules in the specification.
+These notes are for the SoC team that places two copies of ``nevara_wrp``, one per eye. The block is flat, about 195,400 placed cells in release 1.2 (62,179 of them decap, with taps and without fill) and twelve 256x256 SRAMs in an L-shaped outline of 419.04 x 308.88 um with a notch of 209.52 x 155.52 um at the northeast corner. The ports, packets and registers are given in the interface note, and the internal rules in the specification.
 
 Release 1.2
 -----------
