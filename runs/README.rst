@@ -216,3 +216,13 @@ One row per run that decided something. Slack figures are in ps at the slow corn
      - 0 router violations; DRC and LVS pass
      - 18,937 (sign-off)
      - SIGNOFF PASS, 29 passed, figures recorded; frozen ports, pins, pin order and outline against release 1.1; own checks fail on the SRAM lead at FF (three SRAMs) and, before ``c43204f``, the rate-switch rules
+   * - `21 <21-release-1.2-stopped/record.rst>`_
+     - ``make signoff --release`` of release 1.2 at ``24776ee``, layout from an empty build folder in a clean clone
+     - as run 20 (routed and final DEFs identical)
+     - as run 20
+     - 0
+     - as run 20
+     - not run
+     - DRC and LVS pass
+     - as run 20
+     - stopped after 5,935 s without a verdict; the 23 checks that ended passed, routing, clocks, sdc, exceptions, constrained, goals and record not reached
