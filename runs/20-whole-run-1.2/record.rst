@@ -80,7 +80,7 @@ The picture is this run's routed layout, written by ``make route-picture`` and s
      - 1.53% (10.7 mV) / 1.49% (10.4 mV)
      - 1.54% (10.8 mV) / 1.31% (9.19 mV)
    * - Cells: synthesis (registers), placed standard cells, decap
-     - 106,904 (23,815), 126,497, 54,093
+     - 106,904 (23,815), 126,497, 54,093 (release 1.0's layout, which the ECO kept)
      - 101,238 (23,942), 123,105, 62,179
    * - SLVT share of the standard cells
      - 11.38%
